@@ -1,0 +1,560 @@
+=============================
+Ventotene-GPE Specification
+=============================
+
+Ventotene-GPE computes the grand product of a permutation argument over the
+BabyBear field, p = 15 * 2^27 + 1 (0x78000001), in ASAP7 at 1.06 GHz. The
+engine is one top level, ``gpe_top``, that holds eight instances of a hardened
+logic-only tile, ``gpe_tile``, together with the stream feeder, the output
+collector, the exchange network, the control and register block and 16 SRAM
+macros. Each tile owns 256 rows of every 2,048-row batch and needs one field
+inversion per batch.
+
+The main figures are listed in the table below. Figures marked as estimates
+rest on planning data or on the typical-only SRAM models. Measured figures
+are kept in the README together with the runs that produced them.
+
+=============================  =========================  ==========
+Item                           Value                      Kind
+=============================  =========================  ==========
+Core clock ``clk``             1.06 GHz (943 ps)          target
+Fabric clock ``fclk``          500 MHz, asynchronous      target
+Batch                          2,048 rows                 fixed
+Batch time at MUL_STAGES 5     779 cycles (bound 900)     derived
+Inversion at MUL_STAGES 6      226 cycles (bound 230)     derived
+Tile size                      26,000 cells               estimate
+Top level, own logic           16,000 cells               estimate
+Engine                         224,000 cells, 16 SRAMs    estimate
+Die                            about 180 x 400 um         estimate
+Power                          120 to 180 mW              estimate
+Static IR drop                 3% per rail                target
+SLVT share                     28% of cells per level     target
+=============================  =========================  ==========
+
+1. Function
+===========
+
+1.1 Grand product
+-----------------
+
+Every value is a canonical 32-bit word below p. Row r of a job receives
+z_r = SEED * prod(n_j / d_j) mod p, where the product runs over all earlier
+rows j of the job, across batches. The numerator and denominator prefixes are
+kept as separate fractions. A tile multiplies numerators and denominators on
+its two multipliers and inverts a single denominator product per batch.
+Every result is fully reduced and bit-exact against the reference model.
+
+A batch is 2,048 rows. Tile t (0 to 7) owns batch rows 256t to 256t + 255 and
+splits them into eight segments c of 32 contiguous rows. Batch row r is
+256t + 32c + k with k from 0 to 31. The order in which rows cross the two
+streams is given in the Ventotene-GPE Interface Specification, section 2.
+
+1.2 Carry and jobs
+------------------
+
+A job carries the fraction (C_N, C_D) from batch to batch. At the start of a
+job the carry is (SEED mod p, 1). With the rows of a batch numbered 0 to 2,047
+in batch order and every input word already reduced, tile t forms the
+inversion operand
+
+   G_t = C_D * prod(d_j for j < 256(t + 1)) mod p.
+
+When G_t is not zero, row r of the batch gives
+
+   z_r = C_N * prod(n_j for j < r) * inverse(C_D * prod(d_j for j < r)) mod p,
+
+and when G_t is zero every result of tile t in the batch is 0. After the
+batch the carry becomes (C_N * prod n, C_D * prod d) over all 2,048 rows. A
+job starts at its first accepted input beat, where the core latches SEED and
+JOB_BATCHES. With JOB_BATCHES = N greater than 0 the job ends after N batches
+and the next accepted beat starts a new job. With JOB_BATCHES = 0 the job
+ends only at a core reset. A SEED of p or more is reduced modulo p without a
+flag.
+
+1.3 Zero denominators
+---------------------
+
+A denominator that is 0 modulo p makes G_t zero for its tile and every
+later tile, and the carry denominator zero for every later batch of the job.
+Because Fermat inversion of zero gives zero, all those results are 0 until
+the job ends. This is the defined behaviour, the model matches it, and the accepted
+beat sets the sticky ZERO_DEN flag.
+
+1.4 Reduction and framing
+-------------------------
+
+An input word w of p or more (numerator or denominator) is replaced by w - p
+or w - 2p at the feeder and sets the sticky NONCANON flag. The engine counts
+its beats, and a batch is always 256 input beats. A tlast that disagrees
+with that count sets the sticky FRAMING flag and has no other effect.
+
+2. Batch Schedule
+=================
+
+2.1 Phases
+----------
+
+D is the multiplier pipeline depth, ``MUL_STAGES``, planned at 5 and accepted
+from 4 to 6. The phases of a batch are listed in the table below with their
+cycle counts for input always valid and output always ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 14 6 6 6
+
+   * - Phase
+     - Work in each tile
+     - Cycles
+     - D=4
+     - D=5
+     - D=6
+   * - Load
+     - 256 beats. Multiplier A steps the eight numerator segment chains and
+       B the eight denominator chains, one row a cycle. The pair goes to the
+       pair SRAM and the exclusive numerator segment prefix to the prefix
+       SRAM.
+     - 256 + D
+     - 260
+     - 261
+     - 262
+   * - Segment tree
+     - Segment totals are combined into the tile total T = (T_N, T_D),
+       segment offsets and denominator suffix products.
+     - 3(D + 2)
+     - 18
+     - 21
+     - 24
+   * - Exchange
+     - Three-level prefix across the tiles (section 4) gives the exclusive
+       prefix E = (E_N, E_D).
+     - 3(D + 3)
+     - 21
+     - 24
+     - 27
+   * - Inversion
+     - Operand G = E_D * T_D, then G^(p-2) on multiplier A (section 2.2).
+       Values that do not need the inverse are formed on B meanwhile.
+     - D + 37D + 4
+     - 156
+     - 194
+     - 232
+   * - Start values
+     - Eight segment start values, the inverse times a precomputed product,
+       in one level.
+     - D + 4
+     - 8
+     - 9
+     - 10
+   * - Backward
+     - 256 rows. A steps W = W * d down each segment and B forms
+       z = prefix * W. One beat of eight results a cycle.
+     - 256 + 2D + 4
+     - 268
+     - 270
+     - 272
+   * - Total
+     -
+     - 539 + 48D
+     - 731
+     - 779
+     - 827
+
+The sum of the formulas is 512 + 27 + 48D cycles. The bound is 900 cycles at
+every accepted depth, or 2.28 rows a cycle, and the planned depth gives 2.63.
+Batches do not overlap, because the load and backward phases both use both
+multipliers and both SRAMs in every cycle. The input stream's tready is
+therefore low outside the load phase. The throughput figure is printed by the
+workload run as ``FIGURE batch_cycles N``: the cycles from the first accepted input beat of
+its first batch to the last accepted output beat of its last batch, divided by
+the number of batches, with input always valid and output always ready.
+
+2.2 Inversion
+-------------
+
+The inverse is G^(p-2) by Fermat. The exponent p - 2 = 0x77FFFFFF is formed by
+a fixed addition chain of 37 dependent multiplies on multiplier A, 30 of them
+squarings and 7 general multiplies. Each step waits D cycles for the previous
+result, and the inversion takes 37D + 4 cycles from its operand to the
+inverse: 152, 189 and 226 cycles at depths 4, 5 and 6. The bound is 230 cycles
+at every accepted depth. At depth 6 the chain alone takes 222 cycles. The
+multiplier must therefore return its result to its operand registers with no
+extra stage, because one more cycle a step would give 263.
+
+The chain is given in the table below. The exponent column gives the power of
+G held after the step, in hexadecimal. Three registers of the tile keep
+intermediate powers (the power register holds G at the start and the inverse
+at the end).
+
+=======  =======================================  ==========  ================
+Steps    Operation                                Exponent    Kept in
+=======  =======================================  ==========  ================
+0 - 7    8 squarings of G                         0x100       temp A (step 7)
+8        times G                                  0x101       temp B
+9        temp A squared                           0x200
+10 - 16  7 squarings                              0x10000
+17       times temp B                             0x10101
+18 - 20  3 squarings                              0x80808     temp A (step 20)
+21 - 25  5 squarings                              0x1010100
+26       times G                                  0x1010101   temp B
+27       times temp A                             0x1090909   power register
+28       temp B squared                           0x2020202   temp A
+29       times power register                     0x30B0B0B   temp B
+30       temp A squared                           0x4040404
+31       times temp B                             0x70F0F0F   temp A
+32 - 35  4 squarings                              0x70F0F0F0
+36       times temp A                             0x77FFFFFF  power register
+=======  =======================================  ==========  ================
+
+2.3 Multiplier depth
+--------------------
+
+The multiplier's 32 x 32 array, Montgomery reduction (R = 2^32) and final
+subtraction are estimated at 1.2 to 1.5 ns of logic. Four stages meet the stage
+budget of section 8.1, and the depth is a choice of size and latency. Cells are
+counted at the first synthesis and ``MUL_STAGES`` is then set within 4 to 6 to
+come nearest the tile estimate. A count still far from the estimate corrects
+the planned size rather than the design, which is not padded or cut to reach
+it.
+
+3. Units
+========
+
+Every unit is one SystemVerilog module in its own file. SRAMs, clock gates,
+synchronizers and reset synchronizers are reached only through wrappers. The
+units are listed in the table below.
+
+=====  ==========================================  ================================================================
+Level  Module                                      Function
+=====  ==========================================  ================================================================
+tile   ``gpe_modmul`` (two instances)              32 x 32 Montgomery multiplier, D stages, one issue a cycle,
+                                                   canonical result. Every factor of R cancels before a value
+                                                   leaves the tile.
+tile   ``gpe_tile_seq``                            Phase sequencer, addition-chain schedule, SRAM addressing,
+                                                   stall handling
+tile   ``gpe_tile_regs``                           Working registers: segment accumulators, totals, offsets,
+                                                   suffix products, start values, inversion temporaries,
+                                                   exchange values
+tile   ``gpe_tile``                                Port registers, SRAM read-data hold registers, operand
+                                                   multiplexers
+top    ``gpe_in_feeder``                           AXI4-Stream slave, skid buffer, reduction modulo p, zero and
+                                                   range detection, lane distribution
+top    ``gpe_out_collector``                       Result FIFO sized for the stall round trip, AXI4-Stream master,
+                                                   tlast
+top    ``gpe_exchange``                            Exchange pipeline registers, carry register, seed selection at
+                                                   the job start
+top    ``gpe_ctrl``                                Batch and job sequencing, equal-latency broadcast of start and
+                                                   stall to the tiles
+top    ``gpe_ahb_regs``                            AHB-Lite slave and register file on ``fclk``
+top    ``gpe_cdc_handshake``                       Four-phase transfer of a held word, used in both directions
+top    ``gpe_sram_pair``, ``gpe_sram_prefix``      Wrappers of ``fakeram_256x64`` and ``fakeram7_256x32``
+both   ``gpe_clock_gate``                          Wrapper of ICGx1_ASAP7_75t_R, enable forced on while the
+                                                   domain's reset is asserted
+both   ``gpe_sync``, ``gpe_reset_sync``            Two-flop synchronizer, reset synchronizer
+=====  ==========================================  ================================================================
+
+The SRAMs are simulated, at RTL and on netlists, by the project's own models
+of both macros. They write by plain overwrite, read X while ce_in is low and
+start with unknown contents. The models that come with the platform OR each
+write into the old word and cannot be used.
+
+4. Exchange Network and Carry
+=============================
+
+The tiles combine their totals on their multipliers. The network at the top
+level is wiring and one register stage on each hop. Each tile has one
+output, ``exch_out``, three inputs, ``exch_in_l1`` to ``exch_in_l3``, and a
+strap, ``tile_id``, tied by the top. The transfers of each level are listed in
+the table below. Unused inputs are tied to 0.
+
+=====  =======================
+Level  Transfers
+=====  =======================
+1      0→1, 2→3, 4→5, 6→7
+2      1→2, 1→3, 5→6, 5→7
+3      3→4, 3→5, 3→6, 3→7
+=====  =======================
+
+A receiving tile multiplies the received fraction into both its exclusive
+prefix and the inclusive value that it will send. Tile t sends its inclusive
+prefix once it has received the levels of the trailing one bits of t: tiles 0,
+2, 4 and 6 at once, tiles 1 and 5 after level 1, tile 3 after levels 1 and 2,
+and tile 7 after all three. Values at the ports are in normal form (the
+product of the n and the product of the d, modulo p). Inside the tile the
+total is kept with a power of R equal to the number of trailing ones of
+``tile_id``. Each Montgomery product with a received value lowers the power by
+one, and the value sent is normal.
+
+The carry enters at tile 0 on ``exch_in_l1``. Tile 0 uses it only to seed its
+first numerator and denominator segment chains. Every prefix includes the
+carry, tile 0's exclusive prefix stays (1, 1), and the carry is not
+multiplied in a second time. Tile 7's ``exch_out`` is the inclusive prefix of
+the batch, which ``gpe_exchange`` keeps in the carry register for the next
+batch of the job. At a job start ``gpe_exchange`` drives (SEED mod p, 1)
+instead.
+
+The longest hop, from tile 3 to tile 7 across four lanes, is estimated at
+about 745 ps of the 915 ps left after uncertainty. Every input is
+valid-qualified, and the register stage on each hop changes no function. The
+port timing is specified in the Ventotene-GPE Interface Specification,
+section 7.
+
+5. Clocks, Resets, Modes and Test
+=================================
+
+5.1 Clocks and modes
+--------------------
+
+The clocks and modes are listed in the table below. The clocks are
+asynchronous to each other in every mode.
+
+=====  ======  ==========  ==========  =================================
+Mode   Clock   Period      Frequency   Notes
+=====  ======  ==========  ==========  =================================
+func   clk     0.943 ns    1.06 GHz    core, tiles, streams, SRAMs
+func   fclk    2.0 ns      500 MHz     AHB-Lite and register file
+shift  clk     5.0 ns      200 MHz     scan_en = 1 by case analysis
+shift  fclk    5.0 ns      200 MHz     scan_en = 1 by case analysis
+=====  ======  ==========  ==========  =================================
+
+The setup uncertainty is 28 ps and the hold uncertainty 8 ps. Clock gates (an
+ICG with test enable on ``scan_en``) cover the multiplier stages, register
+file entries, port registers and stream buffers.
+
+5.2 Resets
+----------
+
+Each reset port enters a reset synchronizer of two flops on its clock.
+The core reset is then pipelined to the tiles and to the top's own ``clk``
+logic with equal latency. All ``clk`` flops see it in the same cycle.
+Every flop has a synchronous reset and is a scan flop, except the held data
+registers of ``gpe_cdc_handshake``, the AHB address-phase registers and the
+two flops of the ERROR response, which are defined by their inputs. The clock
+gate wrapper opens while its domain's reset is asserted to let the synchronous
+reset reach the gated flops. SRAM contents are not read before they are
+written in a batch and need no reset.
+
+A reset of one domain leaves the other running. What each reset does, alone
+and together, and the minimum reset lengths are specified in the
+Ventotene-GPE Interface Specification, section 4.
+
+5.3 Crossings
+-------------
+
+Every crossing is a ``gpe_sync`` or a ``gpe_cdc_handshake``. The handshake
+resets only its request and acknowledge flags and leaves the held data without
+reset. A reset of either side during a transfer delivers the old word or the
+new one, not a mix, and the flags return to idle. The configuration
+travels to the core and the report travels to the fabric side as one word
+each.
+
+5.4 Scan
+--------
+
+The top has 33 chains. Chain 4t + k (k from 0 to 3) runs through chain k of
+tile t and a share of the top's own ``clk`` flops, and chain 32 holds the
+``fclk`` flops. No chain mixes clocks or ends on the first stage of a
+synchronizer. Scan flops are swapped in after the floorplan and the chains are
+stitched by location after the first global placement. Chain lengths are
+known only from the placed design.
+
+6. Floorplan and Physical Plan
+==============================
+
+6.1 Tile
+--------
+
+The tile is a rectangle as tall as one SRAM, 42 um or 156 rows of 0.27 um,
+and as wide as the starting utilization of 62% needs. Its width is derived in
+the table below from an average cell area of 0.13 um² (an estimate for a mix
+of ASAP7 scan flops, clock gates and arithmetic, to be replaced by the
+synthesized area).
+
+=====================================  ===============
+Quantity                               Value
+=====================================  ===============
+Cells (estimate)                       26,000
+Average cell area (estimate)           0.13 um²
+Cell area                              3,380 um²
+Core area at 62%                       5,450 um²
+Height                                 42 um
+Width                                  about 130 um
+=====================================  ===============
+
+Data flows west to east. The stream input and the pair SRAM are on the west
+edge, the two multipliers fill the middle as two bands (A north, B south), and
+the prefix SRAM and the results are on the east edge. Exchange inputs enter on
+the north edge, from tiles with lower numbers, and the exchange output leaves
+on the south edge. The pin sides are listed in the table below. Pins on the
+west and east edges are on M4 and pins on the north and south edges on M5.
+
+=====  =================================================================
+Edge   Ports
+=====  =================================================================
+West   ``clk`` (middle), ``in_valid``, ``in_pair``, ``pair_*``
+East   ``out_valid``, ``out_result``, ``out_stall``, ``prefix_*``
+North  ``exch_in_l1``, ``exch_in_l2``, ``exch_in_l3``
+South  ``exch_out``, ``rst_n``, ``scan_en``, ``tile_id``, ``scan_in``,
+       ``scan_out``
+=====  =================================================================
+
+The tile routes on M1 to M6. Its grid has M1 and M2 rails and M5 and M6
+straps, and its supply pins are its M6 straps.
+
+6.2 Register slices
+-------------------
+
+The multiplier pipeline registers, the operand and result registers and the
+exchange port registers are placed by a slice-placement script in bit-ordered
+columns, from a committed map, before global placement, and the logic is
+placed around them. At least 95% of these registers must lie within 2 um of
+their scripted sites after routing. The floorplan check in CI measures the
+figure after placement, and a project script measures it after routing.
+
+6.3 Top
+-------
+
+The top stacks eight lanes from north to south, tile 0 in the north. A lane
+holds, from west to east, the feeder column, the pair SRAM, the tile, the
+prefix SRAM and the collector column. The pair SRAM is mirrored (MY) and its
+pins face east against the tile's west edge, and the prefix SRAM keeps its
+pins on the west (R0), against the tile's east edge. The die width is derived
+in the first table below and its height in the second. Both rest on the tile
+estimate of section 6.1.
+
+========================  ==========
+West to east              Width, um
+========================  ==========
+Core margins (two)        2.2
+Feeder column             10.0
+Pair SRAM                 16.7
+Gap for wires and hold    4.0
+Tile                      130
+Gap for wires and hold    4.0
+Prefix SRAM               8.4
+Collector column          8.0
+Total                     about 183
+========================  ==========
+
+========================  ===========
+South to north            Height, um
+========================  ===========
+Core margins (two)        2.2
+South margin              6
+Eight lanes of 42 um      336
+Seven channels of 6 um    42
+North band                15
+Total                     about 401
+========================  ===========
+
+Channels between lanes are planned at 6 um and may be at most 10 um. They hold
+exchange registers, repeaters and hold buffers. Channels of 10 um throughout
+would make the die 28 um taller. The north band holds ``gpe_ahb_regs``, the
+crossings and ``gpe_ctrl``. The top routes signals up to M7 and crosses the
+tiles on M7 only. M8 and M9 carry power only. The pin sides of the top are
+listed in the table below.
+
+=====  ==================================================================
+Edge   Ports
+=====  ==================================================================
+West   ``s_axis_*``, each tile's word level with its lane, and ``clk`` and
+       ``rst_n`` at the middle
+East   ``m_axis_*``, each tile's result level with its lane
+North  AHB-Lite, ``fclk``, ``frst_n``
+South  ``scan_en``, ``scan_in``, ``scan_out``
+=====  ==================================================================
+
+6.4 Clock tree and SRAM clock offset
+------------------------------------
+
+The top clock tree balances the top's own registers to the arrival at the
+tile registers, which is the tile clock pin plus the tile's insertion delay
+from its timing view. Balancing them to the tile clock pin would put them one
+tile insertion delay (an estimated 250 to 300 ps at SS) ahead of the tile
+registers and fail hold on every input of the tile.
+
+The SRAM clock pins alone are clocked early by a fixed 80 to 100 ps at SS. The
+window is bounded below by the SRAM input hold of 50 ps at every corner, which
+needs about 35 ps of early clock at FF, and above by the hold of the read data
+into the tile, about 180 ps at SS. The tile constraints state the offset in
+their SRAM port delays. The SRAM models are typical only and are derated by
+10%. The window and all figures that rest on the SRAM timing are therefore
+estimates.
+
+7. Power Grid and IR Drop
+=========================
+
+The power estimate is derived in the table below. The logic figure is an
+estimate until the workload run gives the activity.
+
+=====================================  ===============
+Source                                 Power
+=====================================  ===============
+Eight pair SRAMs, 6 mW each            48 mW
+Eight prefix SRAMs, 4 mW each          32 mW
+Logic of the tiles and top (estimate)  40 to 100 mW
+Total (estimate)                       120 to 180 mW
+=====================================  ===============
+
+Over a die of about 0.073 mm² this is about 2 W/mm². The SRAM columns run
+hotter, at 6 mW on 16.72 x 42 um (8.5 W/mm²) and 4 mW on 8.36 x 42 um
+(11.4 W/mm²). The static IR-drop limit is 3% per rail. The drops of the two
+levels add, and the limit is shared as 2.5% at the top and 0.5% in the tile.
+
+The supply rails are VDD and VSS. The top grid has M7 straps that join the
+tiles' M6 supply pins, M5 straps over the SRAMs, denser M7 and M8 straps over
+the SRAM columns, and M8 and M9 for power only. The block is fed from a bump
+array of 50 um pitch for each rail, with the VSS columns half a pitch east of
+the VDD columns. Each bump is a 16 um pad, and its feed points lie along the
+M9 straps under the pad rather than at a single point, to keep the top's drop
+within its share.
+
+8. Budgets
+==========
+
+8.1 Stage budget
+----------------
+
+The logic allowed in one register-to-register stage at SS is derived in the
+table below. The 5% derate applies to the data path and to the unshared part
+of the clock path, taken here as about 100 ps (an estimate).
+
+=====================================================  ===========
+Item                                                   ps
+=====================================================  ===========
+Period                                                 943
+Setup uncertainty                                      -28
+Setup of the capturing flop                            -25
+Derate on the unshared clock, 5% of about 100 ps       -5
+Left for clock-to-Q and logic, before data derate      885
+Divided by 1.05 for the data derate                    843
+SDFHx1 clock-to-Q                                      -88
+Logic, the synchronous reset gate included             about 750
+=====================================================  ===========
+
+8.2 Ports
+---------
+
+The port budgets are the specification's targets: the input stream has an
+input delay of 470 ps, because the DMA is across the die, the output stream
+an output delay of 380 ps, because the NTT engine abuts the block, and
+AHB-Lite 1.0 ns each way on ``fclk``. The stream ports are registered in
+the feeder and collector, and every tile port except the straps is registered
+inside the tile.
+
+8.3 Area and threshold voltage
+------------------------------
+
+The engine is estimated at 8 x 26,000 + 16,000 = 224,000 placed cells and 16
+SRAM macros. SLVT cells are at most 28% of the cells at each level, measured
+by a project script. LVT cells are unrestricted.
+
+9. Estimates and Measured Figures
+=================================
+
+The following figures of this specification are estimates: the cell counts
+and average cell area, the tile and die outlines, the power, the unshared
+clock path, the multiplier logic delay, the exchange hop delay, the tile
+insertion delay and every figure that rests on the SRAM timing (the clock
+offset window and the hold margins). The batch cycle counts and the inversion
+latency are derived from the schedule and are measured by the workload run.
+Measured figures, with the runs that produced them, are kept in the README.
