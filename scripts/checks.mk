@@ -79,3 +79,53 @@ fourstate-selftest:
 	  echo "fourstate-selftest FAIL: exit status $$status, expected 1 with m_axis_tlast unknown"; \
 	  exit 1; \
 	fi
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+
+SCAN_BUILD         := $(BUILD)/scan
+SCAN_TILE_NETLIST  ?= $(TILE_BUILD)/6_scan_stitch.v
+SCAN_TOP_NETLIST   ?= $(TOP_BUILD)/6_scan_stitch.v
+SCAN_SRAM_MODELS   := sim/fakeram_256x64.v sim/fakeram7_256x32.v
+
+.PHONY: scan-tile scan-top scan-selftest
+
+scan-tile:
+	@SCAN_NAME=tile tests/scan/run.sh $(SCAN_TILE_NETLIST) gpe_tile 4
+
+# The tile's netlist supplies the body of every tile instance
+scan-top:
+	@SCAN_NAME=top tests/scan/run.sh $(SCAN_TOP_NETLIST) gpe_top 33 \
+	  $(SCAN_TILE_NETLIST) $(SCAN_SRAM_MODELS)
+
+# The run must fail on a moved scan input and on a truncated netlist
+scan-selftest:
+	@mkdir -p $(SCAN_BUILD)/cases
+	@python3 tests/cases/scan_si_moved.py $(SCAN_TILE_NETLIST) $(SCAN_BUILD)/cases/tile_si_moved.v
+	@SCAN_NAME=tile_si_moved tests/scan/run.sh $(SCAN_BUILD)/cases/tile_si_moved.v gpe_tile 4 \
+	  > $(SCAN_BUILD)/cases/tile_si_moved.log 2>&1; \
+	status=$$?; \
+	log=$(SCAN_BUILD)/cases/tile_si_moved.log; \
+	if [ $$status -eq 1 ] \
+	   && grep -q '^trace chain  1: starts at scan_in\[2\]' $$log \
+	   && [ $$(grep -c 'chain  1  length .* FAIL .* bits wrong' $$log) -eq 2 ] \
+	   && [ $$(grep -c 'chain  [023]  length .* PASS' $$log) -eq 6 ]; then \
+	  echo "scan-selftest PASS: moved scan input found in chain 1"; \
+	else \
+	  cat $$log; \
+	  echo "scan-selftest FAIL: exit status $$status, expected 1 with chain 1 alone failing"; \
+	  exit 1; \
+	fi
+	@head -n 30000 $(SCAN_TILE_NETLIST) > $(SCAN_BUILD)/cases/tile_truncated.v
+	@SCAN_NAME=tile_truncated tests/scan/run.sh $(SCAN_BUILD)/cases/tile_truncated.v gpe_tile 4 \
+	  > $(SCAN_BUILD)/cases/tile_truncated.log 2>&1; \
+	status=$$?; \
+	log=$(SCAN_BUILD)/cases/tile_truncated.log; \
+	if [ $$status -eq 1 ] && grep -q 'unexpected end of file' $$log; then \
+	  echo "scan-selftest PASS: truncated netlist rejected"; \
+	else \
+	  cat $$log; \
+	  echo "scan-selftest FAIL: exit status $$status, expected 1 with the netlist unread"; \
+	  exit 1; \
+	fi
