@@ -8,13 +8,12 @@ floorplan, timing budgets across the hierarchy and corners, the clock and
 power plans, and the design's own hazards. A second review covered the
 interface of the register block and the two clock domains. Every fault found
 is listed in section 1 with the fix now in the Ventotene-GPE Specification
-and Ventotene-GPE Interface Specification, and with the test or run that
-covers it.
+and Ventotene-GPE Interface Specification, the test or run that covers it and
+the state of that test or run.
 
 The testbench runs named below are runs of the top-level testbench, selected
-by the plusarg ``test=NAME``. Runs marked "not run yet" need a routed design
-or a sign-off run, which the first full pass provides. The results of every
-run are kept in the README and in runs/.
+by the plusarg ``test=NAME``. The status of every check, and the weaknesses
+that the mutant analysis found, are given in section 3.
 
 1. Findings
 ===========
@@ -26,13 +25,13 @@ where a budget or structure was unsound without a functional fault.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 30 7 30 26
+   :widths: 7 28 7 28 30
 
    * - ID
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered by, and status
    * - DR-01
      - The SRAM simulation models of the platform OR every write into the old
        word and start unknown. The second batch reads the OR of two batches,
@@ -41,7 +40,7 @@ where a budget or structure was unsound without a functional fault.
      - The project writes its own models of both macros (plain overwrite,
        unknown read while ce_in is low) and uses them in every simulation.
      - ``test=workload``, two batches writing different data to the same SRAM
-       addresses, on RTL. The same run on the netlist is not run yet.
+       addresses. Passes on RTL. The same run on the netlist is not run yet.
    * - DR-02
      - SEED is written and the core alone is reset. The core's copy returns
        to 1 and nothing sends it again. Row 0 gives 1 while SEED reads back
@@ -53,6 +52,7 @@ where a budget or structure was unsound without a functional fault.
        and s_axis_tready stays low until the core holds it.
      - ``test=core_reset`` (core reset mid-job, then a new job checked
        against SEED), ``test=both_resets`` (SEED written after both resets).
+       Both pass on RTL.
    * - DR-03
      - SRAM clock pins and top registers balanced to the tile clock pin run
        one tile insertion delay (about 250 to 300 ps at SS) ahead of the tile
@@ -62,8 +62,8 @@ where a budget or structure was unsound without a functional fault.
      - Top registers are balanced to the arrival at the tile registers. The
        SRAM clock pins alone run early by a fixed 80 to 100 ps at SS, inside
        a window of about 35 to 180 ps, and the tile constraints state it.
-     - Flat timing across the hierarchy at SS and FF, and the top's hold
-       buffer count in runs/. Not run yet.
+     - Flat timing across the hierarchy at SS and FF after the first routed
+       top, and the top's hold buffer count in runs/. Not run yet.
    * - DR-04
      - A one-cycle output stall in the backward pass. The SRAM output
        register cannot stop, so the word in flight is overwritten, a segment
@@ -75,7 +75,8 @@ where a budget or structure was unsound without a functional fault.
        high.
      - ``test=stalls`` (stalls of one cycle and of hundreds, from each of the
        eight beat phases and in the first and last backward cycle),
-       ``test=backpressure``.
+       ``test=backpressure``, the stall run of the depth test at depths 4
+       and 6. All pass on RTL.
    * - DR-05
      - A fabric reset one cycle after the handshake raises its request
        clears the held word on the same edge, and the core captures a mix of
@@ -85,11 +86,11 @@ where a budget or structure was unsound without a functional fault.
        held data has no reset, and the receiver gets the old word or the new
        one.
      - ``test=cdc_resets`` (a reset of each side in each cycle of a transfer
-       in each direction).
+       in each direction). Passes on RTL.
    * - DR-06
-     - With 120 to 180 mW on about 0.073 mm², SRAM columns at 8 to 11 W/mm²
-       and one feed point a bump, the top's drop scales to 2.7 to 3.7%, over
-       its share of the 3% limit.
+     - With 120 to 180 mW on the die, SRAM columns at 8 to 11 W/mm² and one
+       feed point a bump, the top's drop scales to 2.7 to 3.7%, over its
+       share of the 3% limit.
      - high
      - Feed points along the M9 straps under each 16 um pad, denser M7 and M8
        over the SRAM columns, a derived power estimate, and the limit shared
@@ -104,14 +105,14 @@ where a budget or structure was unsound without a functional fault.
      - Tile 0 uses exch_in_l1 only as its chain seed, and its exclusive
        prefix stays (1, 1).
      - ``test=jobs`` (SEED other than 1 over several batches and jobs),
-       ``test=model_vectors``.
+       ``test=model_vectors``. Both pass on RTL.
    * - DR-08
      - The internal fabric reset outlasts frst_n by two fclk edges. A write
        in that window was answered OKAY with no wait state and dropped.
      - medium
      - Replaced by the fix of DR-15.
      - ``test=fabric_reset`` (a write and a read in the first cycle after
-       frst_n rises, checked by read-back).
+       frst_n rises, checked by read-back). Passes on RTL.
    * - DR-09
      - A gated flop whose enable is 0 or unknown during reset sees no clock
        edge and misses its synchronous reset (m_axis_tvalid unknown after
@@ -119,16 +120,19 @@ where a budget or structure was unsound without a functional fault.
      - medium
      - The clock gate wrapper forces its enable on while its domain's reset
        is asserted.
-     - The four-state simulation (no control output unknown after reset), and
-       ``test=core_reset`` with a core reset during the exchange.
+     - ``test=core_reset`` with core resets mid-exchange and mid-inversion,
+       which passes on RTL, and the mutant analysis of section 3.2. The
+       four-state simulation passes, but it does not cover this fix
+       (section 3.3).
    * - DR-10
      - Eight 42 um lanes and seven 10 um channels need 406 um before the
        north band and margins, more than the 405 um die then planned.
      - medium
-     - Channels are planned at 6 um (at most 10 um), the north band at about
-       15 um, and the die at about 180 x 400 um, derived from synthesis.
-     - The floorplan check in CI (outline, channel widths) and the placed
-       top.
+     - Channels of 6 um (at most 10 um) and a north band of about 15 um. The
+       die is derived from the synthesized tile and is 121.392 x 402.570 um.
+     - The floorplan check in CI. The tile passes every item. The top passes
+       the outline and every channel (6.024 um between tiles) but fails its
+       die size item, which still compares against the plan's 180 x 400 um.
    * - DR-11
      - Nine top chains through tiles with four chains each forced chains in
        series, one of about 4,200 flops beside one of 500.
@@ -136,7 +140,8 @@ where a budget or structure was unsound without a functional fault.
      - 33 top chains, chain 4t + k through chain k of tile t with a share of
        the top's clk flops, and chain 32 on fclk.
      - The scan shift simulation through every chain, and the chain lengths
-       in the floorplan check.
+       in the floorplan check. The placed tile's chains (566, 567, 566 and
+       567 flops) pass both. The top's chains are not stitched yet.
    * - DR-12
      - The stage budget of 780 ps left out SDFHx1 clock-to-Q of up to 88 ps,
        setup of 25 ps, 5% on the unshared clock and the synchronous reset
@@ -145,7 +150,10 @@ where a budget or structure was unsound without a functional fault.
      - The stage budget is about 750 ps of logic at SS, derived in the
        Ventotene-GPE Specification, section 8.1.
      - Placed timing at SS with scan flops, clock gates, 5% OCV and
-       uncertainty. Routed timing is not run yet.
+       uncertainty. The placed tile meets it with ideal clocks (tile flow,
+       detailed placement: WNS +35.9 ps, TNS 0). Before the ``tile_id``
+       strap was registered inside the tile, the strap's decode missed by
+       19.3 ps. Routed timing is not run yet.
    * - DR-13
      - Software writes SEED, the AHB write completes, and streaming starts
        at once. The core still holds the old SEED or JOB_BATCHES and starts
@@ -155,7 +163,7 @@ where a budget or structure was unsound without a functional fault.
        core acknowledges the latest values. Software starts a job only after
        it reads 0, and the core holds off the first beat of a new job while
        its copy is 1.
-     - ``test=jobs``.
+     - ``test=jobs``. Passes on RTL.
    * - DR-14
      - A batch completes between the reads of CARRY_NUM and CARRY_DEN, so
        software reads a numerator and a denominator of two different
@@ -163,7 +171,7 @@ where a budget or structure was unsound without a functional fault.
      - medium
      - A CARRY_NUM read loads a shadow of CARRY_DEN, which the next
        CARRY_DEN read returns. The read order is specified.
-     - ``test=jobs``.
+     - ``test=jobs``. Passes on RTL.
    * - DR-15
      - AHB writes during a fabric reset were accepted and lost, and the rule
        for the window after frst_n rises needed the raw reset in the register
@@ -172,7 +180,7 @@ where a budget or structure was unsound without a functional fault.
      - The response is decided by the synchronized fabric reset alone. While
        it is asserted every transfer gets the two-cycle ERROR response and
        has no effect.
-     - ``test=fabric_reset``.
+     - ``test=fabric_reset``. Passes on RTL.
    * - DR-16
      - After a fabric reset alone, one section of the architecture let the core
        keep its configuration and another reset SEED to 1. The seed of the
@@ -180,36 +188,132 @@ where a budget or structure was unsound without a functional fault.
      - medium
      - A running job continues with its latched values. No new job starts
        until the core holds the reset configuration.
-     - ``test=fabric_reset``.
+     - ``test=fabric_reset``. Passes on RTL.
 
 2. Checks That Held
 ===================
 
 The reviewers also worked through the points below without finding a fault.
-They are covered by the tests and runs listed in the table.
+The figures of the built design and the tests that cover each point are
+given in the table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 50 50
 
    * - Check
-     - Covered by
-   * - Batch budget of 731, 779 and 827 cycles at depths 4, 5 and 6
-     - ``test=workload`` (``FIGURE batch_cycles``), the depth test
-       (tests/depth/run.sh at MUL_STAGES 4 and 6)
-   * - Inversion latency 37D + 4, within 230 cycles at depth 6
-     - The tile's inversion assertion in every run, the depth test
+     - Covered by, and status
+   * - Batch budget, planned at 731, 779 and 827 cycles at depths 4, 5 and
+       6. The built tile takes 722, 768 and 814.
+     - ``FIGURE batch_cycles`` of the workload run: 726 at depth 4 (depth
+       test), 772 at depth 5 and 818 at depth 6 (sign-off bench). The tile
+       test at depths 4, 5 and 6. All pass.
+   * - Inversion latency within 230 cycles. The built tile can use the
+       inverse 37D + 1 cycles after its operand, 223 cycles at depth 6.
+     - The tile's inversion assertion in every run, the depth test and the
+       tile test at depths 4, 5 and 6. All pass.
    * - Arithmetic of every row, including row 0 of a segment, tile and batch,
        and cancellation of the Montgomery factors
-     - ``test=model_vectors``, ``test=random``, the tile unit test
-       (tests/tile/run.sh)
+     - ``test=model_vectors``, ``test=random``, the tile test
+       (tests/tile/run.sh) and its multiplier test at depths 4, 5 and 6. All
+       pass.
    * - Exchange schedule and interleaving with stalls mid-round
-     - ``test=random``, ``test=stalls``
+     - ``test=random``, ``test=stalls``. Both pass.
    * - Zero-denominator behaviour
-     - ``test=zero_den``
+     - ``test=zero_den``. Passes.
    * - Reduction of p, 2p and 2^32 - 1, and framing
-     - ``test=noncanon_framing``
+     - ``test=noncanon_framing``. Passes.
    * - Pins per edge
-     - The floorplan check in CI
+     - The floorplan check in CI. Passes at both levels.
    * - Exchange hop in one cycle (about 745 of 915 ps on the longest hop)
-     - Placed timing at SS. Routed timing is not run yet.
+     - Placed timing of the top at SS with ideal clocks (top flow, global
+       placement: WNS +41.2 ps, TNS 0). Routed timing is not run yet.
+
+3. Verification Status
+======================
+
+3.1 Runs
+--------
+
+The tests and runs made on the design as built are listed in the table
+below. The bench, mutant and coverage figures come from one run of the
+sign-off command on the RTL
+(``signoff run signoff/gpe_top.toml --only lock,design,bench,mutants,coverage``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Test or run
+     - Result
+   * - Top-level testbench, twelve runs, on the RTL of the top and the tile
+     - All twelve pass
+   * - Mutants, all
+     - 28 of 30 caught (bar 85%)
+   * - Mutants, control
+     - 18 of 20 caught (bar 70%)
+   * - Coverage
+     - 99.9% of lines (805 of 806) and 99.7% of branches (341 of 342). The
+       line missed is the default arm of the exchange operand select in
+       ``gpe_tile``.
+   * - Tile test and multiplier test at depths 4, 5 and 6 (tests/tile)
+     - Pass, 12 batches and 40,037 products a depth
+   * - Depth test, workload and stalls at depths 4 and 6 (tests/depth)
+     - Pass
+   * - Four-state simulation (tests/fourstate) and its self-test
+     - Passes, and fails as it must on an output register left out of reset
+   * - Scan shift simulation on the placed tile's four chains (tests/scan)
+     - Passes, chains of 566, 567, 566 and 567 flops
+   * - Floorplan check in CI
+     - Tile passes 12 of 12 items. Top passes 25 of 26 and fails the die
+       size item (DR-10).
+   * - Equivalence of the stitched, placed tile netlist against the RTL,
+       ``scan_en`` held at 0
+     - Equivalent
+   * - Flat timing across the hierarchy (DR-03), static IR drop (DR-06),
+       testbench on the netlists, routed timing, scan shift simulation of the
+       top
+     - Not run yet
+
+3.2 Surviving mutants
+---------------------
+
+Four mutants survived the testbench. Each was analysed, and none changes a
+result that the specification defines. They are weaknesses of the testbench,
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no run sees it
+   * - 7
+     - Bit 1 of the report handshake's guard counter stuck at 0
+     - The guard matters only if a report followed within 15 cycles of a
+       core reset. A batch takes about 770 cycles, so no report can.
+   * - 28
+     - The reset override of one register-file clock gate in tile 6 stuck
+       at 0
+     - That register-file entry is always written before it is read, so its
+       missed reset is never seen.
+   * - 93
+     - The configuration handshake's destination valid stuck at 1 in reset
+     - The core re-holds its last word, which equals the fabric side's
+       latest while CONFIG_PENDING is 0.
+   * - 105
+     - ``seed_valid`` in ``gpe_exchange`` stuck at 1
+     - Tile 0's level-1 input register follows (SEED mod p, 1) while no job
+       runs, so tile 0 captures the same seed either way.
+
+3.3 Four-state simulation and the clock gates
+---------------------------------------------
+
+The four-state simulation checks that no control output is unknown after
+reset. It passes on the RTL, and its self-test shows that it fails on an
+output register left out of reset. It does not catch a clock gate whose reset
+override is removed, because four-state simulation treats an unknown gate
+enable as a clock edge, so the gated flop is reset anyway. The clock gate fix
+of DR-09 is therefore covered by the bench's core resets mid-exchange and by
+the mutant analysis above, and not by that run.

@@ -33,18 +33,19 @@ Run records                 tile, top        The runs table and a record of each
 2. Outline, Pins and Layers
 ===========================
 
-The block is a rectangle of about 180 x 400 um. The final outline is the one
-in the LEF. The pin sides are given in the table below. Pins on the west and
-east edges are on M4, and pins on the north and south edges are on M5.
+The block is a rectangle of 121.392 x 402.570 um (top flow, floorplan). The
+outline that counts is the one in the LEF. The pin sides are given in the
+table below. Pins on the west and east edges are on M4, and pins on the north
+and south edges are on M5.
 
 =====  ============================================================================
 Edge   Ports
 =====  ============================================================================
 West   ``s_axis_tdata`` (each tile's 64 bits level with its lane, tile 0 in the
-       north), ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``clk`` and
-       ``rst_n`` at the middle
-East   ``m_axis_tdata`` (each tile's 32 bits level with its lane), ``m_axis_tvalid``,
-       ``m_axis_tready``, ``m_axis_tlast``
+       north), ``s_axis_tvalid``, ``s_axis_tready`` and ``s_axis_tlast`` at the
+       north end, ``clk`` and ``rst_n`` at the middle
+East   ``m_axis_tdata`` (each tile's 32 bits level with its lane),
+       ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast`` at the north end
 North  AHB-Lite ports, ``fclk``, ``frst_n``
 South  ``scan_en``, ``scan_in``, ``scan_out``
 =====  ============================================================================
@@ -86,6 +87,14 @@ Ports           Budget taken outside the block    Reason
 AHB-Lite        1.0 ns each way of 2.0 ns         Fabric bus
 ==============  ================================  ==================================
 
+The stream outputs, including ``s_axis_tready``, come from registers.
+``hrdata`` does not. It is driven from the AHB address-phase registers and
+the register file through the read multiplexer, within the 1.0 ns output
+budget. ``hreadyout`` and ``hresp`` are decoded from the two registers of
+the ERROR response. In the ``func`` mode the block's SDC gives the scan ports
+multicycle paths, for the reason given in the Ventotene-GPE Specification,
+section 8.2.
+
 4. Power
 ========
 
@@ -94,12 +103,13 @@ The block has one supply, VDD, and one ground, VSS. The power is estimated at
 and 4 mW for each 256x32 macro. These figures are estimates until the workload
 run gives the activity.
 
-Each rail is fed from a bump array at 50 um pitch, with the VSS columns
-half a pitch east of the VDD columns, roughly three to four columns of eight
-bumps a rail over the outline. Each bump is a 16 um pad, and its feed points
-lie along the M9 straps of its rail under the pad. The static IR-drop limit of
-3% per rail is shared as 2.5% in the top grid and 0.5% in the tile grid, and
-covers the drop from the bumps to the cells. The package and chip drop to the
+Each rail is fed from a bump array at 50 um pitch, centred on the outline,
+with the VSS array half a pitch off the VDD array in both directions. Over
+121.392 x 402.570 um this gives 27 VDD bumps in three columns of nine and 16
+VSS bumps in two columns of eight. Each bump is a 16 um pad, and its feed
+points lie along the M9 straps of its rail under the pad. The static IR-drop
+limit of 3% per rail is shared as 2.5% in the top grid and 0.5% in the tile
+grid, and covers the drop from the bumps to the cells. The package and chip drop to the
 bumps is outside that limit.
 
 5. Scan
@@ -107,7 +117,9 @@ bumps is outside that limit.
 
 The block has 33 scan chains, all shifted in the ``shift`` mode with
 ``scan_en`` = 1. The chains are listed in the table below. Chain lengths
-follow from the placed design and are given in the run records.
+follow from the placed design. Each tile contributes 566 or 567 flops to each
+of its four chains (tile flow, scan stitch). The top's share follows from the
+top's scan stitch.
 
 =============  ======  =======================================================
 Chains         Clock   Content
@@ -136,9 +148,13 @@ The job starts at its first accepted beat. With JOB_BATCHES greater than 0
 the next accepted beat after the last batch starts a new job with the values
 then held. A change of SEED or JOB_BATCHES for the next job is therefore
 written, and CONFIG_PENDING awaited, before the first beat of that job is
-offered.
-A job without end is ended by a core reset. BUSY (bit 3) is 1 while a batch
-is in progress.
+offered. Because ``s_axis_tready`` is registered, it can still be 1 for one
+cycle after a write has raised the core's copy of CONFIG_PENDING, and a beat
+offered then would start the job with the old values. A job without end is
+ended by a core reset. BUSY (bit 3) is 1 while a batch is in progress.
+
+A batch takes 818 cycles of ``clk`` at full rate (workload run of the
+sign-off bench), against a bound of 900.
 
 6.2 Reading the carry and the flags
 -----------------------------------

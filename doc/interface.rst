@@ -64,11 +64,17 @@ floor(b / 8), which is position floor(b / 8) of segment b mod 8, so
 consecutive beats feed consecutive segments. The batch row is 256t plus the
 tile row.
 
-``s_axis_tready`` is 1 only while all of the following hold: the internal core
-reset is released, the core holds a configuration, the tiles are in the load
-phase of a batch and fewer than 256 beats of it are accepted. The first beat
-of a job is also held off while the core's copy of CONFIG_PENDING is 1
-(section 5.1).
+``s_axis_tready`` comes from a register. It is 1 in a cycle when, in the
+cycle before, all of the following held: the internal core reset was
+released, the core held a configuration, the tiles were in the load phase of
+a batch, and beat 255 of the batch, by the engine's own count, was not being
+accepted. The first beat of a job is also held off while the core's copy of
+CONFIG_PENDING is 1 (section 5.1). Because the ready is computed one cycle
+ahead, it falls in the cycle after beat 255 is accepted, and it can stay 1 for
+one cycle after the core's copy of CONFIG_PENDING rises. Software must
+therefore wait for CONFIG_PENDING to read 0 before it offers the first beat of
+a job. The lanes take every beat that the port register passes on, so the
+feeder needs no skid entry.
 
 2.2 Output stream
 -----------------
@@ -124,11 +130,15 @@ NONCANON and ZERO_DEN.
 
 The registers are 32-bit words at byte addresses ``haddr[7:0]``. A transfer
 is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1. A valid transfer
-completes with zero wait states and OKAY. A transfer with ``hsize`` other than
-2 or with ``haddr[1:0]`` not 0 gets the two-cycle ERROR response
+completes with zero wait states and OKAY. A transfer with ``hsize`` other
+than 2 or with ``haddr[1:0]`` not 0 gets the two-cycle ERROR response
 (``hreadyout`` 0 with ``hresp`` 1, then ``hreadyout`` 1 with ``hresp`` 1) and
 has no effect. Addresses from 0x18 to 0xFC read 0 and ignore writes, with
 OKAY. A read right after a write to the same register returns the new value.
+
+``hrdata`` is not registered. In the data phase of a read it is driven from
+the address-phase registers and the register file through the read
+multiplexer, and it is 0 in every other cycle.
 
 3.2 Register map
 ----------------
@@ -168,7 +178,10 @@ Bit  Field           Access  Reset  Description
 ===  ==============  ======  =====  ======================================================
 
 The sticky flags are set in the core at the accepted beat and reach STATUS
-within 16 ``fclk`` cycles.
+within 16 ``fclk`` cycles of it. They travel in the report word of section
+5.2, which is sent at each batch's last output beat and whenever a flag event
+is pending. In RTL simulation of the testbench the delay from the beat to
+STATUS was 9.9 to 11.5 ``fclk`` cycles.
 
 3.4 Report registers
 --------------------
@@ -261,12 +274,26 @@ CONFIG_PENDING reads 0.
 --------------------
 
 The report crosses from ``clk`` to ``fclk`` as one word through a second
-four-phase handshake. The word holds an update bit, the sticky flag events
-gathered since the last transfer, BATCHES_DONE and the carry. A word with the
-update bit at 0 carries flag events only and leaves the report registers as
-they are. BUSY crosses through a two-flop synchronizer. A reset of either side during a
-handshake transfer delivers the old word or the new one, not a mix, and the
-request and acknowledge flags return to idle.
+four-phase handshake. The word holds, from its top bit down, an update bit,
+the ZERO_DEN, NONCANON and FRAMING events gathered since the last transfer,
+BATCHES_DONE and the carry. It is sent when the last output beat of a batch
+is accepted and whenever a flag event is pending. A word with the update bit
+at 0 carries flag events only and leaves the report registers as they are.
+An event that arrives in the cycle of a send stays pending for the next one.
+BUSY crosses through a two-flop synchronizer.
+
+5.3 Handshake resets
+--------------------
+
+A reset of either side during a handshake transfer delivers the old word or
+the new one, not a mix, and the request and acknowledge flags return to idle.
+After a reset of its source side a handshake waits 15 source cycles before it
+sends again, so that the late acknowledge of an interrupted transfer is never
+taken for a new one. A reset of the destination side during a transfer can
+deliver the same word twice, once before and once after the reset. For the
+configuration this gives the core its copy again. For the report it means
+that flag events and a report from before a fabric reset can appear in the
+registers after it.
 
 6. Flags
 ========
@@ -283,7 +310,9 @@ set.
 --------------
 
 The ports of ``gpe_tile`` are listed in the table below. All are on ``clk``,
-and every port except the straps is registered inside the tile. Exchange words
+and every port except the scan ports is registered inside the tile. The
+``tile_id`` strap is sampled every cycle into a register without reset.
+Exchange words
 hold the numerator in bits [31:0], the denominator in bits [63:32] and the
 valid in bit 64.
 
@@ -327,11 +356,14 @@ reset and from the cycle after its last ``out_valid`` of the previous batch.
 ``in_valid`` may have gaps of any length, during which the load waits, and the
 top sends 256 ``in_valid`` beats a batch.
 
-``out_stall`` acts only in the backward pass. After the first cycle in which
-``out_stall`` is 1 at the tile port, the tile asserts ``out_valid`` in at most
-K_STALL = 1 further cycle. The contract allows up to 4, and the collector FIFO
-is sized for 4 such cycles plus the top's own stages. No result is lost or repeated
-across a stall of any length that starts in any cycle.
+``out_stall`` acts only in the backward pass. ``out_valid`` can be 1 only in
+the first cycle in which ``out_stall`` is 1 at the tile port and in the cycle
+after (K_STALL = 1). The contract allows K_STALL up to 4, and the collector is
+sized for 4. Its FIFO has 8 entries, and it raises its stall request when the
+FIFO will hold 2 or more. The 6 free entries then take the beat that arrives
+while the broadcast register passes the request on, the beat of the first
+stall cycle at the tile port and 4 more. No result is lost or repeated across
+a stall of any length that starts in any cycle.
 
 7.3 SRAM ports
 --------------
@@ -356,14 +388,20 @@ section 4. Values at the exchange ports are in normal form. Tile 0 takes
 valid is 1 and seeds its first numerator and denominator segment chains with
 the latest captured value at the start of each load. ``gpe_exchange`` drives
 tile 0's ``exch_in_l1`` with (SEED mod p, 1) at each job start and with tile
-7's ``exch_out`` for the next batch of the same job. The valid reaches tile 0
+7's ``exch_out`` for the next batch of the same job. The carry passes from
+tile 7's ``exch_out`` through the carry register to the register that drives
+tile 0's ``exch_in_l1``. While no job runs, that register follows
+(SEED mod p, 1) from the core's configuration copy with its valid at 0, and
+the first accepted beat of a job raises the valid. The valid reaches tile 0
 at least one cycle before the batch's first ``in_valid`` there.
 
 7.5 Inversion bound
 -------------------
 
-Every inversion finishes within 230 cycles of its operand. The tile carries a
-simulation assertion of this bound.
+Every inversion finishes within 230 cycles of its operand. The built tile can
+use the inverse 37D + 1 cycles after its operand, 223 cycles at depth 6
+(Ventotene-GPE Specification, section 2.2). The tile carries a simulation
+assertion of the bound.
 
 8. Collisions
 =============
@@ -403,7 +441,8 @@ must accept either.
    * - A write to SEED or JOB_BATCHES in the cycles around the first beat of a
        job
      - Order free. Until CONFIG_PENDING reaches the core (two ``clk`` edges)
-       the job may start with the old values. Software must not write the
+       and for one more cycle of the registered ``s_axis_tready``, the job
+       may start with the old values. Software must not write the
        configuration while it offers the first beat of a job.
    * - A write to a register followed at once by a read of it
      - The read returns the new value.
@@ -412,6 +451,12 @@ must accept either.
    * - A core reset during a report transfer, or a fabric reset during a
        configuration transfer
      - The receiving side gets the old word or the new one, never a mix.
+   * - A fabric reset during a report transfer
+     - The report word can be delivered again after the reset, so its flag
+       events and report values can appear after the reset (section 5.3).
+   * - A core reset during a configuration transfer
+     - The core can receive the word again after the reset, which gives it
+       its configuration.
    * - A fabric reset during a running job
      - The job and its output continue. The registers read their reset
        values, and the next job waits for the reset configuration.

@@ -8,28 +8,30 @@ engine is one top level, ``gpe_top``, that holds eight instances of a hardened
 logic-only tile, ``gpe_tile``, together with the stream feeder, the output
 collector, the exchange network, the control and register block and 16 SRAM
 macros. Each tile owns 256 rows of every 2,048-row batch and needs one field
-inversion per batch.
+inversion per batch. The multiplier depth ``MUL_STAGES`` is 6.
 
-The main figures are listed in the table below. Figures marked as estimates
-rest on planning data or on the typical-only SRAM models. Measured figures
-are kept in the README together with the runs that produced them.
+The main figures are listed in the table below. Each measured figure names the
+run that produced it. Figures marked as estimates rest on planning data or on
+the typical-only SRAM models. The README keeps the targets against the
+measured results, with their commits.
 
-=============================  =========================  ==========
-Item                           Value                      Kind
-=============================  =========================  ==========
-Core clock ``clk``             1.06 GHz (943 ps)          target
-Fabric clock ``fclk``          500 MHz, asynchronous      target
-Batch                          2,048 rows                 fixed
-Batch time at MUL_STAGES 5     779 cycles (bound 900)     derived
-Inversion at MUL_STAGES 6      226 cycles (bound 230)     derived
-Tile size                      26,000 cells               estimate
-Top level, own logic           16,000 cells               estimate
-Engine                         224,000 cells, 16 SRAMs    estimate
-Die                            about 180 x 400 um         estimate
-Power                          120 to 180 mW              estimate
-Static IR drop                 3% per rail                target
-SLVT share                     28% of cells per level     target
-=============================  =========================  ==========
+=============================  ==============================  ==========================================
+Item                           Value                           Kind
+=============================  ==============================  ==========================================
+Core clock ``clk``             1.06 GHz (943 ps)               target
+Fabric clock ``fclk``          500 MHz, asynchronous           target
+Batch                          2,048 rows                      fixed
+Batch time, tile schedule      814 cycles (bound 900)          derived, section 2.1
+Batch time, whole engine       818 cycles (bound 900)          workload run of the sign-off bench
+Inversion                      223 cycles (bound 230)          derived, section 2.2
+Tile size                      14,032 cells, 2,266 registers   tile flow, synthesis
+Top level, own logic           14,567 cells                    top flow, synthesis
+Tile outline                   67.608 x 42.120 um              tile flow, floorplan
+Die                            121.392 x 402.570 um            top flow, floorplan
+Power                          120 to 180 mW                   estimate
+Static IR drop                 3% per rail                     target
+SLVT share                     28% of cells per level          target
+=============================  ==============================  ==========================================
 
 1. Function
 ===========
@@ -77,8 +79,8 @@ flag.
 A denominator that is 0 modulo p makes G_t zero for its tile and every
 later tile, and the carry denominator zero for every later batch of the job.
 Because Fermat inversion of zero gives zero, all those results are 0 until
-the job ends. This is the defined behaviour, the model matches it, and the accepted
-beat sets the sticky ZERO_DEN flag.
+the job ends. This is the defined behaviour, the model matches it, and the
+accepted beat sets the sticky ZERO_DEN flag.
 
 1.4 Reduction and framing
 -------------------------
@@ -94,13 +96,14 @@ with that count sets the sticky FRAMING flag and has no other effect.
 2.1 Phases
 ----------
 
-D is the multiplier pipeline depth, ``MUL_STAGES``, planned at 5 and accepted
-from 4 to 6. The phases of a batch are listed in the table below with their
-cycle counts for input always valid and output always ready.
+D is the multiplier pipeline depth, ``MUL_STAGES``, accepted from 4 to 6 and
+built at 6. The tile sequencer runs the phases listed in the table below, for
+input always valid and output always ready. The planned total of each depth
+is given in the last row for comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 50 14 6 6 6
+   :widths: 14 50 12 6 6 6
 
    * - Phase
      - Work in each tile
@@ -113,72 +116,94 @@ cycle counts for input always valid and output always ready.
        B the eight denominator chains, one row a cycle. The pair goes to the
        pair SRAM and the exclusive numerator segment prefix to the prefix
        SRAM.
-     - 256 + D
-     - 260
-     - 261
-     - 262
+     - 256
+     - 256
+     - 256
+     - 256
    * - Segment tree
-     - Segment totals are combined into the tile total T = (T_N, T_D),
-       segment offsets and denominator suffix products.
-     - 3(D + 2)
-     - 18
-     - 21
-     - 24
+     - The last chain results drain, and three levels combine the segment
+       totals into the tile total T = (T_N, T_D), the segment offsets and the
+       denominator suffix products.
+     - 4D + 7
+     - 23
+     - 27
+     - 31
    * - Exchange
-     - Three-level prefix across the tiles (section 4) gives the exclusive
-       prefix E = (E_N, E_D).
-     - 3(D + 3)
+     - Three-level prefix across the tiles (section 4). The received levels
+       are multiplied into the tile total, and the last product is the
+       inversion operand G = E_D * T_D.
+     - 3D + 9
      - 21
      - 24
      - 27
-   * - Inversion
-     - Operand G = E_D * T_D, then G^(p-2) on multiplier A (section 2.2).
-       Values that do not need the inverse are formed on B meanwhile.
-     - D + 37D + 4
-     - 156
-     - 194
-     - 232
-   * - Start values
-     - Eight segment start values, the inverse times a precomputed product,
-       in one level.
-     - D + 4
-     - 8
-     - 9
-     - 10
+   * - Inversion and start values
+     - G^(p-2) on multiplier A (section 2.2). Multiplier B meanwhile forms
+       the exclusive prefix E_N and the segment offsets. A and B then form
+       the eight segment start values, four each.
+     - 37D + 5
+     - 153
+     - 190
+     - 227
    * - Backward
      - 256 rows. A steps W = W * d down each segment and B forms
        z = prefix * W. One beat of eight results a cycle.
-     - 256 + 2D + 4
-     - 268
-     - 270
-     - 272
-   * - Total
+     - 259 + 2D
+     - 267
+     - 269
+     - 271
+   * - Phases
      -
+     - 536 + 46D
+     - 720
+     - 766
+     - 812
+   * - Batch at the tile ports
+     - The phases and one cycle for each of the tile's input and output port
+       registers, with the next batch's first beat in the cycle after the
+       last ``out_valid``. Measured by the tile test (tests/tile).
+     - 538 + 46D
+     - 722
+     - 768
+     - 814
+   * - Planned
+     - Total of the architecture plan, for comparison.
      - 539 + 48D
      - 731
      - 779
      - 827
 
-The sum of the formulas is 512 + 27 + 48D cycles. The bound is 900 cycles at
-every accepted depth, or 2.28 rows a cycle, and the planned depth gives 2.63.
-Batches do not overlap, because the load and backward phases both use both
-multipliers and both SRAMs in every cycle. The input stream's tready is
-therefore low outside the load phase. The throughput figure is printed by the
-workload run as ``FIGURE batch_cycles N``: the cycles from the first accepted input beat of
+The throughput figure is printed by the workload run as
+``FIGURE batch_cycles N``: the cycles from the first accepted input beat of
 its first batch to the last accepted output beat of its last batch, divided by
-the number of batches, with input always valid and output always ready.
+the number of batches, with input always valid and output always ready. It
+adds the top's own stream and control registers to the tile batch. The
+measured figures are given in the table below.
+
+=====  ==============  ===================================================
+D      batch_cycles    Run
+=====  ==============  ===================================================
+4      726             Workload run of the depth test (tests/depth)
+5      772             Workload run of the bench built at MUL_STAGES 5
+6      818             Workload run of the sign-off bench
+=====  ==============  ===================================================
+
+The bound is 900 cycles at every accepted depth, or 2.28 rows a cycle, and
+depth 6 gives 2.50. Batches do not overlap, because the load and backward
+phases both use both multipliers and both SRAMs in every cycle. The input
+stream's tready is therefore low outside the load phase.
 
 2.2 Inversion
 -------------
 
 The inverse is G^(p-2) by Fermat. The exponent p - 2 = 0x77FFFFFF is formed by
 a fixed addition chain of 37 dependent multiplies on multiplier A, 30 of them
-squarings and 7 general multiplies. Each step waits D cycles for the previous
-result, and the inversion takes 37D + 4 cycles from its operand to the
-inverse: 152, 189 and 226 cycles at depths 4, 5 and 6. The bound is 230 cycles
-at every accepted depth. At depth 6 the chain alone takes 222 cycles. The
-multiplier must therefore return its result to its operand registers with no
-extra stage, because one more cycle a step would give 263.
+squarings and 7 general multiplies. Each step issues D cycles after the
+previous one, taking the previous result straight from the multiplier output.
+The inverse can be used 37D + 1 cycles after its operand G, which is 149, 186
+and 223 cycles at depths 4, 5 and 6 against the plan's 37D + 4. The bound is
+230 cycles at every accepted depth, and the tile asserts it in simulation. One
+more cycle a step would give 260 cycles at depth 6, so the multiplier must
+return its result to its operand registers with no extra stage.
 
 The chain is given in the table below. The exponent column gives the power of
 G held after the step, in hexadecimal. Three registers of the tile keep
@@ -208,13 +233,24 @@ Steps    Operation                                Exponent    Kept in
 2.3 Multiplier depth
 --------------------
 
-The multiplier's 32 x 32 array, Montgomery reduction (R = 2^32) and final
-subtraction are estimated at 1.2 to 1.5 ns of logic. Four stages meet the stage
-budget of section 8.1, and the depth is a choice of size and latency. Cells are
-counted at the first synthesis and ``MUL_STAGES`` is then set within 4 to 6 to
-come nearest the tile estimate. A count still far from the estimate corrects
-the planned size rather than the design, which is not padded or cut to reach
-it.
+Four stages meet the stage budget of section 8.1, so the depth is a choice
+of size and latency. It is set within 4 to 6 to come nearest the planned
+26,000 cells a tile. The first synthesis of the tile alone (LVT and RVT
+cells, SS corner) gave the counts in the table below.
+
+=====  ==========  ==========  ============================
+D      Cells       Registers   Tile batch (section 2.1)
+=====  ==========  ==========  ============================
+4      12,636      1,959       722
+5      12,760      2,098       768
+6      13,241      2,233       814
+=====  ==========  ==========  ============================
+
+No depth comes near the plan, and depth 6 is nearest, so ``MUL_STAGES`` is 6.
+The planned tile size is corrected to about 14,000 cells. The design is not
+padded to reach the plan. With the ``tile_id`` strap registered and scan and
+port logic in place, the flow's synthesis gives 14,032 cells, 2,266 registers
+and 1,715.1 um² of cell area.
 
 3. Units
 ========
@@ -234,16 +270,15 @@ tile   ``gpe_tile_seq``                            Phase sequencer, addition-cha
 tile   ``gpe_tile_regs``                           Working registers: segment accumulators, totals, offsets,
                                                    suffix products, start values, inversion temporaries,
                                                    exchange values
-tile   ``gpe_tile``                                Port registers, SRAM read-data hold registers, operand
-                                                   multiplexers
-top    ``gpe_in_feeder``                           AXI4-Stream slave, skid buffer, reduction modulo p, zero and
-                                                   range detection, lane distribution
-top    ``gpe_out_collector``                       Result FIFO sized for the stall round trip, AXI4-Stream master,
-                                                   tlast
-top    ``gpe_exchange``                            Exchange pipeline registers, carry register, seed selection at
-                                                   the job start
-top    ``gpe_ctrl``                                Batch and job sequencing, equal-latency broadcast of start and
-                                                   stall to the tiles
+tile   ``gpe_tile``                                Port registers, strap register, SRAM read-data hold
+                                                   registers, operand multiplexers
+top    ``gpe_in_feeder``                           AXI4-Stream slave with a registered tready, port register,
+                                                   reduction modulo p, zero and range detection, lane registers
+top    ``gpe_out_collector``                       Result FIFO of 8 entries, AXI4-Stream master, tlast
+top    ``gpe_exchange``                            Exchange hop registers, carry register, seed register of
+                                                   tile 0
+top    ``gpe_ctrl``                                Reset broadcast, batch and job sequencing, stall broadcast,
+                                                   configuration copy, report word
 top    ``gpe_ahb_regs``                            AHB-Lite slave and register file on ``fclk``
 top    ``gpe_cdc_handshake``                       Four-phase transfer of a held word, used in both directions
 top    ``gpe_sram_pair``, ``gpe_sram_prefix``      Wrappers of ``fakeram_256x64`` and ``fakeram7_256x32``
@@ -282,21 +317,23 @@ and tile 7 after all three. Values at the ports are in normal form (the
 product of the n and the product of the d, modulo p). Inside the tile the
 total is kept with a power of R equal to the number of trailing ones of
 ``tile_id``. Each Montgomery product with a received value lowers the power by
-one, and the value sent is normal.
+one, and the value sent is normal. A level that a tile does not receive is
+taken as R, the Montgomery one.
 
 The carry enters at tile 0 on ``exch_in_l1``. Tile 0 uses it only to seed its
 first numerator and denominator segment chains. Every prefix includes the
 carry, tile 0's exclusive prefix stays (1, 1), and the carry is not
-multiplied in a second time. Tile 7's ``exch_out`` is the inclusive prefix of
-the batch, which ``gpe_exchange`` keeps in the carry register for the next
-batch of the job. At a job start ``gpe_exchange`` drives (SEED mod p, 1)
-instead.
+multiplied in a second time. The carry passes from tile 7's ``exch_out``
+through two registers in ``gpe_exchange``, the carry register and the register
+that drives tile 0's ``exch_in_l1``, because it crosses the height of the die
+and is needed only at the next batch's load. While no job runs, the second
+register follows (SEED mod p, 1) from the core's configuration copy, and the
+first accepted beat of a job raises only its valid bit.
 
 The longest hop, from tile 3 to tile 7 across four lanes, is estimated at
 about 745 ps of the 915 ps left after uncertainty. Every input is
 valid-qualified, and the register stage on each hop changes no function. The
-port timing is specified in the Ventotene-GPE Interface Specification,
-section 7.
+port budgets are given in section 8.2.
 
 5. Clocks, Resets, Modes and Test
 =================================
@@ -324,14 +361,29 @@ file entries, port registers and stream buffers.
 ----------
 
 Each reset port enters a reset synchronizer of two flops on its clock.
-The core reset is then pipelined to the tiles and to the top's own ``clk``
-logic with equal latency. All ``clk`` flops see it in the same cycle.
-Every flop has a synchronous reset and is a scan flop, except the held data
-registers of ``gpe_cdc_handshake``, the AHB address-phase registers and the
-two flops of the ERROR response, which are defined by their inputs. The clock
-gate wrapper opens while its domain's reset is asserted to let the synchronous
-reset reach the gated flops. SRAM contents are not read before they are
-written in a batch and need no reset.
+The core reset is then registered once more in ``gpe_ctrl``, in one register
+for the top's own ``clk`` logic (``core_rst_n``) and one beside each tile
+(``tile_rst_n[7:0]``), so that all ``clk`` flops see it in the same cycle.
+Every flop is a scan flop and has a synchronous reset, except that the
+registers listed in the table below have no reset. They are defined by their
+inputs.
+
+==========================================  ===============================================
+Registers without reset                     Reason
+==========================================  ===============================================
+Reset synchronizer flops                    They sample the asynchronous reset port
+``core_rst_n``, ``tile_rst_n[7:0]``         They carry the reset itself
+``tile_id_q`` in the tile                   The strap is sampled every cycle, in reset or
+                                            not, so its decode is valid from the first edge
+Held and captured words of                  A reset mid-transfer must not mix old and new
+``gpe_cdc_handshake``                       bits (section 5.3)
+AHB address-phase registers                 Loaded from the bus every cycle
+Two flops of the AHB ERROR response         Loaded from the address phase every cycle
+==========================================  ===============================================
+
+The clock gate wrapper opens while its domain's reset is asserted to let the
+synchronous reset reach the gated flops. SRAM contents are not read before
+they are written in a batch and need no reset.
 
 A reset of one domain leaves the other running. What each reset does, alone
 and together, and the minimum reset lengths are specified in the
@@ -340,12 +392,17 @@ Ventotene-GPE Interface Specification, section 4.
 5.3 Crossings
 -------------
 
-Every crossing is a ``gpe_sync`` or a ``gpe_cdc_handshake``. The handshake
-resets only its request and acknowledge flags and leaves the held data without
-reset. A reset of either side during a transfer delivers the old word or the
-new one, not a mix, and the flags return to idle. The configuration
-travels to the core and the report travels to the fabric side as one word
-each.
+Every crossing is a ``gpe_sync`` or a ``gpe_cdc_handshake``. The
+configuration travels to the core and the report travels to the fabric side
+as one word each. The handshake resets only its request and acknowledge
+flags and leaves the held data without reset. A reset of either side during
+a transfer delivers the old word or the new one, not a mix, and the flags
+return to idle.
+
+After a source-side reset the handshake waits 15 source cycles before it
+sends again, so that the late acknowledge of an interrupted transfer is never
+taken for the acknowledge of a new one. A destination reset during a transfer
+can deliver the same word twice, once before and once after the reset.
 
 5.4 Scan
 --------
@@ -354,8 +411,8 @@ The top has 33 chains. Chain 4t + k (k from 0 to 3) runs through chain k of
 tile t and a share of the top's own ``clk`` flops, and chain 32 holds the
 ``fclk`` flops. No chain mixes clocks or ends on the first stage of a
 synchronizer. Scan flops are swapped in after the floorplan and the chains are
-stitched by location after the first global placement. Chain lengths are
-known only from the placed design.
+stitched by location after the first global placement. The four chains of
+the placed tile hold 566, 567, 566 and 567 flops (tile flow, scan stitch).
 
 6. Floorplan and Physical Plan
 ==============================
@@ -363,29 +420,30 @@ known only from the placed design.
 6.1 Tile
 --------
 
-The tile is a rectangle as tall as one SRAM, 42 um or 156 rows of 0.27 um,
-and as wide as the starting utilization of 62% needs. Its width is derived in
-the table below from an average cell area of 0.13 um² (an estimate for a mix
-of ASAP7 scan flops, clock gates and arithmetic, to be replaced by the
-synthesized area).
+The tile is a rectangle as tall as one SRAM, 156 rows of 0.27 um, of which
+the outer two are margin for the rails. Its width follows from the starting
+utilization of 62%, as derived in the table below from the synthesized cell
+area.
 
 =====================================  ===============
 Quantity                               Value
 =====================================  ===============
-Cells (estimate)                       26,000
-Average cell area (estimate)           0.13 um²
-Cell area                              3,380 um²
-Core area at 62%                       5,450 um²
-Height                                 42 um
-Width                                  about 130 um
+Cell area (synthesis)                  1,715.1 um²
+Core area at 62%                       2,766 um²
+Core height, 154 rows                  41.58 um
+Core width, 1,232 sites                66.528 um
+Side margins, 10 sites each            2 x 0.54 um
+Outline                                67.608 x 42.120 um
+Utilization at floorplan               62.0%
 =====================================  ===============
 
-Data flows west to east. The stream input and the pair SRAM are on the west
-edge, the two multipliers fill the middle as two bands (A north, B south), and
-the prefix SRAM and the results are on the east edge. Exchange inputs enter on
-the north edge, from tiles with lower numbers, and the exchange output leaves
-on the south edge. The pin sides are listed in the table below. Pins on the
-west and east edges are on M4 and pins on the north and south edges on M5.
+The plan's width of about 130 um came from 26,000 cells. Data flows west to
+east. The stream input and the pair SRAM are on the west edge, the two
+multipliers fill the middle as two bands (A north, B south), and the prefix
+SRAM and the results are on the east edge. Exchange inputs enter on the north
+edge, from tiles with lower numbers, and the exchange output leaves on the
+south edge. The pin sides are listed in the table below. Pins on the west
+and east edges are on M4 and pins on the north and south edges on M5.
 
 =====  =================================================================
 Edge   Ports
@@ -417,48 +475,53 @@ The top stacks eight lanes from north to south, tile 0 in the north. A lane
 holds, from west to east, the feeder column, the pair SRAM, the tile, the
 prefix SRAM and the collector column. The pair SRAM is mirrored (MY) and its
 pins face east against the tile's west edge, and the prefix SRAM keeps its
-pins on the west (R0), against the tile's east edge. The die width is derived
-in the first table below and its height in the second. Both rest on the tile
-estimate of section 6.1.
+pins on the west (R0), against the tile's east edge. The die follows from the
+tile outline of section 6.1. Its width is derived in the first table below
+and its height in the second. Macro corners are placed on a grid of 0.432 um
+across and 0.048 um up, so the planned 4.0 um gaps grow slightly.
 
 ========================  ==========
 West to east              Width, um
 ========================  ==========
-Core margins (two)        2.2
-Feeder column             10.0
-Pair SRAM                 16.7
-Gap for wires and hold    4.0
-Tile                      130
-Gap for wires and hold    4.0
-Prefix SRAM               8.4
-Collector column          8.0
-Total                     about 183
+Core margins (two)        2.160
+Feeder column             10.152
+Pair SRAM                 16.720
+Gap for wires and hold    4.016
+Tile                      67.608
+Gap for wires and hold    4.104
+Prefix SRAM               8.360
+Collector column          8.272
+Die                       121.392
 ========================  ==========
 
-========================  ===========
-South to north            Height, um
-========================  ===========
-Core margins (two)        2.2
-South margin              6
-Eight lanes of 42 um      336
-Seven channels of 6 um    42
-North band                15
-Total                     about 401
-========================  ===========
+========================================  ===========
+South to north                            Height, um
+========================================  ===========
+Core margins (two)                        2.160
+South margin                              6.024
+Seven lane pitches of 48.144              337.008
+Top lane, 42.144                          42.144
+North band                                15.234
+Die                                       402.570
+========================================  ===========
 
-Channels between lanes are planned at 6 um and may be at most 10 um. They hold
-exchange registers, repeaters and hold buffers. Channels of 10 um throughout
-would make the die 28 um taller. The north band holds ``gpe_ahb_regs``, the
-crossings and ``gpe_ctrl``. The top routes signals up to M7 and crosses the
-tiles on M7 only. M8 and M9 carry power only. The pin sides of the top are
-listed in the table below.
+A lane is 42.144 um, the tile height rounded up to the 0.048 um grid, and the
+channels between lanes are 6.0 um (6.024 um between tiles), against a limit
+of 10 um. They hold exchange registers, repeaters and hold buffers. The plan's
+die of about 180 x 400 um came from a tile of 130 um. The north band holds
+``gpe_ahb_regs``, the crossings and ``gpe_ctrl``. The top routes signals up to
+M7 and crosses the tiles on M7 only. M8 and M9 carry power only. The pin sides
+of the top are listed in the table below.
 
 =====  ==================================================================
 Edge   Ports
 =====  ==================================================================
-West   ``s_axis_*``, each tile's word level with its lane, and ``clk`` and
-       ``rst_n`` at the middle
-East   ``m_axis_*``, each tile's result level with its lane
+West   ``s_axis_tdata``, each tile's word level with its lane,
+       ``s_axis_tvalid``, ``s_axis_tready`` and ``s_axis_tlast`` at the
+       north end, ``clk`` and ``rst_n`` at the middle
+East   ``m_axis_tdata``, each tile's result level with its lane,
+       ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast`` at the
+       north end
 North  AHB-Lite, ``fclk``, ``frst_n``
 South  ``scan_en``, ``scan_in``, ``scan_out``
 =====  ==================================================================
@@ -476,9 +539,9 @@ The SRAM clock pins alone are clocked early by a fixed 80 to 100 ps at SS. The
 window is bounded below by the SRAM input hold of 50 ps at every corner, which
 needs about 35 ps of early clock at FF, and above by the hold of the read data
 into the tile, about 180 ps at SS. The tile constraints state the offset in
-their SRAM port delays. The SRAM models are typical only and are derated by
-10%. The window and all figures that rest on the SRAM timing are therefore
-estimates.
+their SRAM port delays (section 8.2). The SRAM models are typical only and are
+derated by 10%. The window and all figures that rest on the SRAM timing are
+therefore estimates.
 
 7. Power Grid and IR Drop
 =========================
@@ -495,7 +558,7 @@ Logic of the tiles and top (estimate)  40 to 100 mW
 Total (estimate)                       120 to 180 mW
 =====================================  ===============
 
-Over a die of about 0.073 mm² this is about 2 W/mm². The SRAM columns run
+Over the die of 0.0489 mm² this is 2.5 to 3.7 W/mm². The SRAM columns run
 hotter, at 6 mW on 16.72 x 42 um (8.5 W/mm²) and 4 mW on 8.36 x 42 um
 (11.4 W/mm²). The static IR-drop limit is 3% per rail. The drops of the two
 levels add, and the limit is shared as 2.5% at the top and 0.5% in the tile.
@@ -503,10 +566,10 @@ levels add, and the limit is shared as 2.5% at the top and 0.5% in the tile.
 The supply rails are VDD and VSS. The top grid has M7 straps that join the
 tiles' M6 supply pins, M5 straps over the SRAMs, denser M7 and M8 straps over
 the SRAM columns, and M8 and M9 for power only. The block is fed from a bump
-array of 50 um pitch for each rail, with the VSS columns half a pitch east of
-the VDD columns. Each bump is a 16 um pad, and its feed points lie along the
-M9 straps under the pad rather than at a single point, to keep the top's drop
-within its share.
+array of 50 um pitch for each rail, centred on the die, with the VSS array
+half a pitch off the VDD array in both directions. Each bump is a 16 um pad,
+and its feed points lie along the M9 straps under the pad rather than at a
+single point, to keep the top's drop within its share.
 
 8. Budgets
 ==========
@@ -534,27 +597,63 @@ Logic, the synchronous reset gate included             about 750
 8.2 Ports
 ---------
 
-The port budgets are the specification's targets: the input stream has an
-input delay of 470 ps, because the DMA is across the die, the output stream
-an output delay of 380 ps, because the NTT engine abuts the block, and
-AHB-Lite 1.0 ns each way on ``fclk``. The stream ports are registered in
-the feeder and collector, and every tile port except the straps is registered
-inside the tile.
+The top's port budgets are the specification's targets: the input stream has
+an input delay of 470 ps, because the DMA is across the die, the output
+stream an output delay of 380 ps, because the NTT engine abuts the block, and
+AHB-Lite 1.0 ns each way on ``fclk``. The stream ports are registered in the
+feeder and collector. ``hrdata`` is driven from the AHB address-phase
+registers and the register file through the read multiplexer.
+
+Every tile port except the scan ports is registered inside the tile. The
+tile's port delays are taken from the mean clock arrival, to which the top
+balances its own registers (section 6.4), and are given in the table below.
+
+==========================================  ========  ========  ================================================
+Tile ports                                  Max, ps   Min, ps   Derivation
+==========================================  ========  ========  ================================================
+``in_valid``, ``in_pair``, ``out_stall``,   600       0         943 less 28 uncertainty leaves 915. The top
+``exch_in_l*``, ``tile_id``                                     keeps 600 for clock-to-Q (95) and route across
+                                                                up to two lanes, and the tile keeps 315.
+``out_valid``, ``out_result``,              600       0         As the inputs
+``exch_out``
+``rst_n``                                   250       0         The top's reset pipeline ends in a register
+                                                                beside each tile (95 clock-to-Q, 155 route),
+                                                                so the tile keeps 665 for its reset tree.
+``pair_rdata``, ``prefix_rdata``            205       96        Max 218 x 1.1 - 40 + 5: SRAM clock-to-Q with
+                                                                10% derate, the least early offset (FF) and
+                                                                5 of wire. Min 218 x 0.9 - 100, the largest
+                                                                early offset (SS).
+``pair_*`` and ``prefix_*`` outputs         160       -15       Setup 55 + 100 + 5 (SRAM setup with derate,
+                                                                the largest early offset, wire). Hold 40 - 55,
+                                                                so data must reach the pin 15 after the edge.
+``scan_in``, ``scan_out``                   2600      0         The top's scan port budget of 2000 and up to
+                                                                600 of route across the die
+==========================================  ========  ========  ================================================
+
+In the ``func`` mode the scan ports of both levels have multicycle paths
+(setup 5, hold 4 on ``clk``, setup 2, hold 1 for the ``fclk`` chain of the
+top). In that mode ``scan_en`` is 0, and the equivalence proof of the
+stitched, placed tile netlist against the RTL, which reads no scan input,
+holds ``scan_en`` at 0. The proof therefore shows that no scan input reaches
+any register or output in that mode. The ``shift`` mode times these paths at
+5000 ps. The same proof of the top's netlist is not run yet.
 
 8.3 Area and threshold voltage
 ------------------------------
 
-The engine is estimated at 8 x 26,000 + 16,000 = 224,000 placed cells and 16
-SRAM macros. SLVT cells are at most 28% of the cells at each level, measured
-by a project script. LVT cells are unrestricted.
+The engine holds 8 x 14,032 + 14,567 = 126,823 cells by synthesis and 16
+SRAM macros. The plan's 224,000 rested on 26,000 cells a tile and 16,000 for
+the top's own logic. SLVT cells are at most 28% of the cells at each level,
+measured by a project script. LVT cells are unrestricted.
 
 9. Estimates and Measured Figures
 =================================
 
-The following figures of this specification are estimates: the cell counts
-and average cell area, the tile and die outlines, the power, the unshared
-clock path, the multiplier logic delay, the exchange hop delay, the tile
-insertion delay and every figure that rests on the SRAM timing (the clock
-offset window and the hold margins). The batch cycle counts and the inversion
-latency are derived from the schedule and are measured by the workload run.
-Measured figures, with the runs that produced them, are kept in the README.
+The following figures of this specification are estimates: the power, the
+unshared clock path, the exchange hop delay, the tile insertion delay and
+every figure that rests on the SRAM timing (the clock offset window, the
+SRAM port delays and the hold margins). The cell counts and outlines are
+those of the flow's synthesis and floorplan. The batch cycle counts and the
+inversion latency are derived from the sequencer and measured by the runs
+named in section 2. The verification status, with the tests that were run
+and those not run yet, is kept in the Ventotene-GPE Design Review, section 3.
