@@ -38,14 +38,14 @@ ci-function:
 	signoff run signoff/gpe_tile.toml --only lock,design,bench --out $(CI_BUILD)/function_tile
 
 # Constraints and taps of the placed tile and the placed top
-ci-early: tile-place top-gpl
+ci-early: tile-place tile-views top-gpl
 	signoff run signoff/gpe_tile.toml --early $(TILE_BUILD)/7_detail_place.def --out $(CI_BUILD)/early_tile
 	signoff run signoff/gpe_top.toml --early $(TOP_BUILD)/5_global_place.def --out $(CI_BUILD)/early_top
 
 # Floorplan, scan, SLVT and reset checks, each with its self-test
-ci-checks: tile-place top-gpl
+ci-checks: tile-place tile-views top-gpl
 	$(MAKE) --no-print-directory fpcheck-tile fpcheck-top fpcheck-selftest
-	$(MAKE) --no-print-directory check-slvt check-slvt-selftest
+	$(MAKE) --no-print-directory check-slvt check-slvt-selftest slice-figure-selftest
 	$(MAKE) --no-print-directory scan-tile scan-selftest
 	$(MAKE) --no-print-directory fourstate fourstate-selftest
 

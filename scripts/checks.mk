@@ -129,3 +129,21 @@ scan-selftest:
 	  echo "scan-selftest FAIL: exit status $$status, expected 1 with the netlist unread"; \
 	  exit 1; \
 	fi
+
+# ============================================================================
+# Slice figure
+# ============================================================================
+
+.PHONY: slice-figure-selftest
+
+# The figure must fail on a placement with half the slice registers moved
+slice-figure-selftest:
+	@$(PYTHON) scripts/slice_figure.py tests/cases/slice_figure_displaced.def \
+	  tests/cases/slice_figure_displaced.csv; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "slice-figure-selftest PASS: displaced registers found"; \
+	else \
+	  echo "slice-figure-selftest FAIL: exit status $$status, expected 1"; \
+	  exit 1; \
+	fi

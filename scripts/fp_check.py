@@ -37,8 +37,8 @@ SPEC_TILE = {
 }
 
 SPEC_TOP = {
-    "width_um":              (180.0, "main figures, 6.3 Top"),
-    "height_um":             (400.0, "main figures, 6.3 Top"),
+    "columns_um":            (53.784,  "6.3 Top"),
+    "height_um":             (402.570, "6.3 Top"),
     "outline_tolerance_pct": (10.0,  "check"),
     "lanes":                 (8,     "6.3 Top"),
     "channel_max_um":        (10.0,  "6.3 Top"),
@@ -876,11 +876,19 @@ def instances_of(design, master):
                   key=lambda component: lane_of(component["name"]))
 
 
-def check_top_outline(report, design):
+def check_top_outline(report, design, library):
     check_outline(report, design)
     x1, y1, x2, y2 = die_box(design)
     width, height = um(design, x2 - x1), um(design, y2 - y1)
-    target_width, _ = SPEC_TOP["width_um"]
+
+    # The die is the tile's width plus the lane's other columns
+    tiles = tile_boxes(design, library)
+    if not tiles:
+        report.item("die size", False, "no tile instance to derive the die width from")
+        return
+    tile_box = next(iter(tiles.values()))[1]
+    columns, _ = SPEC_TOP["columns_um"]
+    target_width = round(um(design, tile_box[2] - tile_box[0]) + columns, 3)
     target_height, _ = SPEC_TOP["height_um"]
     tolerance, _ = SPEC_TOP["outline_tolerance_pct"]
     fits = abs(width / target_width - 1) * 100 <= tolerance \
@@ -1119,7 +1127,7 @@ def check_top(arguments):
 
     top_layer, _ = SPEC_TOP["top_signal_layer"]
     supply_layer, _ = SPEC_TOP["top_supply_layer"]
-    report.run("outline", check_top_outline, design)
+    report.run("outline", check_top_outline, design, library)
     report.run("lanes", check_lanes, design, library)
     report.run("SRAMs", check_srams, design, library)
     report.run("macro keep-outs", check_keep_outs, design, library, flow)

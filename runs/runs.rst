@@ -1,0 +1,33 @@
+.. ============================================================================
+.. runs.rst : table of layout and verification runs
+.. ============================================================================
+
+=======================
+Ventotene-GPE run table
+=======================
+
+1. Runs
+=======
+
+Every run that decided something is listed below, with the commit it ran on
+and its record. Slack is at the SS corner with 5% OCV and 28 ps setup
+uncertainty. Before the clock tree, clocks are ideal and wires are estimated
+from placement, so these figures are estimates of the routed result.
+
+.. csv-table::
+   :header: "Run", "Commit", "Level, stage", "Cells", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Record"
+
+   "R01", "4ac0acc", "tile, synthesis", "12,636 to 13,241", "", "", "", "", "", "`r01_tile_depth.rst`_"
+   "R02", "4ac0acc", "tile, placement", "15,248", "-19.3", "-160.0", "not run", "0.099", "not run", "`r02_tile_strap.rst`_"
+   "R03", "e16439e", "tile, placement", "15,350", "+35.9", "0.0", "not run", "0.099", "not run", "`r02_tile_strap.rst`_"
+   "R04", "4663c1d", "top, global placement", "14,567 own", "+41.2", "0.0", "not run", "0.099", "not run", "`r04_top_handshake_pins.rst`_"
+   "R05", "96a3299", "sign-off bench, mutants", "", "", "", "", "", "", "`r05_bench.rst`_"
+
+Area: the placed tile covers 2,766 um\ :sup:`2` of core (67.608 x 42.120 um
+die, after R02's 67.554 um) at 72.6% utilization after scan swap and port buffers (R03). The top's
+die is 121.392 x 402.570 um (R04).
+
+.. _r01_tile_depth.rst: r01_tile_depth.rst
+.. _r02_tile_strap.rst: r02_tile_strap.rst
+.. _r04_top_handshake_pins.rst: r04_top_handshake_pins.rst
+.. _r05_bench.rst: r05_bench.rst
