@@ -51,7 +51,7 @@ an estimate with ideal clocks and placement wires.
 | Slice registers within 2 um | ≥ 95% after routing | 100% after placement | R03, e16439e |
 | Static IR drop | 3% per rail | not run | |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | R05, 96a3299 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.7% branches | sign-off coverage check, 96a3299 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.7% branches | sign-off coverage check, 3760db7 |
 
 Size and outline. MUL_STAGES is 6, the depth nearest the planned 26,000 cells
 a tile (R01). The synthesized tile has 14,032 cells and the top's own logic
