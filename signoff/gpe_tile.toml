@@ -107,3 +107,32 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are swapped in after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Every word is canonical, below p < 2^31, so bit 31 of each half is always 0
+# and the multipliers register only bits 30:0 of each operand. The read and
+# exchange registers therefore have no reader for those bits.
+[[allow]]
+what   = "unread_input"
+names  = ["pair_rdata[63]", "prefix_rdata[31]", "exch_in_l1[63]",
+          "exch_in_l2[31]", "exch_in_l2[63]", "exch_in_l3[31]", "exch_in_l3[63]"]
+reason = "bit 31 of a canonical word is always 0, and the multipliers register only bits 30:0 of each operand"
+
+# The pair word keeps n (bits 31:0) beside d in the SRAM, but the backward
+# pass reads back only d.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "pair_rdata[0]", "pair_rdata[1]", "pair_rdata[2]", "pair_rdata[3]",
+  "pair_rdata[4]", "pair_rdata[5]", "pair_rdata[6]", "pair_rdata[7]",
+  "pair_rdata[8]", "pair_rdata[9]", "pair_rdata[10]", "pair_rdata[11]",
+  "pair_rdata[12]", "pair_rdata[13]", "pair_rdata[14]", "pair_rdata[15]",
+  "pair_rdata[16]", "pair_rdata[17]", "pair_rdata[18]", "pair_rdata[19]",
+  "pair_rdata[20]", "pair_rdata[21]", "pair_rdata[22]", "pair_rdata[23]",
+  "pair_rdata[24]", "pair_rdata[25]", "pair_rdata[26]", "pair_rdata[27]",
+  "pair_rdata[28]", "pair_rdata[29]", "pair_rdata[30]", "pair_rdata[31]"
+]
+reason = "the backward pass reads only d, the upper half of the pair word"

@@ -127,6 +127,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     -location [list [expr {($chain + 0.75) * $quarter}] 0] -force_to_die_boundary
 }
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+# M5 pins on the north and south edges keep clear of the M5 supply straps of
+# the grid stage (a VDD and VSS pair every 8.1 um from 2.7 um, 0.312 um
+# wide), which run to the die edge. Pins packed right beside a pair left the
+# router spacing and short markers that it could not clear. The free stretch
+# between two exclusions (6.8 um) still holds a 65-pin exchange group.
+set strap_exclusions {}
+for {set strap 2.7} {$strap < $die_width} {set strap [expr {$strap + 8.1}]} {
+  set begin [format %.3f [expr {max(0.0, $strap - 0.3)}]]
+  set end   [format %.3f [expr {min($die_width, $strap + 1.0)}]]
+  lappend strap_exclusions -exclude top:$begin-$end -exclude bottom:$begin-$end
+}
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks \
+  {*}$strap_exclusions
 
 save_stage

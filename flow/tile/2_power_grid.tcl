@@ -27,10 +27,12 @@ define_pdn_grid -name tile_grid -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile_grid -layer M2 -width 0.018 -followpins
 
-# Upright M5 straps every 10.8 um and M6 straps every 5.4 um, which keeps the
-# tile's own drop well under its 0.5% share.
+# Upright M5 straps every 8.1 um and M6 straps every 5.4 um. With M5 every
+# 10.8 um the rails between straps gave 0.54% of static drop at the clock
+# root, over the tile's 0.5% share. The floorplan keeps M5 pins clear of
+# these straps, so the two stages must agree on pitch and offset.
 add_pdn_stripe -grid tile_grid -layer M5 -width 0.12 -spacing 0.072 \
-  -pitch 10.8 -offset 2.7 -extend_to_boundary
+  -pitch 8.1 -offset 2.7 -extend_to_boundary
 add_pdn_stripe -grid tile_grid -layer M6 -width 0.288 -spacing 0.096 \
   -pitch 5.4 -offset 1.35 -extend_to_boundary
 
