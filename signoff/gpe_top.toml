@@ -2,7 +2,7 @@
 # gpe_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/gpe_top.limits.toml"
+include  = ["signoff/gpe_top.limits.toml", "flow/top/bump_sources.toml"]
 design   = "designs/gpe_top.json"
 patience = 4
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# 1_floorplan.tcl : top outline, lanes and macro placement
+# 1_floorplan.tcl : top outline, lanes, macros and scan flops
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common stage.tcl]
@@ -225,6 +225,46 @@ foreach layer_name {M4 M5} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# Every own flop of the top becomes the SDFH twin of its drive and threshold
+# under the same name: D, CLK and QN keep their nets, SE joins scan_en, and
+# SI stays open until the chains are stitched after global placement.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swaps {}
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $cell -> drive threshold]} {
+    set twin [$db findMaster "SDFHx${drive}_ASAP7_75t_$threshold"]
+    if {$twin eq "NULL"} {
+      utl::error FLW 16 "no scan twin for $cell"
+    }
+    lappend swaps [list $inst $twin]
+  } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $cell]} {
+    utl::error FLW 17 "[$inst getName] is a $cell, which has no scan twin"
+  }
+}
+
+foreach swap $swaps {
+  lassign $swap inst twin
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+}
+puts "scan swap: [llength $swaps] flops"
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
@@ -236,6 +276,7 @@ lappend lines [format "lane         %.3f um tall, pitch %.3f um" $lane_height $l
 lappend lines [format "channel      %.3f um" $channel]
 lappend lines [format "south margin %.3f um" [expr {$lane_base - $core_margin_y}]]
 lappend lines [format "north band   %.3f um" [expr {$core_top - $lanes_top}]]
+lappend lines [format "scan flops   %d" [llength $swaps]]
 lappend lines [format "columns      feeder %.3f, pair gap %.3f, prefix gap %.3f, collector %.3f um" \
   [expr {$pair_x - $core_margin_x}] [expr {$tile_x - $pair_x - $pair_width}] \
   [expr {$prefix_x - $tile_x - $tile_width}] [expr {$core_right - $prefix_x - $prefix_width}]]

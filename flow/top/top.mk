@@ -11,9 +11,10 @@ TOP_FLOW  := flow/top
 TOP_RTL ?= rtl/gpe_pkg.sv $(filter-out rtl/gpe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC ?= constraints/gpe_top_flow.sdc
 
-# The tile's abstract and slow timing view from the tile flow
-TOP_TILE_LEF ?= $(BUILD)/tile/views/gpe_tile.lef
-TOP_TILE_LIB ?= $(BUILD)/tile/views/gpe_tile_SS.lib
+# The tile's abstract and timing views from the tile flow
+TOP_TILE_LEF    ?= $(BUILD)/tile/views/gpe_tile.lef
+TOP_TILE_LIB    ?= $(BUILD)/tile/views/gpe_tile_SS.lib
+TOP_TILE_LIB_FF ?= $(BUILD)/tile/views/gpe_tile_FF.lib
 
 TOP_STAMPS  := $(TOP_BUILD)/stamps
 TOP_LOGS    := $(TOP_BUILD)/logs
@@ -23,19 +24,23 @@ TOP_NETLIST := $(TOP_BUILD)/synth/netlist.v
 TOP_LIBS := $(LIBS_SS_MAIN) $(TOP_TILE_LIB) $(SRAM_LIBS)
 TOP_LEFS := $(SRAM_LEFS) $(TOP_TILE_LEF)
 
-TOP_STAGE_COMMON := flow/common/stage.tcl flow/common/common.mk $(TOP_FLOW)/top.mk \
+TOP_STAGE_COMMON := flow/common/stage.tcl flow/common/common.mk \
                     $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 TOP_STAGE_VARS    = $(call kit_vars,$(TOP_LIBS),$(TOP_LEFS)) STAGE_SDC='$(TOP_SDC)' \
                     STAGE_REPORTS='$(TOP_REPORTS)'
 
 OPENROAD ?= openroad
 
-.PHONY: top-synth top-floorplan top-gpl top-bump-sources
+.PHONY: top-synth top-floorplan top-gpl top-bump-sources top-scan top-cts top-route top-final
 
 top-synth:        $(TOP_NETLIST)
 top-floorplan:    $(TOP_BUILD)/4_power_grid.odb
 top-gpl:          $(TOP_BUILD)/5_global_place.odb $(TOP_BUILD)/top_gpl.png
 top-bump-sources: $(TOP_FLOW)/bump_sources.toml
+top-scan:         $(TOP_BUILD)/6_scan_stitch.odb
+top-cts:          $(TOP_BUILD)/7_clock_tree.odb
+top-route:        $(TOP_BUILD)/9_detail_route.odb
+top-final:        $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/top_final.png
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -62,9 +67,10 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 # ----------------------------------------------------------------------------
 
 # $(call top_stage,NAME,PREVIOUS NAME,EXTRA INPUTS,EXTRA VARIABLES)
-# Runs $(TOP_FLOW)/NAME.tcl on the database of the previous stage.
+# Runs $(TOP_FLOW)/NAME.tcl on the database of the previous stage. Its stamp
+# holds the stage's variables too, so a changed library list redoes it.
 define top_stage
-$(call stamp_rule,$(TOP_STAMPS)/$(1).sha,$(TOP_FLOW)/$(1).tcl $(TOP_STAGE_COMMON) $(TOP_STAMPS)/$(2).sha $(3))
+$(call stamp_rule,$(TOP_STAMPS)/$(1).sha,$(TOP_FLOW)/$(1).tcl $(TOP_STAGE_COMMON) $(TOP_STAMPS)/$(2).sha $(3),$(subst ',,$(TOP_STAGE_VARS) $(4)))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).sha | $(TOP_BUILD)/$(2).odb
 	@echo "top: $(1)"
@@ -73,7 +79,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1).sha | $(TOP_BUILD)/$(2).odb
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(TOP_LOGS)/$(1).runtime
 endef
 
-$(eval $(call stamp_rule,$(TOP_STAMPS)/1_floorplan.sha,$(TOP_FLOW)/1_floorplan.tcl $(TOP_STAGE_COMMON) $(TOP_NETLIST)))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/1_floorplan.sha,$(TOP_FLOW)/1_floorplan.tcl $(TOP_STAGE_COMMON) $(TOP_NETLIST),$(subst ',,$(TOP_STAGE_VARS))))
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMPS)/1_floorplan.sha
 	@echo "top: 1_floorplan"
@@ -85,6 +91,21 @@ $(eval $(call top_stage,2_pins,1_floorplan))
 $(eval $(call top_stage,3_taps,2_pins))
 $(eval $(call top_stage,4_power_grid,3_taps))
 $(eval $(call top_stage,5_global_place,4_power_grid))
+$(eval $(call top_stage,6_scan_stitch,5_global_place))
+
+# The shift simulation reads the stitched netlist (scan-top).
+$(TOP_BUILD)/6_scan_stitch.v: $(TOP_BUILD)/6_scan_stitch.odb ;
+
+# From the clock tree on, every stage times the slow and the fast corner.
+TOP_CORNER_VARS = CORNER_LIBS_SS='$(LIBS_SS_MAIN) $(TOP_TILE_LIB) $(SRAM_LIBS)' \
+                  CORNER_LIBS_FF='$(call asap7_libs,FF,LVT) $(call asap7_libs,FF,RVT) $(TOP_TILE_LIB_FF) $(SRAM_LIBS)' \
+                  TILE_LIB_SS='$(TOP_TILE_LIB)' TILE_LIB_FF='$(TOP_TILE_LIB_FF)' \
+                  KIT_RC_RULES='$(ASAP7_RC_RULES)'
+TOP_CORNER_INPUTS = $(TOP_FLOW)/corners.tcl $(TOP_TILE_LIB_FF)
+
+$(eval $(call top_stage,7_clock_tree,6_scan_stitch,$(TOP_CORNER_INPUTS),$(TOP_CORNER_VARS)))
+$(eval $(call top_stage,8_global_route,7_clock_tree,$(TOP_CORNER_INPUTS),$(TOP_CORNER_VARS)))
+$(eval $(call top_stage,9_detail_route,8_global_route,$(TOP_CORNER_INPUTS),$(TOP_CORNER_VARS)))
 
 # ----------------------------------------------------------------------------
 # Bump feed points
@@ -106,3 +127,84 @@ $(TOP_BUILD)/top_gpl.png: $(TOP_BUILD)/5_global_place.odb $(TOP_FLOW)/picture.tc
 	  $(call kit_vars,,$(TOP_LEFS)) \
 	  $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Final database, netlist, parasitics
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp_rule,$(TOP_STAMPS)/final.sha,$(TOP_FLOW)/10_final.tcl $(TOP_STAGE_COMMON) $(TOP_STAMPS)/9_detail_route.sha $(TOP_CORNER_INPUTS),$(subst ',,$(TOP_STAGE_VARS) $(TOP_CORNER_VARS))))
+
+$(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final.sha | $(TOP_BUILD)/9_detail_route.odb
+	@echo "top: 10_final"
+	@start=$$(date +%s); \
+	$(call stage_run,$(TOP_FLOW)/10_final.tcl,$(TOP_LOGS)/10_final.log,$(TOP_STAGE_VARS) STAGE_IN='$(TOP_BUILD)/9_detail_route.odb' STAGE_OUT='$@' $(TOP_CORNER_VARS)); \
+	echo "10_final $$(( $$(date +%s) - start )) s" > $(TOP_LOGS)/10_final.runtime
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# Streamed by KLayout from the DEF with the platform's layer map. The cell
+# and tile layouts are read where they lie. The kit has no layout of the
+# SRAMs, so they stay empty cells, as the sign-off decks take them.
+TOP_TILE_GDS ?= $(BUILD)/tile/views/gpe_tile.gds
+TOP_CELL_GDS := $(addprefix $(ASAP7_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
+KLAYOUT      ?= klayout
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_FLOW)/gds.py $(TOP_TILE_GDS)
+	@echo "top: GDS"
+	@$(KLAYOUT) -zz -r $(TOP_FLOW)/gds.py \
+	  -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TOP_TILE_LEF))" \
+	  -rd def_file=$(abspath $(TOP_BUILD)/final.def) \
+	  -rd gds_files="$(abspath $(TOP_CELL_GDS) $(TOP_TILE_GDS))" \
+	  -rd empty_cells='fakeram.*' \
+	  -rd out_file=$(abspath $@) > $(TOP_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(TOP_LOGS)/gds.log
+
+# ----------------------------------------------------------------------------
+# Picture of the final top
+# ----------------------------------------------------------------------------
+
+# 0.5 um a pixel gives about 800 pixels over the die's height. The signal
+# layers are shown, the supply layers above them are not.
+$(TOP_BUILD)/top_final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
+	@echo "top: final picture"
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(TOP_BUILD)/final.def' PICTURE='$@' PICTURE_RESOLUTION=0.5 \
+	  PICTURE_LAYERS='M2 M3 M4 M5 M6 M7' \
+	  $(call kit_vars,,$(TOP_LEFS)) \
+	  $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_LOGS)/picture_final.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/picture_final.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+# The routed top and the routed tile's netlist and parasitics, read under
+# each tile instance, in both modes at SS and FF. Any negative slack fails.
+# The timer is sta: the layout tool reads a block's parasitics under its
+# instance only in a linked hierarchy, and then finds no such instance.
+TILE_FINAL_NETLIST ?= $(BUILD)/tile/final.v
+TILE_FINAL_SPEF    ?= $(BUILD)/tile/final
+FLAT_MODES         := func shift
+STA                ?= sta
+
+FLAT_VARS = CORNER_LIBS_SS='$(LIBS_SS) $(SRAM_LIBS)' CORNER_LIBS_FF='$(LIBS_FF) $(SRAM_LIBS)' \
+  TOP_NETLIST='$(TOP_BUILD)/final.v' TOP_SPEF_SS='$(TOP_BUILD)/final_SS.spef' TOP_SPEF_FF='$(TOP_BUILD)/final_FF.spef' \
+  TILE_NETLIST='$(TILE_FINAL_NETLIST)' TILE_SPEF_SS='$(TILE_FINAL_SPEF)_SS.spef' TILE_SPEF_FF='$(TILE_FINAL_SPEF)_FF.spef' \
+  STAGE_REPORTS='$(TOP_REPORTS)'
+
+.PHONY: top-flat-timing
+top-flat-timing: $(TOP_BUILD)/final.odb
+	@mkdir -p $(TOP_LOGS); status=0; \
+	for mode in $(FLAT_MODES); do \
+	  env $(FLAT_VARS) FLAT_MODE=$$mode FLAT_SDC=constraints/gpe_top_$$mode.sdc \
+	    $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit $(TOP_FLOW)/flat_timing.tcl \
+	    > $(TOP_LOGS)/flat_timing_$$mode.log 2>&1 || status=1; \
+	  grep -E '^flat |^Error|^\[ERROR' $(TOP_LOGS)/flat_timing_$$mode.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "top-flat-timing: FAIL"; exit 1; fi; \
+	echo "top-flat-timing: PASS"

@@ -1,0 +1,253 @@
+# ============================================================================
+# 7_clock_tree.tcl : clock trees, early SRAM clocks and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+load_stage_corners
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+set_dont_use {
+  DFFHQx4_*
+  DFFLQ*
+  DFFASRHQN*
+  DHLx*
+  DLLx*
+  ICG*
+  *xp33_ASAP7*
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on
+# M5 to M7 and M5 has 19, so the tree is built for M5.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on the tiles' macro tree, clocked
+# well before the tile registers. They are taken off here and hung on the
+# finished tree at a fixed offset below.
+set tiles [tiles_by_lane $block]
+set srams {}
+dict for {lane tile} $tiles {
+  foreach sram [lane_srams $block $tile] {
+    set clock_pin [$sram findITerm clk]
+    set clock_net [$clock_pin getNet]
+    if {$clock_net eq "NULL"} {
+      utl::error FLW 83 "[$sram getName] has no clock"
+    }
+    $clock_pin disconnect
+    lappend srams [list $lane $sram]
+  }
+}
+puts "clock tree: [llength $srams] SRAM clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The tile clock pins are sinks with the tile's insertion delay from its
+# timing view, so the top's registers are balanced to the tile registers.
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 25
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin gets a buffer of its own, fed from an ungated clk tree
+# net, so that the pin is clocked 90 ps before the tile registers of its
+# lane at the slow corner. The window is 80 to 100 ps: the SRAM input hold
+# bounds it below, the hold of the read data into the tile above. The final
+# sizing after the detailed route aims at 90 ps.
+#
+# The taps are tuned 10 ps earlier here, at 100 ps. The routed branches can
+# come out later than estimated, and the final sizing can slow a buffer down
+# more easily than speed it up.
+set sram_tune_offset 100.0
+set sram_cells       {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                      BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+set sram_taps        4
+
+# The taps whose arrival, plus a buffer of about 18 ps and a wire priced
+# at 0.25 ps/um, come nearest the aim. The price keeps the branches short,
+# whose routed delay the estimate foretells worst.
+proc nearest_taps {taps aim x y dbu count} {
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap net arrival tx ty
+    set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
+    lappend ranked [list [expr {abs($arrival + 18.0 - $aim) + 0.25 * $distance}] $net]
+  }
+  set nets {}
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {
+    lappend nets [lindex $item 1]
+  }
+  return $nets
+}
+
+# Every pairing of a near tap, a buffer cell and a place for the buffer (at
+# the tap's driver, where it drives the long wire, or at the SRAM pin) is
+# timed, and the one whose pin arrival is nearest the aim is kept. Long
+# branches are slower than the ranking assumes, so its aim is moved by the
+# error left after the first round.
+proc tune_sram_clock {block sram buffer taps aim} {
+  set dbu [$block getDefUnits]
+  set box [[$sram findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set input [$buffer findITerm A]
+  set best ""
+  set tried {}
+  set ranking_aim $aim
+  for {set round 0} {$round < 2} {incr round} {
+    foreach net [nearest_taps $taps $ranking_aim $x $y $dbu $::sram_taps] {
+      if {[dict exists $tried $net]} {
+        continue
+      }
+      dict set tried $net 1
+      $input disconnect
+      $input connect $net
+      set driver_box ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver_box [[$iterm getInst] getBBox]
+        }
+      }
+      set places [list [list $x $y]]
+      if {$driver_box ne ""} {
+        lappend places [list [$driver_box xMin] [$driver_box yMin]]
+      }
+      foreach place $places {
+        $buffer setLocation {*}$place
+        foreach cell $::sram_cells {
+          replace_cell [get_cells [$buffer getName]] $cell
+          estimate_parasitics -placement
+          set error [expr {[clock_arrival [sta_pin $sram clk] SS] - $aim}]
+          if {$best eq "" || abs($error) < abs([lindex $best 3])} {
+            set best [list $net $place $cell $error]
+          }
+        }
+      }
+    }
+    if {abs([lindex $best 3]) <= 3.0} {
+      break
+    }
+    set ranking_aim [expr {$ranking_aim - [lindex $best 3]}]
+  }
+  lassign $best net place cell error
+  $input disconnect
+  $input connect $net
+  $buffer setLocation {*}$place
+  replace_cell [get_cells [$buffer getName]] $cell
+  return $error
+}
+
+proc tune_sram_clocks {block srams tiles buffers} {
+  foreach buffer $buffers {
+    unset_dont_touch [get_cells [$buffer getName]]
+  }
+  set taps [clock_tree_taps $block]
+  set errors {}
+  foreach entry $srams buffer $buffers {
+    lassign $entry lane sram
+    set aim [expr {[tile_register_arrival [dict get $tiles $lane] SS] - $::sram_tune_offset}]
+    set error [expr {[clock_arrival [sta_pin $sram clk] SS] - $aim}]
+    if {abs($error) > 4.0} {
+      set error [tune_sram_clock $block $sram $buffer $taps $aim]
+    }
+    lappend errors [format %.1f $error]
+  }
+  foreach buffer $buffers {
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+  estimate_parasitics -placement
+  puts "clock tree: [llength $taps] taps, SRAM clock errors at SS [join $errors { }] ps"
+}
+
+# A buffer at each SRAM clock pin, fed from the tile's clock net for a start
+set sram_buffers {}
+foreach entry $srams {
+  lassign $entry lane sram
+  set tile [dict get $tiles $lane]
+  set clock_pin [$sram findITerm clk]
+  $clock_pin connect [[$tile findITerm clk] getNet]
+  set box [$clock_pin getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set name "sram_clock_[string map {\\ "" [ "" ] "" . _} [$sram getName]]"
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [sta_pin $sram clk]] \
+    -buffer_name $name -net_name ${name}_net -location $location]
+  lappend sram_buffers [$block findInst [get_full_name $buffer]]
+}
+estimate_parasitics -placement
+tune_sram_clocks $block $srams $tiles $sram_buffers
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree
+# ----------------------------------------------------------------------------
+
+reload_constraints
+estimate_parasitics -placement
+
+report_sram_offsets $srams $tiles clock_tree_sram_offsets.txt
+report_balance $tiles clock_tree_balance.txt
+report_clock_skew > [report_file clock_tree_skew.rpt]
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+repair_design
+
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin 0
+set cells_after_setup [llength [$block getInsts]]
+
+# The margin covers the few ps that hold inside a tile reads worse in flat
+# timing than through its view.
+repair_timing -hold -hold_margin 10
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_after_setup}]
+puts "clock tree: setup repair added [expr {$cells_after_setup - $cells_before}] cells, hold repair $hold_buffers"
+
+detailed_placement
+optimize_mirroring
+
+# Repair and legalization move the tree a little, so the SRAM clocks are
+# tuned again, and hold is repaired once more on the final taps.
+estimate_parasitics -placement
+tune_sram_clocks $block $srams $tiles $sram_buffers
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin 10
+incr hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_sram_offsets $srams $tiles clock_tree_sram_offsets.txt
+report_balance $tiles clock_tree_balance.txt
+report_clock_skew > [report_file clock_tree_skew.rpt]
+
+report_stage_timing clock_tree
+corner_summary clock_tree
+report_checks -path_delay min -group_path_count 5 -format end > [report_file clock_tree.hold_end.rpt]
+set channel [open [report_file clock_tree_summary.txt] w]
+puts $channel "hold buffers $hold_buffers"
+close $channel
+puts "clock tree: hold buffers $hold_buffers"
+
+save_stage

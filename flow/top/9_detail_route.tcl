@@ -1,0 +1,96 @@
+# ============================================================================
+# 9_detail_route.tcl : detailed routing on M2 to M7
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+load_stage_corners 1
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# The guides come with the database of the global route.
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc [report_file detail_route_drc.rpt] \
+  -droute_end_iter 64 \
+  -verbose 1
+
+# ----------------------------------------------------------------------------
+# SRAM clock buffers on extracted wires
+# ----------------------------------------------------------------------------
+
+# The SRAM clocks were tuned on estimates, and their branches are long, so
+# the routed offsets can leave the 80 to 100 ps window. The buffers are
+# sized again on extracted parasitics, their nets routed again, and the
+# round repeated until none changes.
+set block [ord::get_db_block]
+set spef  [file rootname [stage_env STAGE_OUT]]_sram.spef
+set sram_cells {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+}
+for {set round 0} {$round < 3} {incr round} {
+  extract_parasitics -ext_model_file [stage_env KIT_RC_RULES]
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+  set changed [resize_sram_buffers $block [tiles_by_lane $block] 90.0 $sram_cells]
+  if {[llength $changed] == 0} {
+    break
+  }
+  global_route -start_incremental
+  detailed_placement
+  set nets {}
+  foreach buffer $changed {
+    foreach iterm [$buffer getITerms] {
+      lappend nets [$iterm getNet]
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc [report_file detail_route_drc.rpt] \
+    -verbose 1
+}
+file delete $spef
+
+# Extraction drops the router's patches, so the route is checked and
+# mended once more.
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc [report_file detail_route_drc.rpt] \
+  -verbose 1
+
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set violations 0
+if {[file exists [report_file detail_route_drc.rpt]]} {
+  set channel [open [report_file detail_route_drc.rpt] r]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $channel
+}
+puts "detail route: $violations violations left"
+
+save_stage
