@@ -82,10 +82,13 @@ set_output_delay {*}$fabric -min 0    $ahb_outputs
 # with the tester's margin.
 set_input_delay {*}$core -max 2000 [get_ports scan_en]
 set_input_delay {*}$core -min 0    [get_ports scan_en]
-# Five clk cycles at the tester's rate, and several fclk cycles for the
-# fclk flops. Hold stays on the launching edge.
-set_multicycle_path -setup 5 -from [get_ports scan_en]
-set_multicycle_path -hold  4 -from [get_ports scan_en]
+# Five clk cycles at the tester's rate. Hold stays on the launching edge.
+set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -hold  4 -from [get_ports scan_en] -to [get_clocks clk]
+# clk and fclk share no period, so a multicycle cannot give the fclk flops
+# their two fclk cycles: bound the path instead, with no hold relation.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fclk]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks fclk]
 
 # Chains 0 to 31 run on clk and chain 32 on fclk.
 set core_in_names  {}
@@ -140,16 +143,18 @@ set_false_path -hold -from $reset_ports
 # The two clocks are asynchronous. Each crossing enters the first stage of a
 # two-flop synchronizer or the held word of a four-phase handshake, whose
 # request is synchronized first. Bound each to one clk period so that the
-# word is settled before the synchronized request reaches it.
+# word is settled before the synchronized request reaches it. Only the data
+# pins are bound: scan_en reaches the scan-enable pins from clk's port budget.
 set into_core [get_cells -hierarchical {
   *u_pending_sync*stage1*
   *u_config_cdc*u_request_sync*stage1*
   *u_config_cdc*dst_data*
   *u_report_cdc*u_acknowledge_sync*stage1*
 }]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks fclk] -to $into_core
+set into_core_data [get_pins -of_objects $into_core -filter "name == D"]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks fclk] -to $into_core_data
 # No hold relation across asynchronous clocks.
-set_false_path -hold -from [get_clocks fclk] -to $into_core
+set_false_path -hold -from [get_clocks fclk] -to $into_core_data
 
 # Same scheme from clk to fclk.
 set into_fabric [get_cells -hierarchical {
@@ -159,6 +164,7 @@ set into_fabric [get_cells -hierarchical {
   *u_report_cdc*dst_data*
   *u_config_cdc*u_acknowledge_sync*stage1*
 }]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $into_fabric
+set into_fabric_data [get_pins -of_objects $into_fabric -filter "name == D"]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to $into_fabric_data
 # No hold relation across asynchronous clocks.
-set_false_path -hold -from [get_clocks clk] -to $into_fabric
+set_false_path -hold -from [get_clocks clk] -to $into_fabric_data

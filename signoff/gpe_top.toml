@@ -126,12 +126,6 @@ modes  = ["func"]
 reason = "asynchronous reset ports, each sampled by its own two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "frst_n"]
-modes  = ["shift"]
-reason = "scan_en = 1 selects the scan input of the reset synchronizers, which then shift with their own chain"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = [
   "u_config_cdc.request*",
@@ -157,3 +151,8 @@ reason = "held words of the four-phase handshakes, stable while request or ackno
 what   = "unread_input"
 names  = ["hburst", "hprot"]
 reason = "AHB-Lite sideband that the register block ignores, since every register is a single word without protection levels"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the register block treats SEQ and NONSEQ alike, so only htrans[1] (a transfer, not IDLE or BUSY) is read"

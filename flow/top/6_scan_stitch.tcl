@@ -238,26 +238,34 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set parts [cut_units [lsort -integer -index 0 [lindex $bands $lane]] 4]
   for {set k 0} {$k < 4} {incr k} {
     set chain [expr {4 * $lane + $k}]
-    set tile_input [$tile findITerm "scan_in\[$k\]"]
-    set net_in [$tile_input getNet]
-    if {$net_in eq "NULL"} {
-      set net_in [port_net $block "scan_in\[$chain\]"]
-    }
-    lassign [pin_location $tile_input] x y
-    set flops [order_from_end [lindex $parts $k] $x $y]
 
-    # The port's net now enters the first flop, and the last flop's output
-    # enters the tile's chain.
-    $tile_input disconnect
-    set last [thread_chain $block $flops $net_in]
-    $tile_input connect $last
-
+    # The port still drives the tile's chain, as in the RTL, so that the
+    # tile's inputs stay those of the synthesized netlist. The top's flops
+    # follow the tile, between its scan_out and the port's output buffer.
     set tile_output [$tile findITerm "scan_out\[$k\]"]
-    if {[$tile_output getNet] eq "NULL"} {
+    set tile_net [$tile_output getNet]
+    if {$tile_net eq "NULL"} {
       utl::error FLW 72 "scan_out\[$k\] of [$tile getName] is open"
     }
+    set port_loads {}
+    foreach iterm [$tile_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend port_loads $iterm
+      }
+    }
+    if {[llength $port_loads] != 1 || [llength [$tile_net getBTerms]] != 0} {
+      utl::error FLW 73 "scan_out\[$k\] of [$tile getName] must drive the port buffer alone"
+    }
+    set port_buffer [lindex $port_loads 0]
+    lassign [pin_location $port_buffer] x y
+    set flops [order_from_end [lindex $parts $k] $x $y]
+
+    $port_buffer disconnect
+    set last [thread_chain $block $flops $tile_net]
+    $port_buffer connect $last
+
     lappend shares [llength $flops]
-    lappend lengths "$chain:[llength $flops]+tile"
+    lappend lengths "$chain:tile+[llength $flops]"
   }
 }
 
