@@ -32,9 +32,9 @@ ci: ci-model ci-function tile-gpl tile-equivalence ci-early ci-checks
 ci-model:
 	@$(PYTHON) model/test_gpe_model.py
 
-# Sources, bench and mutants; the tile's bench is the top's, seen at tile 0
+# Sources, bench, mutants and coverage; the tile's bench is the top's, seen at tile 0
 ci-function:
-	signoff run signoff/gpe_top.toml --only lock,design,bench,mutants --out $(CI_BUILD)/function_top
+	signoff run signoff/gpe_top.toml --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/function_top
 	signoff run signoff/gpe_tile.toml --only lock,design,bench --out $(CI_BUILD)/function_tile
 
 # Constraints and taps of the placed tile and the placed top
@@ -48,6 +48,46 @@ ci-checks: tile-place tile-views top-gpl
 	$(MAKE) --no-print-directory check-slvt check-slvt-selftest slice-figure-selftest
 	$(MAKE) --no-print-directory scan-tile scan-selftest
 	$(MAKE) --no-print-directory fourstate fourstate-selftest
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+
+# Rebuilds both levels to GDS, then runs the sign-off command on the tile and
+# the top, one whole run at a time, and the project's own checks on the
+# layouts. Every step runs; the target fails if any of them failed.
+SIGNOFF_CHECKS := check-slvt fpcheck-tile fpcheck-top scan-tile scan-top \
+                  fourstate top-flat-timing slice-figure-routed
+
+signoff: tile-final tile-views top-final
+	@status=0; \
+	signoff run signoff/gpe_tile.toml || status=1; \
+	signoff run signoff/gpe_top.toml || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: tile-final tile-views top-final
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/gpe_tile $(HANDOFF)/gpe_top $(HANDOFF)/slices
+	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(HANDOFF)/gpe_tile/
+	cp $(TILE_BUILD)/final_SS.spef $(TILE_BUILD)/final_FF.spef $(HANDOFF)/gpe_tile/
+	cp $(TILE_BUILD)/views/gpe_tile.lef $(TILE_BUILD)/views/gpe_tile_SS.lib $(TILE_BUILD)/views/gpe_tile_FF.lib $(HANDOFF)/gpe_tile/
+	cp constraints/gpe_tile_func.sdc constraints/gpe_tile_shift.sdc $(HANDOFF)/gpe_tile/
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(HANDOFF)/gpe_top/
+	cp $(TOP_BUILD)/final_SS.spef $(TOP_BUILD)/final_FF.spef $(HANDOFF)/gpe_top/
+	cp constraints/gpe_top_func.sdc constraints/gpe_top_shift.sdc $(HANDOFF)/gpe_top/
+	cp flow/tile/4_slices.tcl flow/tile/make_slice_map.py flow/tile/slice_map.csv $(HANDOFF)/slices/
+	cp -r runs $(HANDOFF)/runs
+	@echo "handoff: views in $(HANDOFF)"
 
 clean:
 	rm -rf $(BUILD)/*

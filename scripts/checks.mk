@@ -147,3 +147,9 @@ slice-figure-selftest:
 	  echo "slice-figure-selftest FAIL: exit status $$status, expected 1"; \
 	  exit 1; \
 	fi
+
+.PHONY: slice-figure-routed
+
+# At least 95% of the slice registers within 2 um of their sites after routing
+slice-figure-routed:
+	@$(PYTHON) scripts/slice_figure.py $(TILE_BUILD)/final.def flow/tile/slice_map.csv
