@@ -59,7 +59,7 @@ ci-checks: tile-place tile-views top-gpl
 SIGNOFF_CHECKS := check-slvt fpcheck-tile fpcheck-top scan-tile scan-top \
                   fourstate top-flat-timing slice-figure-routed
 
-signoff: tile-final tile-views top-final
+signoff: tile-final tile-views top-final top-views
 	@status=0; \
 	signoff run signoff/gpe_tile.toml || status=1; \
 	signoff run signoff/gpe_top.toml || status=1; \
@@ -75,7 +75,7 @@ signoff: tile-final tile-views top-final
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
-handoff: tile-final tile-views top-final
+handoff: tile-final tile-views top-final top-views
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/gpe_tile $(HANDOFF)/gpe_top $(HANDOFF)/slices
 	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(HANDOFF)/gpe_tile/
@@ -84,6 +84,7 @@ handoff: tile-final tile-views top-final
 	cp constraints/gpe_tile_func.sdc constraints/gpe_tile_shift.sdc $(HANDOFF)/gpe_tile/
 	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(HANDOFF)/gpe_top/
 	cp $(TOP_BUILD)/final_SS.spef $(TOP_BUILD)/final_FF.spef $(HANDOFF)/gpe_top/
+	cp $(TOP_BUILD)/views/gpe_top.lef $(TOP_BUILD)/views/gpe_top_SS.lib $(TOP_BUILD)/views/gpe_top_FF.lib $(HANDOFF)/gpe_top/
 	cp constraints/gpe_top_func.sdc constraints/gpe_top_shift.sdc $(HANDOFF)/gpe_top/
 	cp flow/tile/4_slices.tcl flow/tile/make_slice_map.py flow/tile/slice_map.csv $(HANDOFF)/slices/
 	cp -r runs $(HANDOFF)/runs

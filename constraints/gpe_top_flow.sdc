@@ -32,7 +32,11 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the input driver, because the model
+# would count it into every arc (set GPE_TIMING_VIEWS for that session).
+if {![info exists ::env(GPE_TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -646,8 +646,18 @@ SRAM macros. The plan's 224,000 rested on 26,000 cells a tile and 16,000 for
 the top's own logic. SLVT cells are at most 28% of the cells at each level,
 measured by a project script. LVT cells are unrestricted.
 
-9. Estimates and Measured Figures
-=================================
+9. RTL Freeze
+=============
+
+The RTL and the simulation models are frozen at commit e16439e. The first
+full pass of both levels to GDS and sign-off called for no further RTL
+change: the inputs without a reader (bit 31 of canonical words, the n half
+of the pair word read back, htrans[0]) are listed in the sign-off
+configurations with their reasons. A later RTL change must cite the report,
+review finding or failing test that calls for it.
+
+10. Estimates and Measured Figures
+==================================
 
 The following figures of this specification are estimates: the power, the
 unshared clock path, the exchange hop delay, the tile insertion delay and

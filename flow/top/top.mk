@@ -208,3 +208,24 @@ top-flat-timing: $(TOP_BUILD)/final.odb
 	done; \
 	if [ $$status -ne 0 ]; then echo "top-flat-timing: FAIL"; exit 1; fi; \
 	echo "top-flat-timing: PASS"
+
+# ----------------------------------------------------------------------------
+# Views for chip integration
+# ----------------------------------------------------------------------------
+
+# From the routed top, each corner in its own session with that corner's
+# parasitics and without the input driver.
+TOP_VIEW_LIBS_SS = $(TOP_LIBS)
+TOP_VIEW_LIBS_FF = $(call asap7_libs,FF,LVT) $(call asap7_libs,FF,RVT) $(TOP_TILE_LIB_FF) $(SRAM_LIBS)
+TOP_VIEWS := $(TOP_BUILD)/views/gpe_top.lef $(TOP_BUILD)/views/gpe_top_SS.lib $(TOP_BUILD)/views/gpe_top_FF.lib
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+
+$(TOP_BUILD)/views/gpe_top.lef: $(TOP_BUILD)/final.odb $(TOP_FLOW)/views.tcl
+	@echo "top: abstract"
+	@$(call stage_run,$(TOP_FLOW)/views.tcl,$(TOP_LOGS)/views_lef.log,$(TOP_STAGE_VARS) STAGE_IN='$<' VIEW_LEF='$@')
+
+$(TOP_BUILD)/views/gpe_top_%.lib: $(TOP_BUILD)/final.odb $(TOP_FLOW)/views.tcl $(TOP_SDC)
+	@echo "top: timing view $*"
+	@$(call stage_run,$(TOP_FLOW)/views.tcl,$(TOP_LOGS)/views_$*.log,$(call kit_vars,$(TOP_VIEW_LIBS_$*),$(TOP_LEFS)) STAGE_SDC='$(TOP_SDC)' STAGE_REPORTS='$(TOP_REPORTS)' STAGE_IN='$<' GPE_TIMING_VIEWS=1 VIEW_LIB='$@' VIEW_CORNER='$*' VIEW_SPEF='$(TOP_BUILD)/final_$*.spef')

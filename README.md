@@ -9,70 +9,82 @@ rows on eight identical hardened `gpe_tile` partitions with 16 SRAMs, and
 returns eight results per beat on a 256-bit AXI4-Stream. An AHB-Lite register
 block on the fabric clock holds the seed, the batch count and the sticky flags.
 
-<img src="doc/images/gpe_top_placed.png" width="130" alt="placed gpe_top: eight lanes, tile 0 north">
+<img src="doc/images/gpe_top_routed.png" width="120" alt="routed gpe_top: eight lanes, tile 0 north">
 
-The picture is the placed top (run R04): eight lanes, each with its pair SRAM
+The picture is the routed top (run R08): eight lanes, each with its pair SRAM
 west and prefix SRAM east of the tile, and the control band along the north
 edge.
 
 ## Status
 
-Not signed off. The RTL, testbench, model, constraints and the layout flow
-through placement exist at full size for both levels. Clock trees, routing,
-GDS and the whole sign-off run are the next milestone; until then every
-unmet sign-off item stands in `signoff/pending` with its reason.
+Both levels are signed off. The whole sign-off run ended SIGNOFF PASS for
+`gpe_tile` on commit 0db3dfb (run R06) and for `gpe_top` on commit a039e69
+(run R08), and the project's own checks pass on the same layouts.
+`signoff/pending` is empty. The RTL is frozen at commit e16439e.
 
 Closed:
 - Specification, interface, integration notes and the design review table (`doc/`).
-- RTL of every unit at full size, MUL_STAGES = 6; the bench's twelve runs pass.
-- Mutants and bench in sign-off (R05); tile placed within the timing bar (R03).
-- Top placed on its floorplan through global placement (R04).
+- RTL at full size, MUL_STAGES = 6; twelve bench runs, mutants and coverage pass.
+- Both levels to GDS and SIGNOFF PASS; flat timing, scan shift through all
+  chains, slice figure, SLVT share, floorplan and four-state checks pass.
 
 Open:
-- Clock trees, routing, GDS, views and the whole sign-off run at both levels.
-- Flat timing across the hierarchy (the clock plan of the design review), IR drop, slice figure after routing.
-- Coverage in CI (from RTL freeze on).
+- About 4,800 hold buffers at the top (R08), mostly on the stream inputs,
+  the shift paths and the exchange outputs; fewer of them would save area.
+- Figures that rest on the SRAM models (typical only, derated 10%) are estimates.
 
 ## Targets and measured results
 
-Figures are from the runs in `runs/runs.rst`. Before the clock tree, slack is
-an estimate with ideal clocks and placement wires.
+Figures are from the runs in `runs/runs.rst`; slack is sign-off's, at SS for
+setup and FF for hold, with 5% OCV and 28 ps setup uncertainty.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Batch time (FIGURE batch_cycles) | ≤ 900 cycles | 818 | R05, 96a3299 |
-| Inversion after its operand | ≤ 230 cycles | 223 (assertion in the tile) | tile test, 4ac0acc |
-| Tile setup at SS, placed | WNS ≥ −47 ps (milestone) | +35.9 ps, TNS 0 | R03, e16439e |
-| Top setup at SS, placed | sign-off 0 ps | +41.2 ps, TNS 0 | R04, 4663c1d |
-| Hold, both corners | ≥ 0 | not run | |
-| SLVT share, each level | ≤ 28% | tile 0.2%, top 0.0% (synthesis) | R03, R04 |
-| Tile starting utilization | 62% | 62.0% | R03, e16439e |
-| Channels between tiles | ≤ 10 um | 6.024 um | R04, 4663c1d |
-| Slice registers within 2 um | ≥ 95% after routing | 100% after placement | R03, e16439e |
-| Static IR drop | 3% per rail | not run | |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | R05, 96a3299 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.7% branches | sign-off coverage check, 3760db7 |
+| Core clock, tile setup | ≥ 0 at 943 ps | +40.0 ps | R06, 0db3dfb |
+| Core clock, top setup | ≥ 0 at 943 ps | +25.6 ps | R08, a039e69 |
+| Hold, tile / top | ≥ 0 | +10.1 / +7.5 ps | R06 / R08 |
+| Flat timing across the hierarchy | ≥ 0 | setup +29.8 ps SS, hold +4.0 ps FF | R08 layout, `make top-flat-timing` |
+| Batch time (FIGURE batch_cycles) | ≤ 900 cycles | 818 | R08, a039e69 |
+| Inversion after its operand | ≤ 230 cycles | 223 (assertion in the tile) | tile test, e16439e |
+| SLVT share, tile / top | ≤ 28% | 0.06% / 0.00% | R06 / R08 layouts |
+| Tile starting utilization | 62% | 62.0% | R06, 0db3dfb |
+| Channels between tiles | ≤ 10 um | 6.024 um | R08, a039e69 |
+| Routing layers, tile / top | M1–M6 / M1–M7, M8–M9 power | M2–M6 / M2–M7 signals | R06 / R08 |
+| Slice registers within 2 um | ≥ 95% after routing | 99.9% (1,123 of 1,124) | R06, 0db3dfb |
+| Static IR drop, tile / top share | ≤ 0.5% / ≤ 2.5% per rail | 0.467% / 1.36% | R06 / R08 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | R08, a039e69 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.7% branches | R08, a039e69 |
+| DRC, LVS, routing violations | none beyond a stock block | 0 | R06 / R08 |
 
-Size and outline. MUL_STAGES is 6, the depth nearest the planned 26,000 cells
-a tile (R01). The synthesized tile has 14,032 cells and the top's own logic
-14,567, so all levels hold about 127,000 synthesized cells against the
-planned 224,000; the plan's size is corrected, not padded. The tile is
-67.608 x 42.120 um (156 rows) and the top die 121.392 x 402.570 um.
+Size and outline, from the frozen RTL. MUL_STAGES is 6, the depth nearest
+the planned 26,000 cells a tile (R01); the plan's size is corrected, not
+padded.
+
+| Level | Die (um) | Die area (um²) | Core (um) | Core area (um²) | Synthesized cells | Placed cells | Run |
+|---|---|---|---|---|---|---|---|
+| `gpe_tile` | 67.608 x 42.120 | 2,848 | 66.528 x 41.580 | 2,766 | 14,032 | 16,338 | R06 |
+| `gpe_top` (own logic) | 121.392 x 402.570 | 48,869 | 119.232 x 400.410 | 47,742 | 14,543 | 28,793 | R08 |
+| All levels | | | | | 126,756 | 159,497 | R08 |
+
+Power on the workload at TT is 174.6 mW, of which 169.1 mW is in the macros:
+41.2 mW for the eight tiles (each tile's own run) and the rest for the 16
+SRAMs, whose stated 6 and 4 mW each come on top of their Liberty power (R08).
 
 ## Use
 
 Tools needed: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, layout, simulation and
-equivalence tools listed in `tools/README.rst`, OpenROAD, Verilator, Yosys,
-KLayout and Python 3.11, with the ASAP7 platform under `$FLOW_HOME`.
+equivalence tools listed in `tools/README.rst`, OpenROAD, OpenSTA, Verilator,
+Yosys, KLayout and Python 3.11, with the ASAP7 platform under `$FLOW_HOME`.
 
 Test command (what CI runs): `make ci`
 
 | Command | What it does |
 |---|---|
-| `make tile` | tile synthesis, floorplan, grid, scan, slices, placement, views, equivalence |
-| `make top-gpl` | top synthesis, floorplan, pins, grid, global placement |
-| `make ci` | model self-test, sign-off lock/design/bench/mutants, tile flow with landing checks and equivalence, early sign-off of both levels, floorplan, SLVT, scan and four-state checks |
+| `make ci` | model self-test; sign-off lock, design, bench, mutants and coverage; tile flow with landing checks and equivalence; early sign-off of both levels; floorplan, SLVT, slice, scan and four-state checks with their self-tests |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off run of each, and the own checks on the layouts |
+| `make handoff` | GDS, LEF, Liberty (SS, FF), netlists, SPEF, SDC, the slice script and map, and the run records in `build/handoff/` |
+| `make tile`, `make top-final` | one level's flow |
 
 Layout: `rtl/` (one module per file), `sim/` (SRAM and clock-gate simulation
 models), `tb/`, `model/`, `constraints/`, `flow/`, `tools/`, `scripts/`,
