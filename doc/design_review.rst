@@ -40,7 +40,8 @@ where a budget or structure was unsound without a functional fault.
      - The project writes its own models of both macros (plain overwrite,
        unknown read while ce_in is low) and uses them in every simulation.
      - ``test=workload``, two batches writing different data to the same SRAM
-       addresses. Passes on RTL. The same run on the netlist is not run yet.
+       addresses. Passes on RTL, and on the synthesized and final netlists of
+       both levels in sign-off's gate-level simulation (R06, R08).
    * - DR-02
      - SEED is written and the core alone is reset. The core's copy returns
        to 1 and nothing sends it again. Row 0 gives 1 while SEED reads back
@@ -63,7 +64,10 @@ where a budget or structure was unsound without a functional fault.
        SRAM clock pins alone run early by a fixed 80 to 100 ps at SS, inside
        a window of about 35 to 180 ps, and the tile constraints state it.
      - Flat timing across the hierarchy at SS and FF after the first routed
-       top, and the top's hold buffer count in runs/. Not run yet.
+       top, and the top's hold buffer count in runs/. Flat timing passes (func
+       setup +29.8 ps at SS, hold +4.0 ps at FF). The SRAM clocks run early
+       by 82.5 to 92.7 ps at SS, and the top holds about 4,800 hold buffers
+       (R08).
    * - DR-04
      - A one-cycle output stall in the backward pass. The SRAM output
        register cannot stop, so the word in flight is overwritten, a segment
@@ -96,7 +100,8 @@ where a budget or structure was unsound without a functional fault.
        over the SRAM columns, a derived power estimate, and the limit shared
        as 2.5% top and 0.5% tile.
      - ``signoff run`` ir at the tile and top levels, with the power sources
-       of the top configuration. Not run yet.
+       of the top configuration. Passes: 0.467% in the tile (R06) and 1.36% at
+       the top (R08).
    * - DR-07
      - Tile 0 seeds its chains with the carry and also multiplies the carry
        from exch_in_l1 into its exclusive prefix. Row 0 gives SEED squared
@@ -153,7 +158,8 @@ where a budget or structure was unsound without a functional fault.
        uncertainty. The placed tile meets it with ideal clocks (tile flow,
        detailed placement: WNS +35.9 ps, TNS 0). Before the ``tile_id``
        strap was registered inside the tile, the strap's decode missed by
-       19.3 ps. Routed timing is not run yet.
+       19.3 ps. Routed, sign-off timing passes: tile +40.0 ps (R06), top
+       +25.6 ps (R08).
    * - DR-13
      - Software writes SEED, the AHB write completes, and streaming starts
        at once. The core still holds the old SEED or JOB_BATCHES and starts
@@ -227,7 +233,8 @@ given in the table.
      - The floorplan check in CI. Passes at both levels.
    * - Exchange hop in one cycle (about 745 of 915 ps on the longest hop)
      - Placed timing of the top at SS with ideal clocks (top flow, global
-       placement: WNS +41.2 ps, TNS 0). Routed timing is not run yet.
+       placement: WNS +41.2 ps, TNS 0). Routed, the top's sign-off setup slack is
+       +25.6 ps (R08).
 
 3. Verification Status
 ======================
@@ -265,15 +272,18 @@ sign-off command on the RTL
    * - Scan shift simulation on the placed tile's four chains (tests/scan)
      - Passes, chains of 566, 567, 566 and 567 flops
    * - Floorplan check in CI
-     - Tile passes 12 of 12 items. Top passes 25 of 26 and fails the die
-       size item (DR-10).
+     - Passes at both levels (tile 12 of 12 items, top 26 of 26)
    * - Equivalence of the stitched, placed tile netlist against the RTL,
        ``scan_en`` held at 0
      - Equivalent
-   * - Flat timing across the hierarchy (DR-03), static IR drop (DR-06),
-       testbench on the netlists, routed timing, scan shift simulation of the
-       top
-     - Not run yet
+   * - Sign-off runs of both levels: testbench on the netlists, equivalence,
+       crossings, routed timing in both modes, DRC, LVS, IR drop
+     - SIGNOFF PASS, tile on commit 0db3dfb (R06), top on commit a039e69
+       (R08)
+   * - Flat timing across the hierarchy (DR-03)
+     - Passes in both modes at SS and FF
+   * - Scan shift simulation of the top's 33 chains on the final netlist
+     - Passes, chains of 714 or 715 flops on ``clk`` and 388 on ``fclk``
 
 3.2 Surviving mutants
 ---------------------

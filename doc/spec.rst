@@ -636,7 +636,10 @@ top). In that mode ``scan_en`` is 0, and the equivalence proof of the
 stitched, placed tile netlist against the RTL, which reads no scan input,
 holds ``scan_en`` at 0. The proof therefore shows that no scan input reaches
 any register or output in that mode. The ``shift`` mode times these paths at
-5000 ps. The same proof of the top's netlist is not run yet.
+5000 ps. Sign-off's equivalence of the routed top against the RTL holds
+``scan_en`` at 0 in the same way (run R08). The multicycles to the scan
+outputs rest on those ports being read only while shifting, which no test
+checks.
 
 8.3 Area and threshold voltage
 ------------------------------
