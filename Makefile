@@ -57,7 +57,7 @@ ci-checks: tile-place tile-views top-gpl
 # the top, one whole run at a time, and the project's own checks on the
 # layouts. Every step runs; the target fails if any of them failed.
 SIGNOFF_CHECKS := check-slvt fpcheck-tile fpcheck-top scan-tile scan-top \
-                  fourstate top-flat-timing slice-figure-routed
+                  fourstate top-flat-timing top-flat-timing-selftest slice-figure-routed
 
 signoff: tile-final tile-views top-final top-views
 	@status=0; \

@@ -59,3 +59,11 @@ the top balances its own registers to it. The ECO stage (``flow/tile/eco.tcl``)
 was tried once on a scratch copy and is not part of the flow, since nothing
 was left to fix. After routing, 1,123 of the 1,124 slice registers are within
 2 um of their sites (99.9%).
+
+.. image:: ../doc/images/gpe_tile_routed.png
+   :width: 400
+   :alt: routed gpe_tile, 67.6 x 42.1 um
+
+The routed tile of the passing run, drawn from its final DEF by
+``make tile-picture``: multiplier A in the north half, B in the south half,
+exchange inputs on the north edge and outputs on the south edge.

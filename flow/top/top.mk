@@ -209,6 +209,23 @@ top-flat-timing: $(TOP_BUILD)/final.odb
 	if [ $$status -ne 0 ]; then echo "top-flat-timing: FAIL"; exit 1; fi; \
 	echo "top-flat-timing: PASS"
 
+# The check must fail on constraints that no layout meets
+.PHONY: top-flat-timing-selftest
+top-flat-timing-selftest: $(TOP_BUILD)/final.odb
+	@mkdir -p $(TOP_LOGS); \
+	env $(FLAT_VARS) STAGE_REPORTS=$(TOP_REPORTS)/selftest FLAT_MODE=func \
+	  FLAT_SDC=tests/cases/flat_timing_wide_uncertainty.sdc \
+	  $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit $(TOP_FLOW)/flat_timing.tcl \
+	  > $(TOP_LOGS)/flat_timing_selftest.log 2>&1; \
+	status=$$?; \
+	grep -E '^flat ' $(TOP_LOGS)/flat_timing_selftest.log; \
+	if [ $$status -ne 0 ] && grep -q '^flat timing func: FAIL' $(TOP_LOGS)/flat_timing_selftest.log; then \
+	  echo "top-flat-timing-selftest PASS: 300 ps of uncertainty fails"; \
+	else \
+	  echo "top-flat-timing-selftest FAIL: exit status $$status, expected a failing func run"; \
+	  exit 1; \
+	fi
+
 # ----------------------------------------------------------------------------
 # Views for chip integration
 # ----------------------------------------------------------------------------

@@ -11,7 +11,7 @@ block on the fabric clock holds the seed, the batch count and the sticky flags.
 
 <img src="doc/images/gpe_top_routed.png" width="120" alt="routed gpe_top: eight lanes, tile 0 north">
 
-The picture is the routed top (run R08): eight lanes, each with its pair SRAM
+The picture is the routed top (run R08), drawn by `make top-final`: eight lanes, each with its pair SRAM
 west and prefix SRAM east of the tile, and the control band along the north
 edge.
 
