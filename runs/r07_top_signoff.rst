@@ -63,6 +63,11 @@ ended::
     PASS  record       17 of 17 items passed
     SIGNOFF PASS gpe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+Not checked in full: the DRC deck ran on 107 of the top die's 533 windows
+(sign-off's own draw; ``--seed`` draws others), the SRAMs have no layout in
+the kit and are black boxes in DRC and LVS, and the kit has no LVS deck, so
+LVS traced metal and vias to the cells' pins without extracting devices.
+
 The project's own checks on the same layouts: flat timing with each tile's
 netlist and SPEF (func setup +29.8 ps at SS, hold +4.0 ps at FF; shift hold
 +9.4 ps at FF), scan shift through all 33 chains (714 or 715 flops on clk,
