@@ -19,8 +19,10 @@ edge.
 
 Both levels are signed off. The whole sign-off run ended SIGNOFF PASS for
 `gpe_tile` on commit 0db3dfb (run R06) and for `gpe_top` on commit a039e69
-(run R08), and the project's own checks pass on the same layouts.
-`signoff/pending` is empty. The RTL is frozen at commit e16439e.
+(run R08), and the project's own checks pass on the same layouts. `make
+signoff` from a clean clone of commit 07f8385 rebuilt both levels to the same
+layouts and passed again, own checks included (run R09). `signoff/pending` is
+empty. The RTL is frozen at commit e16439e.
 
 Closed:
 - Specification, interface, integration notes and the design review table (`doc/`).
