@@ -46,6 +46,9 @@ setup and FF for hold, with 5% OCV and 28 ps setup uncertainty.
 | Core clock, top setup | ≥ 0 at 943 ps | +25.6 ps | R08, a039e69 |
 | Hold, tile / top | ≥ 0 | +10.1 / +7.5 ps | R06 / R08 |
 | Flat timing across the hierarchy | ≥ 0 | setup +29.8 ps SS, hold +4.0 ps FF | R08 layout, `make top-flat-timing` |
+| Clock skew, tile / top registers | (sign-off's clocks check) | 13.0 / 35.8 ps | R06 / R08 |
+| Clock insertion from the port, tile / top | (sign-off's clocks check) | 195 / 341 ps at SS | R06 / R08 |
+| Clock slew at register pins, TT | ≤ 60 ps (ASAP7) | 30.6 / 27.9 ps | R06 / R08 |
 | Batch time (FIGURE batch_cycles) | ≤ 900 cycles | 818 | R08, a039e69 |
 | Inversion after its operand | ≤ 230 cycles | 223 (assertion in the tile) | tile test, e16439e |
 | SLVT share, tile / top | ≤ 28% | 0.06% / 0.00% | R06 / R08 layouts |
