@@ -532,8 +532,23 @@ South  ``scan_en``, ``scan_in``, ``scan_out``
 The top clock tree balances the top's own registers to the arrival at the
 tile registers, which is the tile clock pin plus the tile's insertion delay
 from its timing view. Balancing them to the tile clock pin would put them one
-tile insertion delay (an estimated 250 to 300 ps at SS) ahead of the tile
-registers and fail hold on every input of the tile.
+tile insertion delay ahead of the tile registers and fail hold on every input
+of the tile. The plan estimated that delay at 250 to 300 ps at SS. The routed
+tile's timing views, written without an input driver, give the mean register
+arrival from the tile's clock pin in the table below (run R06).
+
+======  ===============================
+Corner  Tile insertion delay (ps)
+======  ===============================
+SS      164.0
+TT      119.5
+FF      95.0
+======  ===============================
+
+In the routed top the tile registers are reached at 329.7 ps at SS (321.4 to
+336.3 ps over the eight tiles) and the top's own clk registers at 336.5 ps,
+and the SRAM clock pins run 82.5 to 92.7 ps early at SS and 41.2 to 55.0 ps
+at FF (run R08).
 
 The SRAM clock pins alone are clocked early by a fixed 80 to 100 ps at SS. The
 window is bounded below by the SRAM input hold of 50 ps at every corner, which
@@ -663,7 +678,7 @@ review finding or failing test that calls for it.
 ==================================
 
 The following figures of this specification are estimates: the power, the
-unshared clock path, the exchange hop delay, the tile insertion delay and
+unshared clock path, the exchange hop delay and
 every figure that rests on the SRAM timing (the clock offset window, the
 SRAM port delays and the hold margins). The cell counts and outlines are
 those of the flow's synthesis and floorplan. The batch cycle counts and the
