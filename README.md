@@ -44,22 +44,22 @@ setup and FF for hold, with 5% OCV and 28 ps setup uncertainty.
 |---|---|---|---|
 | Core clock, tile setup | ≥ 0 at 943 ps | +40.0 ps | R06, 0db3dfb |
 | Core clock, top setup | ≥ 0 at 943 ps | +25.6 ps | R08, a039e69 |
-| Hold, tile / top | ≥ 0 | +10.1 / +7.5 ps | R06 / R08 |
-| Flat timing across the hierarchy | ≥ 0 | setup +29.8 ps SS, hold +4.0 ps FF | R08 layout, `make top-flat-timing` |
-| Clock skew, tile / top registers | (sign-off's clocks check) | 13.0 / 35.8 ps | R06 / R08 |
-| Clock insertion from the port, tile / top | (sign-off's clocks check) | 195 / 341 ps at SS | R06 / R08 |
-| Clock slew at register pins, TT | ≤ 60 ps (ASAP7) | 30.6 / 27.9 ps | R06 / R08 |
+| Hold, tile / top | ≥ 0 | +10.1 / +7.5 ps | R06 0db3dfb / R08 a039e69 |
+| Flat timing across the hierarchy | ≥ 0 | setup +29.8 ps SS, hold +4.0 ps FF | R08 a039e69, `make top-flat-timing` |
+| Clock skew, tile / top registers | (sign-off's clocks check) | 13.0 / 35.8 ps | R06 0db3dfb / R08 a039e69 |
+| Clock insertion from the port, tile / top | (sign-off's clocks check) | 195 / 341 ps at SS | R06 0db3dfb / R08 a039e69 |
+| Clock slew at register pins, TT | ≤ 60 ps (ASAP7) | 30.6 / 27.9 ps | R06 0db3dfb / R08 a039e69 |
 | Batch time (FIGURE batch_cycles) | ≤ 900 cycles | 818 | R08, a039e69 |
 | Inversion after its operand | ≤ 230 cycles | 223 (assertion in the tile) | tile test, e16439e |
-| SLVT share, tile / top | ≤ 28% | 0.06% / 0.00% | R06 / R08 layouts |
+| SLVT share, tile / top | ≤ 28% | 0.06% / 0.00% | R06 0db3dfb / R08 a039e69 |
 | Tile starting utilization | 62% | 62.0% | R06, 0db3dfb |
 | Channels between tiles | ≤ 10 um | 6.024 um | R08, a039e69 |
-| Routing layers, tile / top | M1–M6 / M1–M7, M8–M9 power | M2–M6 / M2–M7 signals | R06 / R08 |
+| Routing layers, tile / top | M1–M6 / M1–M7, M8–M9 power | M2–M6 / M2–M7 signals | R06 0db3dfb / R08 a039e69 |
 | Slice registers within 2 um | ≥ 95% after routing | 99.9% (1,123 of 1,124) | R06, 0db3dfb |
-| Static IR drop, tile / top share | ≤ 0.5% / ≤ 2.5% per rail | 0.467% / 1.36% | R06 / R08 |
+| Static IR drop, tile / top share | ≤ 0.5% / ≤ 2.5% per rail | 0.467% / 1.36% | R06 0db3dfb / R08 a039e69 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | R08, a039e69 |
 | Coverage | 90% lines and branches | 99.9% lines, 99.7% branches | R08, a039e69 |
-| DRC, LVS, routing violations | none beyond a stock block | 0 | R06 / R08 |
+| DRC, LVS, routing violations | none beyond a stock block | 0 | R06 0db3dfb / R08 a039e69 |
 
 Size and outline, from the frozen RTL. MUL_STAGES is 6, the depth nearest
 the planned 26,000 cells a tile (R01); the plan's size is corrected, not
