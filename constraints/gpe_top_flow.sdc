@@ -14,6 +14,13 @@ create_clock -name fclk -period 2000 [get_ports fclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk fclk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk fclk}]
 
+# The tiles' timing views read hold at the tile inputs a few ps better than
+# flat timing through the tiles' netlists does. Paths that end in a tile are
+# repaired to 10 ps more, and paths between the top's own registers to the
+# specification's 8 ps.
+set tile_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == gpe_tile"] -filter "name == clk"]
+set_clock_uncertainty -hold 18 $tile_clock_pins
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

@@ -30,6 +30,26 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 buffer_ports
 
+# Stream data is held for no time after the mean clock arrival, but its port
+# registers capture with 8 ps of uncertainty, their hold time and 5% late
+# on a clock path of about 200 ps at FF. That takes about 40 ps from port to
+# register, so each stream data port gets a delay cell as its buffer rather
+# than a fast buffer followed by hold buffers.
+set block [ord::get_db_block]
+set stream_delay_cells 0
+foreach bterm [$block getBTerms] {
+  if {![string match {s_axis_tdata*} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      replace_cell [get_cells [[$iterm getInst] getName]] HB3xp67_ASAP7_75t_R
+      incr stream_delay_cells
+    }
+  }
+}
+puts "global place: $stream_delay_cells stream port buffers made delay cells"
+
 global_placement -timing_driven -density 0.65
 
 estimate_parasitics -placement
@@ -53,7 +73,6 @@ check_power_grid -net VSS -error_file [report_file global_place_grid_VSS.rpt]
 report_stage_timing global_place
 report_design_area
 
-set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set cell_area  0.0
 set macro_area 0.0

@@ -79,8 +79,9 @@ foreach name [dict keys $scan_flops] {
     lappend members $second
     dict set paired $second 1
   }
-  lassign [pin_location [[dict get $scan_flops $name] findITerm CLK]] x y
-  lappend units([dict get $domain $name]) [list $x $y $members]
+  set clock_pin [[dict get $scan_flops $name] findITerm CLK]
+  lassign [pin_location $clock_pin] x y
+  lappend units([dict get $domain $name]) [list $x $y $members [[$clock_pin getNet] getName]]
 }
 foreach name [dict values $second_stages] {
   if {![dict exists $paired $name]} {
@@ -120,19 +121,26 @@ proc cut_units {units parts} {
 }
 
 # Nearest unit first, walked back from the point where the chain leaves the
-# top's flops, so that the last hop into the tile is short.
+# top's flops, so that the last hop into the tile is short. The chain takes
+# every flop of one clock net before it moves to the next: a hop between
+# two gated branches carries their skew, and each such hop needed hold
+# buffers.
 proc order_from_end {units x y} {
   set left $units
   set backward {}
+  set group ""
   while {[llength $left]} {
-    set best 0
+    set best -1
     set best_distance -1
+    set best_same 0
     set index 0
     foreach unit $left {
+      set same [expr {[lindex $unit 3] eq $group}]
       set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
+      if {$best < 0 || ($same && !$best_same) || ($same == $best_same && $distance < $best_distance)} {
         set best $index
         set best_distance $distance
+        set best_same $same
       }
       incr index
     }
@@ -140,6 +148,7 @@ proc order_from_end {units x y} {
     set left [lreplace $left $best $best]
     lappend backward $unit
     lassign $unit x y
+    set group [lindex $unit 3]
   }
   set flops {}
   foreach unit [lreverse $backward] {

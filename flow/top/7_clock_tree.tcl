@@ -213,9 +213,9 @@ set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 0
 set cells_after_setup [llength [$block getInsts]]
 
-# The margin covers the few ps that hold inside a tile reads worse in flat
-# timing than through its view.
-repair_timing -hold -hold_margin 10
+# Hold is repaired to the constraints alone, which keep more in hand only
+# where a path ends in a tile. Ends that meet hold get no padding.
+repair_timing -hold -hold_margin 0 -hold_missed_only
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_after_setup}]
 puts "clock tree: setup repair added [expr {$cells_after_setup - $cells_before}] cells, hold repair $hold_buffers"
 
@@ -227,7 +227,7 @@ optimize_mirroring
 estimate_parasitics -placement
 tune_sram_clocks $block $srams $tiles $sram_buffers
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0 -hold_missed_only
 incr hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
 check_placement -verbose

@@ -63,7 +63,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0 -hold_missed_only
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
 check_placement -verbose

@@ -227,6 +227,17 @@ top-flat-timing-selftest: $(TOP_BUILD)/final.odb
 	fi
 
 # ----------------------------------------------------------------------------
+# Hold buffers by path class
+# ----------------------------------------------------------------------------
+
+# Count, area, worst hold at FF and clock arrival of the ends, for each class
+# of paths that the routed top's hold buffers serve.
+.PHONY: top-hold-classes
+top-hold-classes: $(TOP_BUILD)/final.odb
+	@$(call stage_run,$(TOP_FLOW)/hold_classes.tcl,$(TOP_LOGS)/hold_classes.log,$(TOP_STAGE_VARS) STAGE_IN='$(TOP_BUILD)/final.odb' HOLD_SPEF='$(TOP_BUILD)/final_FF.spef' CORNER_LIBS_FF='$(TOP_VIEW_LIBS_FF)')
+	@cat $(TOP_REPORTS)/hold_classes.txt
+
+# ----------------------------------------------------------------------------
 # Views for chip integration
 # ----------------------------------------------------------------------------
 
