@@ -62,6 +62,51 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Tile clocks
+# ----------------------------------------------------------------------------
+
+# The tree lands the tile registers 10 to 15 ps ahead of the top's own
+# registers, inside its skew bound. Hold from a tile into the top, and port
+# hold in flat timing, whose mean arrival counts the tile registers too,
+# lose that much. Each tile clock pin that is early gets a buffer of its
+# own, sized and placed so that its registers meet the mean of the top's
+# registers at SS.
+set tile_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+reload_constraints
+estimate_parasitics -placement
+set tile_aim [mean_clock_arrival clk SS]
+set tile_errors {}
+dict for {lane tile} $tiles {
+  set error [expr {[tile_register_arrival $tile SS] - $tile_aim}]
+  if {$error > -3.0} {
+    lappend tile_errors [format %.1f $error]
+    continue
+  }
+  set clock_pin [$tile findITerm clk]
+  set box [$clock_pin getBBox]
+  set at_pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set name "tile_clock_[string map {\\ "" [ "" ] "" . _} [$tile getName]]"
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [sta_pin $tile clk]] \
+    -buffer_name $name -net_name ${name}_net -location $at_pin]
+  set buffer [$block findInst [get_full_name $buffer]]
+  set best ""
+  foreach cell $tile_cells {
+    replace_cell [get_cells [$buffer getName]] $cell
+    estimate_parasitics -placement
+    set error [expr {[tile_register_arrival $tile SS] - $tile_aim}]
+    if {$best eq "" || abs($error) < abs([lindex $best 1])} {
+      set best [list $cell $error]
+    }
+  }
+  replace_cell [get_cells [$buffer getName]] [lindex $best 0]
+  set_dont_touch [get_cells [$buffer getName]]
+  lappend tile_errors [format %.1f [lindex $best 1]]
+}
+estimate_parasitics -placement
+puts "clock tree: tile register errors at SS [join $tile_errors { }] ps"
+
+# ----------------------------------------------------------------------------
 # SRAM clocks
 # ----------------------------------------------------------------------------
 

@@ -52,9 +52,9 @@ corner_summary global_route_before_repair
 # Repair on the routed estimate
 # ----------------------------------------------------------------------------
 
-# The SRAM clock buffers keep the taps that the tree stage tuned.
+# The SRAM and tile clock buffers keep what the tree stage tuned.
 foreach inst [$block getInsts] {
-  if {[string match sram_clock_* [$inst getName]]} {
+  if {[string match sram_clock_* [$inst getName]] || [string match tile_clock_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

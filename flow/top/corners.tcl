@@ -226,12 +226,13 @@ proc ungated_clock_net {net} {
 }
 
 # The outputs of the clk tree's buffers, with the arrival at the driver
-# and its place. The SRAM buffers themselves are left out.
+# and its place. The SRAM and tile clock buffers are left out.
 proc clock_tree_taps {block} {
   set taps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_* $name]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_* $name]
+        || [string match tile_clock_* $name]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]

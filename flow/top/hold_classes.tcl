@@ -128,8 +128,10 @@ foreach inst [$block getInsts] {
 
 # Worst hold slack at FF over the ends that a class's buffers serve, and the
 # mean clock arrival of those ends' registers (early and late averaged)
-# against the mean register arrival of clk.
-set mean [mean_clock_arrival clk]
+# against the mean register arrival of their clock.
+foreach clock {clk fclk} {
+  set mean($clock) [mean_clock_arrival $clock]
+}
 set total_count 0
 set total_area  0.0
 set lines {}
@@ -148,15 +150,16 @@ foreach class $classes {
       foreach clock_pin $clock_pins {
         set late  [get_property $clock_pin arrival_max_rise]
         set early [get_property $clock_pin arrival_min_rise]
-        if {[string is double -strict $late] && [string is double -strict $early]} {
-          lappend arrivals [expr {($late + $early) / 2.0}]
+        set clock [get_full_name [get_property $clock_pin clocks]]
+        if {[llength $clock] == 1 && [string is double -strict $late] && [string is double -strict $early]} {
+          lappend arrivals [expr {($late + $early) / 2.0 - $mean($clock)}]
         }
       }
     }
   }
   set skew "-"
   if {[llength $arrivals]} {
-    set skew [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $mean}]]
+    set skew [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]]
   }
   if {$worst eq ""} {
     set worst "-"
@@ -168,7 +171,7 @@ foreach class $classes {
   set total_area [expr {$total_area + $area($class)}]
 }
 lappend lines [format "%-28s %8d %10.2f" total $total_count $total_area]
-lappend lines [format "mean register arrival of clk at FF %.1f ps" $mean]
+lappend lines [format "mean register arrival at FF: clk %.1f ps, fclk %.1f ps" $mean(clk) $mean(fclk)]
 lappend lines [format "worst hold at FF %.1f ps" [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]]
 
 set channel [open [report_file hold_classes.txt] w]
