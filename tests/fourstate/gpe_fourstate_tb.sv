@@ -1,5 +1,5 @@
 // ============================================================================
-// gpe_fourstate_tb.sv : no unknown control output after reset
+// gpe_fourstate_tb.sv : no unknown control output or clock gate
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -164,6 +164,31 @@ module gpe_fourstate_tb;
   end
 
   // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // Every clock gate cell is checked, found by its module. Once its domain's
+  // reset has lasted the minimum length, the gate must be open for as long as
+  // that reset is held and its latched enable is never unknown again. Before
+  // that the reset synchronizers are still unknown, and so are the enables.
+  bind ICGx1_ASAP7_75t_R gpe_fourstate_gate u_fourstate_gate (
+    .clk            (CLK),
+    .latched_enable (enable_latched)
+  );
+
+  int   gate_count  = 0;
+  int   gates_armed = 0;
+  int   gate_faults = 0;
+  event run_end;
+
+  task automatic report_gate(input string name, input string state, input logic value);
+    gate_faults++;
+    if (gate_faults <= MAX_REPORTS) begin
+      $display("fourstate: %t clock gate %s %s is %b", $realtime, name, state, value);
+    end
+  endtask
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -269,10 +294,26 @@ module gpe_fourstate_tb;
     if (tile_minimum < RUN_CYCLES / 2) begin
       $error("fourstate: a tile was checked for only %0d cycles", tile_minimum);
     end
+    // Unchecked gates name themselves first
+    -> run_end;
+    #0.001;
+    $display("fourstate: %0d clock gates found, %0d checked from the end of the minimum reset",
+             gate_count, gates_armed);
+
+    if (gate_count == 0) begin
+      $error("fourstate: no clock gate found");
+    end
+    if (gates_armed != gate_count) begin
+      $error("fourstate: %0d of %0d clock gates never checked", gate_count - gates_armed, gate_count);
+    end
+    if (gate_faults != 0) begin
+      $error("fourstate: %0d clock gate samples closed in reset or unknown", gate_faults);
+    end
     if (unknown_count != 0) begin
       $error("fourstate: %0d unknown control output samples", unknown_count);
-    end else begin
-      $display("fourstate PASS: no unknown control output after reset");
+    end
+    if (gate_count != 0 && gates_armed == gate_count && gate_faults == 0 && unknown_count == 0) begin
+      $display("fourstate PASS: no unknown control output after reset, every clock gate open in reset and known");
     end
     $finish;
   end

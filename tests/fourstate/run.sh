@@ -5,6 +5,7 @@
 # Usage: tests/fourstate/run.sh [PATCH]
 # With a patch (for patch -p1), the RTL is copied to the build folder and
 # patched there, and the run is expected to fail.
+# The run goes to $FOURSTATE_BUILD/CASE, build/checks/fourstate/CASE by default.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -16,7 +17,7 @@ if [ -n "$patch_file" ]; then
 else
   case_name=clean
 fi
-build=build/checks/fourstate/$case_name
+build=${FOURSTATE_BUILD:-build/checks/fourstate}/$case_name
 rm -rf "$build"
 mkdir -p "$build"
 
@@ -45,6 +46,7 @@ for name in ["sim/fakeram_256x64.v", "sim/fakeram7_256x32.v", "sim/ICGx1_ASAP7_7
     print(name)
 for name in files:
     print(f"{root}/{name}" if name.startswith("rtl/") else name)
+print("tests/fourstate/gpe_fourstate_gate.sv")
 print("tests/fourstate/gpe_fourstate_tb.sv")
 EOF
 then
