@@ -94,15 +94,22 @@ set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 2600 $scan_inputs
 set_input_delay {*}$outside -min 0    $scan_inputs
 
-set scan_outputs [get_ports scan_out*]
-set_output_delay {*}$outside -max 2600 $scan_outputs
-set_output_delay {*}$outside -min 0    $scan_outputs
-
-# The scan ports carry data only while shifting at 5000, five clk cycles,
-# and scan_en changes only between shift and capture. Hold stays on the
+# scan_in carries data only while shifting at 5000, five clk cycles, and
+# with scan_en low it reaches no function, which is checked by the bench run
+# scan_noise on the final netlist. scan_en changes only with the clocks
+# stopped low, one shift period before the next rising edge, and has five
+# clk cycles to settle, which is checked by the scan_en assertion of the
+# scan shift simulation (make scan-tile, make scan-top). Hold stays on the
 # launching edge.
 set_multicycle_path -setup 5 -from $scan_inputs
 set_multicycle_path -hold  4 -from $scan_inputs
-# Same reason for the chain outputs.
+
+# The chain ends stand in for the shift mode here, with five clk cycles.
+# Sign-off times them in one clk cycle in the functional mode (600 for the
+# top's route, as for the lane outputs) and at 5000 in the shift mode, with
+# no exception in either.
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$outside -max 2600 $scan_outputs
+set_output_delay {*}$outside -min 0    $scan_outputs
 set_multicycle_path -setup 5 -to $scan_outputs
 set_multicycle_path -hold  4 -to $scan_outputs

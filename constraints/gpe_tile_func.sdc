@@ -95,14 +95,16 @@ set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$outside -max 2600 $scan_inputs
 set_input_delay {*}$outside -min 0    $scan_inputs
 
-set scan_outputs [get_ports scan_out*]
-set_output_delay {*}$outside -max 2600 $scan_outputs
-set_output_delay {*}$outside -min 0    $scan_outputs
-
-# The chain ends carry data only while shifting at 5000, five clk cycles,
-# and the shift mode times them. Hold stays on the launching edge.
+# scan_in carries data only while shifting at 5000, five clk cycles, and the
+# shift mode times it. With scan_en low it reaches no function, which is
+# checked by the bench run scan_noise on the final netlist. Hold stays on
+# the launching edge.
 set_multicycle_path -setup 5 -from $scan_inputs
 set_multicycle_path -hold  4 -from $scan_inputs
-# Same reason for the chain outputs.
-set_multicycle_path -setup 5 -to $scan_outputs
-set_multicycle_path -hold  4 -to $scan_outputs
+
+# Every chain leaves into the scan input of a top flop, which the top's
+# stitch places after the tile. The top keeps 600 for the route and that
+# flop's setup, as for the lane outputs, so the chain ends need no exception.
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$outside -max 600  $scan_outputs
+set_output_delay {*}$outside -min 0    $scan_outputs

@@ -89,19 +89,28 @@ set_output_delay {*}$fabric -min 0    $ahb_outputs
 # ----------------------------------------------------------------------------
 
 # scan_en is left free here, so that shift paths get hold repair and
-# scan_en gets its buffer tree. It changes only between shift and capture,
-# with the tester's margin.
+# scan_en gets its buffer tree. It changes only with the clocks stopped
+# low, one shift period before the next rising edge of clk or fclk.
 set_input_delay {*}$core -max 2000 [get_ports scan_en]
 set_input_delay {*}$core -min 0    [get_ports scan_en]
-# Five clk cycles at the tester's rate. Hold stays on the launching edge.
+# Five clk cycles to settle at the clk flops. Hold stays on the launching
+# edge. Checked by the scan_en assertion of the scan shift simulation
+# (make scan-top, make scan-tile).
 set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -hold  4 -from [get_ports scan_en] -to [get_clocks clk]
 # clk and fclk share no period, so a multicycle cannot give the fclk flops
-# their two fclk cycles: bound the path instead, with no hold relation.
+# their time: bound the path to 4000 instead, with no hold relation because
+# scan_en changes only with the clocks low. Checked by the same assertion.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fclk]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks fclk]
+# scan_en reaches the scan outputs only through the chain end gates, and
+# every mode holds it constant (0 in func, 1 in shift), so no transfer runs
+# from scan_en to scan_out. Sign-off times both modes with scan_en held.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 
-# Chains 0 to 31 run on clk and chain 32 on fclk.
+# Chains 0 to 31 run on clk and chain 32 on fclk. Each chain leaves through
+# an AND with scan_en (the scan stitch adds it), so scan_out carries data in
+# the shift mode alone.
 set core_in_names  {}
 set core_out_names {}
 for {set chain 0} {$chain < 32} {incr chain} {
@@ -122,17 +131,22 @@ set_input_delay  {*}$fabric -min 0    $fabric_scan_in
 set_output_delay {*}$fabric -max 2000 $fabric_scan_out
 set_output_delay {*}$fabric -min 0    $fabric_scan_out
 
-# The chain ends carry data only while shifting at 5000, which is five clk
-# cycles, and the shift mode times them. Hold stays on the launching edge.
+# The chain ends stand in for the shift mode here: shifting at 5000 gives
+# them five clk cycles. Hold stays on the launching edge. scan_in reaches no
+# function while scan_en is low, which the bench run scan_noise checks on
+# the final netlists, and the sign-off shift mode times both ends with no
+# exception.
 set_multicycle_path -setup 5 -from $core_scan_in
 set_multicycle_path -hold  4 -from $core_scan_in
-# Same reason for the clk chain outputs.
+# scan_out is gated off in the functional mode, so only the shift mode
+# reaches it, timed in sign-off with no exception.
 set_multicycle_path -setup 5 -to $core_scan_out
 set_multicycle_path -hold  4 -to $core_scan_out
-# Shifting at 5000 gives the fclk chain two fclk cycles.
+# Shifting at 5000 gives the fclk chain two fclk cycles. Checked as for the
+# clk chains.
 set_multicycle_path -setup 2 -from $fabric_scan_in
 set_multicycle_path -hold  1 -from $fabric_scan_in
-# Same reason for the fclk chain output.
+# Same reason and check for the fclk chain output.
 set_multicycle_path -setup 2 -to $fabric_scan_out
 set_multicycle_path -hold  1 -to $fabric_scan_out
 

@@ -84,7 +84,9 @@ set_output_delay {*}$fabric -min 0    $ahb_outputs
 # Scan ports, south edge
 # ----------------------------------------------------------------------------
 
-# Chains 0 to 31 run on clk and chain 32 on fclk.
+# Chains 0 to 31 run on clk and chain 32 on fclk. Each chain leaves through
+# an AND with scan_en, which this mode holds low, so no path reaches
+# scan_out here and the shift mode times the chain ends.
 set core_in_names  {}
 set core_out_names {}
 for {set chain 0} {$chain < 32} {incr chain} {
@@ -105,19 +107,16 @@ set_input_delay  {*}$fabric -min 0    $fabric_scan_in
 set_output_delay {*}$fabric -max 2000 $fabric_scan_out
 set_output_delay {*}$fabric -min 0    $fabric_scan_out
 
-# The chain ends carry data only while shifting at 5000, which is five clk
-# cycles, and the shift mode times them. Hold stays on the launching edge.
+# scan_in carries data only while shifting at 5000, which is five clk
+# cycles, and the shift mode times it. With scan_en low it reaches no
+# function, which is checked by the bench run scan_noise on the final
+# netlists of the top and the tile. Hold stays on the launching edge.
 set_multicycle_path -setup 5 -from $core_scan_in
 set_multicycle_path -hold  4 -from $core_scan_in
-# Same reason for the clk chain outputs.
-set_multicycle_path -setup 5 -to $core_scan_out
-set_multicycle_path -hold  4 -to $core_scan_out
-# Shifting at 5000 gives the fclk chain two fclk cycles.
+# Shifting at 5000 gives the fclk chain two fclk cycles. Checked by the
+# bench run scan_noise, as for the clk chains.
 set_multicycle_path -setup 2 -from $fabric_scan_in
 set_multicycle_path -hold  1 -from $fabric_scan_in
-# Same reason for the fclk chain output.
-set_multicycle_path -setup 2 -to $fabric_scan_out
-set_multicycle_path -hold  1 -to $fabric_scan_out
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

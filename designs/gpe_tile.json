@@ -39,14 +39,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=scan_noise +seed=5",
       "+test=backpressure",
       "+test=stalls",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=cdc_resets",
-      "+test=zero_den",
-      "+test=noncanon_framing",
+      "+test=zero_den+noncanon_framing",
       "+test=jobs",
       "+test=random +seed=3",
       "+test=model_vectors"

@@ -37,7 +37,8 @@ FPCHECK_TILE_DEF  ?= $(TILE_BUILD)/7_detail_place.def
 FPCHECK_TOP_DEF   ?= $(TOP_BUILD)/5_global_place.def
 FPCHECK_TILE_LEF  ?= $(TOP_TILE_LEF)
 
-.PHONY: fpcheck-tile fpcheck-top fpcheck-selftest fourstate fourstate-selftest
+.PHONY: fpcheck-tile fpcheck-top fpcheck-selftest fourstate fourstate-selftest \
+        fourstate-gate-selftest
 
 # The checks read what the flow left and build nothing: a missing DEF fails.
 fpcheck-tile:
@@ -62,13 +63,16 @@ fpcheck-selftest:
 	  --lef   $(FPCHECK_KIT_LEFS) \
 	  --build $(CHECKS_BUILD)/fpcheck_selftest
 
-# No control output unknown after reset
+FOURSTATE_BUILD := $(CHECKS_BUILD)/fourstate
+
+# No control output unknown after reset, every clock gate open in reset
 fourstate:
-	@tests/fourstate/run.sh
+	@FOURSTATE_BUILD=$(FOURSTATE_BUILD) tests/fourstate/run.sh
 
 # The run must fail on an output register left out of reset
 fourstate-selftest:
 	@mkdir -p $(CHECKS_BUILD); \
+	FOURSTATE_BUILD=$(FOURSTATE_BUILD) \
 	tests/fourstate/run.sh tests/cases/fourstate_tlast_without_reset.patch \
 	  > $(CHECKS_BUILD)/fourstate_selftest.log 2>&1; \
 	status=$$?; \
@@ -80,30 +84,48 @@ fourstate-selftest:
 	  exit 1; \
 	fi
 
+# The run must fail on a clock gate without its reset override
+fourstate-gate-selftest:
+	@mkdir -p $(CHECKS_BUILD); \
+	FOURSTATE_BUILD=$(FOURSTATE_BUILD) \
+	tests/fourstate/run.sh tests/cases/fourstate_carry_gate_without_override.patch \
+	  > $(CHECKS_BUILD)/fourstate_gate_selftest.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'clock gate dut.u_exchange.u_carry_gate.u_icg closed in reset' \
+	     $(CHECKS_BUILD)/fourstate_gate_selftest.log; then \
+	  echo "fourstate-gate-selftest PASS: closed u_carry_gate found in reset"; \
+	else \
+	  cat $(CHECKS_BUILD)/fourstate_gate_selftest.log; \
+	  echo "fourstate-gate-selftest FAIL: exit status $$status, expected 1 with u_carry_gate closed in reset"; \
+	  exit 1; \
+	fi
+
 # ============================================================================
 # Scan shift simulation
 # ============================================================================
 
-SCAN_BUILD         := $(BUILD)/scan
+SCAN_BUILD         ?= $(BUILD)/scan
 SCAN_TILE_NETLIST  ?= $(TILE_BUILD)/6_scan_stitch.v
 SCAN_TOP_NETLIST   ?= $(TOP_BUILD)/6_scan_stitch.v
 SCAN_SRAM_MODELS   := sim/fakeram_256x64.v sim/fakeram7_256x32.v
+SCAN_RUN           := SCAN_BUILD=$(SCAN_BUILD) tests/scan/run.sh
 
 .PHONY: scan-tile scan-top scan-selftest
 
 scan-tile:
-	@SCAN_NAME=tile tests/scan/run.sh $(SCAN_TILE_NETLIST) gpe_tile 4
+	@SCAN_NAME=tile $(SCAN_RUN) $(SCAN_TILE_NETLIST) gpe_tile 4
 
 # The tile's netlist supplies the body of every tile instance
 scan-top:
-	@SCAN_NAME=top tests/scan/run.sh $(SCAN_TOP_NETLIST) gpe_top 33 \
+	@SCAN_NAME=top $(SCAN_RUN) $(SCAN_TOP_NETLIST) gpe_top 33 \
 	  $(SCAN_TILE_NETLIST) $(SCAN_SRAM_MODELS)
 
-# The run must fail on a moved scan input and on a truncated netlist
+# The run must fail on a moved scan input, on a truncated netlist and on a
+# scan_en change inside its settling time
 scan-selftest:
 	@mkdir -p $(SCAN_BUILD)/cases
 	@python3 tests/cases/scan_si_moved.py $(SCAN_TILE_NETLIST) $(SCAN_BUILD)/cases/tile_si_moved.v
-	@SCAN_NAME=tile_si_moved tests/scan/run.sh $(SCAN_BUILD)/cases/tile_si_moved.v gpe_tile 4 \
+	@SCAN_NAME=tile_si_moved $(SCAN_RUN) $(SCAN_BUILD)/cases/tile_si_moved.v gpe_tile 4 \
 	  > $(SCAN_BUILD)/cases/tile_si_moved.log 2>&1; \
 	status=$$?; \
 	log=$(SCAN_BUILD)/cases/tile_si_moved.log; \
@@ -118,7 +140,7 @@ scan-selftest:
 	  exit 1; \
 	fi
 	@head -n 30000 $(SCAN_TILE_NETLIST) > $(SCAN_BUILD)/cases/tile_truncated.v
-	@SCAN_NAME=tile_truncated tests/scan/run.sh $(SCAN_BUILD)/cases/tile_truncated.v gpe_tile 4 \
+	@SCAN_NAME=tile_truncated $(SCAN_RUN) $(SCAN_BUILD)/cases/tile_truncated.v gpe_tile 4 \
 	  > $(SCAN_BUILD)/cases/tile_truncated.log 2>&1; \
 	status=$$?; \
 	log=$(SCAN_BUILD)/cases/tile_truncated.log; \
@@ -127,6 +149,52 @@ scan-selftest:
 	else \
 	  cat $$log; \
 	  echo "scan-selftest FAIL: exit status $$status, expected 1 with the netlist unread"; \
+	  exit 1; \
+	fi
+	@cp tests/scan/scan_tb.sv $(SCAN_BUILD)/cases/scan_tb_late.sv
+	@patch -s $(SCAN_BUILD)/cases/scan_tb_late.sv < tests/cases/scan_en_late.patch
+	@SCAN_NAME=tile_scan_en_late SCAN_BENCH=$(SCAN_BUILD)/cases/scan_tb_late.sv \
+	  $(SCAN_RUN) $(SCAN_TILE_NETLIST) gpe_tile 4 > $(SCAN_BUILD)/cases/tile_scan_en_late.log 2>&1; \
+	status=$$?; \
+	log=$(SCAN_BUILD)/cases/tile_scan_en_late.log; \
+	if [ $$status -eq 1 ] \
+	   && [ $$(grep -c 'scan_en FAIL: clk rises 1.000 ns' $$log) -eq 4 ] \
+	   && [ $$(grep -c 'scan_en FAIL: fclk rises 1.000 ns' $$log) -eq 4 ] \
+	   && [ $$(grep -c 'chain  [0-3]  length .* PASS' $$log) -eq 8 ]; then \
+	  echo "scan-selftest PASS: clock edges 1 ns after scan_en changed found"; \
+	else \
+	  cat $$log; \
+	  echo "scan-selftest FAIL: exit status $$status, expected 1 with early clk and fclk edges alone"; \
+	  exit 1; \
+	fi
+
+# ============================================================================
+# Scan inputs in the functional mode
+# ============================================================================
+
+SCAN_NOISE_BUILD := $(abspath $(CHECKS_BUILD))/scan_noise_selftest
+
+.PHONY: scan-noise-selftest
+
+# The bench must fail in its scan_noise run alone on RTL that lets scan_in
+# reach the input stream. The sign-off command runs on a patched copy.
+scan-noise-selftest:
+	@rm -rf $(SCAN_NOISE_BUILD)
+	@mkdir -p $(SCAN_NOISE_BUILD)/copy
+	@tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(SCAN_NOISE_BUILD)/copy
+	@patch -s -p1 -d $(SCAN_NOISE_BUILD)/copy < tests/cases/scan_noise_into_stream.patch
+	@cd $(SCAN_NOISE_BUILD)/copy && signoff run signoff/gpe_top.toml --only design,bench -v -j 4 \
+	  --out $(SCAN_NOISE_BUILD)/signoff > $(SCAN_NOISE_BUILD)/signoff.log 2>&1; \
+	status=$$?; \
+	log=$(SCAN_NOISE_BUILD)/signoff.log; \
+	if [ $$status -eq 1 ] \
+	   && grep -q '^ *fail run/test=scan_noise' $$log \
+	   && [ $$(grep -c '^ *fail run/' $$log) -eq 1 ] \
+	   && [ $$(grep -c '^ *pass run/' $$log) -eq 11 ]; then \
+	  echo "scan-noise-selftest PASS: scan_noise run alone failed"; \
+	else \
+	  cat $$log; \
+	  echo "scan-noise-selftest FAIL: exit status $$status, expected 1 with the scan_noise run alone failing"; \
 	  exit 1; \
 	fi
 
@@ -153,3 +221,36 @@ slice-figure-selftest:
 # At least 95% of the slice registers within 2 um of their sites after routing
 slice-figure-routed:
 	@$(PYTHON) scripts/slice_figure.py $(TILE_BUILD)/final.def flow/tile/slice_map.csv
+
+# ============================================================================
+# Views of the top read back against flat timing
+# ============================================================================
+
+VIEW_CHECK_SELFTEST := $(CHECKS_BUILD)/view_check_selftest
+
+.PHONY: top-view-check-selftest
+
+# The check must fail on an SS view with the pin m_axis_tvalid removed and
+# the setup of s_axis_tvalid made 30 ps optimistic. It reads the flat SS
+# report of make top-view-check and builds nothing.
+top-view-check-selftest:
+	@rm -rf $(VIEW_CHECK_SELFTEST); mkdir -p $(VIEW_CHECK_SELFTEST)
+	@test -s $(TOP_REPORTS)/view_check_flat_SS.txt \
+	  || { echo "top-view-check-selftest FAIL: no $(TOP_REPORTS)/view_check_flat_SS.txt, run make top-view-check"; exit 1; }
+	@cp $(TOP_REPORTS)/view_check_flat_SS.txt $(VIEW_CHECK_SELFTEST)/
+	@$(PYTHON) tests/cases/view_check_bad_view.py $(TOP_BUILD)/views/gpe_top_SS.lib $(VIEW_CHECK_SELFTEST)/gpe_top_SS.lib
+	@$(call view_check_view,SS,$(VIEW_CHECK_SELFTEST)/gpe_top_SS.lib,$(VIEW_CHECK_SELFTEST),$(VIEW_CHECK_SELFTEST)/view_SS.log)
+	@env STAGE_REPORTS=$(VIEW_CHECK_SELFTEST) VIEW_CHECK_STEP=compare VIEW_CHECK_CORNERS=SS \
+	  VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) \
+	  $(STA) -no_init -no_splash -exit $(TOP_FLOW)/view_check.tcl > $(VIEW_CHECK_SELFTEST)/compare.log 2>&1; \
+	status=$$?; \
+	log=$(VIEW_CHECK_SELFTEST)/compare.log; \
+	if [ $$status -eq 1 ] \
+	   && grep -q '^  SS m_axis_tvalid: missing from the Liberty view' $$log \
+	   && grep -qE '^  SS s_axis_tvalid: setup slack .* optimistic by (29|30|31)\.[0-9] ps' $$log; then \
+	  echo "top-view-check-selftest PASS: lost pin and optimistic setup found"; \
+	else \
+	  cat $$log; \
+	  echo "top-view-check-selftest FAIL: exit status $$status, expected 1 with m_axis_tvalid and s_axis_tvalid named"; \
+	  exit 1; \
+	fi

@@ -90,6 +90,14 @@ input_ns  = [0.0, 0.600]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
+# Chain ends in the functional mode, into a top flop within one clk cycle
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
 # Chain ends, from the top's scan ports or its own flops
 [[timing.port]]
 name      = "scan_*"

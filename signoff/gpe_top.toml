@@ -69,7 +69,9 @@ output_ns = [0.0, 1.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
-# Scan ports keep their shift budgets in the functional mode
+# Scan ports keep their shift budgets in the functional mode. scan_in has
+# multicycle paths there, checked by the bench run scan_noise; scan_out is
+# held low by scan_en and has no path.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]

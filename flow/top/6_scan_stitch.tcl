@@ -222,6 +222,45 @@ proc thread_chain {block flops net_in} {
 }
 
 # ----------------------------------------------------------------------------
+# Chain outputs gated by scan_en
+# ----------------------------------------------------------------------------
+
+# Each chain leaves the top through an AND with scan_en, so that scan_out is
+# held low in the functional mode and no path reaches it there. The chain
+# ends are then timed in the shift mode alone, with no exception.
+proc scan_enable_net {block} {
+  set port_net [[$block findBTerm scan_en] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    utl::error FLW 74 "scan_en must drive its port buffer alone"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  utl::error FLW 75 "the scan_en port buffer drives nothing"
+}
+
+proc gate_chain_end {block chain_net chain x y} {
+  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set gate [odb::dbInst_create $block $master "scan_out_gate_$chain"]
+  set out  [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect [scan_enable_net $block]
+  [$gate findITerm Y] connect $out
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $out
+}
+
+# ----------------------------------------------------------------------------
 # clk chains through the tiles
 # ----------------------------------------------------------------------------
 
@@ -271,7 +310,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 
     $port_buffer disconnect
     set last [thread_chain $block $flops $tile_net]
-    $port_buffer connect $last
+    $port_buffer connect [gate_chain_end $block $last $chain $x $y]
 
     lappend shares [llength $flops]
     lappend lengths "$chain:tile+[llength $flops]"
@@ -292,7 +331,7 @@ if {$old_net ne "NULL"} {
 lassign [port_location $block "scan_out\[32\]"] x y
 set flops [order_from_end $units(fclk) $x $y]
 set last [thread_chain $block $flops [port_net $block "scan_in\[32\]"]]
-$fabric_out connect $last
+$fabric_out connect [gate_chain_end $block $last 32 $x $y]
 lappend lengths "32:[llength $flops]"
 
 global_connect

@@ -2,10 +2,6 @@
 # ============================================================================
 # run.sh : scan shift simulation of a stitched netlist
 # ============================================================================
-# Usage: tests/scan/run.sh NETLIST TOP CHAINS [VERILOG ...]
-# Further files hold the modules below the top (a partition's netlist, the
-# SRAM models). The run and its logs go to build/scan/NAME, where NAME is
-# SCAN_NAME or else the netlist's file name.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -22,7 +18,8 @@ shift 3
 extra=("$@")
 
 name=${SCAN_NAME:-$(basename "$netlist" .v)}
-build=build/scan/$name
+build=${SCAN_BUILD:-build/scan}/$name
+bench=${SCAN_BENCH:-tests/scan/scan_tb.sv}
 threads=${SCAN_THREADS:-2}
 
 fail() {
@@ -30,7 +27,7 @@ fail() {
   exit 1
 }
 
-for file in "$netlist" "${extra[@]}"; do
+for file in "$netlist" "$bench" "${extra[@]}"; do
   [ -r "$file" ] || fail "cannot read $file"
 done
 rm -rf "$build"
@@ -91,7 +88,7 @@ verilator --binary --timing --timescale 1ns/1ps \
   -j "$threads" --build-jobs "$threads" \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   "$build/asap7_cells.v" "$build/scan_empty_cells.v" "${models[@]}" "${extra[@]}" \
-  "$netlist" tests/scan/scan_tb.sv > "$build/build.log" 2>&1 \
+  "$netlist" "$bench" > "$build/build.log" 2>&1 \
   || fail "Verilator build failed, see $build/build.log"
 echo "scan: built in $(( $(date +%s) - start )) s"
 

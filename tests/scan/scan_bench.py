@@ -85,7 +85,8 @@ def evaluate(expression, values):
 
 
 def classify(cell):
-    """('buffer', input, 0|1), ('flop', 1 if QN-like), ('clock_gate',) or None."""
+    """('buffer', input, 0|1), ('flop', 1 if QN-like), ('clock_gate',),
+    ('enable_gate', inputs) or None."""
     outputs = [pin for pin, way in cell.directions.items() if way == "output"]
     inputs = [pin for pin, way in cell.directions.items() if way == "input"]
     if cell.clock_gate:
@@ -116,6 +117,18 @@ def classify(cell):
             return ("buffer", inputs[0], 0)
         if (low, high) == (True, False):
             return ("buffer", inputs[0], 1)
+
+    # A two-input gate that passes one input while the other is 1, as the
+    # chain end gates with scan_en
+    if len(inputs) == 2 and len(outputs) == 1 and outputs[0] in cell.functions:
+        function = cell.functions[outputs[0]]
+        for enable, data in (inputs, inputs[::-1]):
+            try:
+                passes = all(evaluate(function, {enable: 1, data: value}) == bool(value) for value in (0, 1))
+            except KeyError:
+                break
+            if passes:
+                return ("enable_gate", tuple(inputs))
     return None
 
 
@@ -549,6 +562,17 @@ class Design:
                 source_pin = "SI"
             elif kind[0] == "clock_gate" and through == "clock":
                 source_pin = "CLK"
+            elif kind[0] == "enable_gate" and through == "scan" and not path:
+                source_pin = None
+                for enable_pin in kind[1]:
+                    references = connections.get(enable_pin, [])
+                    bits = [b for ref in references for b in self.expand(module, ref)]
+                    if len(bits) == 1 and self.driven_by_port(module, bits[0], "scan_en"):
+                        source_pin = [pin for pin in kind[1] if pin != enable_pin][0]
+                        break
+                if source_pin is None:
+                    raise NetlistError(f"{self.describe(path, bit)} is driven by {instance} ({cell}), "
+                                       "which scan_en does not enable")
             else:
                 raise NetlistError(f"{self.describe(path, bit)} is driven by {instance} ({cell})")
             references = connections.get(source_pin, [])
@@ -556,6 +580,33 @@ class Design:
             if len(bits) != 1:
                 raise NetlistError(f"{instance}.{source_pin} is not connected")
             bit = bits[0]
+
+    def driven_by_port(self, module, bit, port):
+        """True where only buffers and assignments lie between the top's port and bit."""
+        seen = set()
+        while bit not in seen:
+            seen.add(bit)
+            if bit[0] != "net":
+                return False
+            drivers, _ = self.connectivity(module.name)
+            driver = drivers.get(bit)
+            if driver is None:
+                return False
+            if driver[0] == "assign":
+                bit = driver[1]
+                continue
+            if driver[0] == "port":
+                return driver[1] == port
+            _, cell, instance, pin, pin_index, connections = driver
+            kind = self.kinds.get(cell)
+            if kind is None or kind[0] != "buffer" or kind[2] != 0:
+                return False
+            references = connections.get(kind[1], [])
+            bits = [b for ref in references for b in self.expand(module, ref)]
+            if len(bits) != 1:
+                return False
+            bit = bits[0]
+        return False
 
     @staticmethod
     def describe(path, bit):
@@ -636,6 +687,10 @@ class Design:
 # Testbench files
 # ----------------------------------------------------------------------------
 
+# Clock ports that the shift bench drives, each with its own scan_en check
+SHIFT_CLOCKS = ("clk", "fclk")
+
+
 def port_width(module, port):
     width = module.ranges.get(port)
     return 1 if width is None else abs(width[0] - width[1]) + 1
@@ -662,7 +717,7 @@ def write_bench(design, top, chains, traces, clocks, build):
         elif port == "scan_out":
             connections.append(f".{port}(scan_out)")
         elif port in clocks:
-            connections.append(f".{port}(clock)")
+            connections.append(f".{port}({port})")
         elif direction == "input":
             connections.append(f".{port}({port_width(module, port)}'d0)")
         else:
@@ -735,6 +790,10 @@ def main():
         clocks = design.clock_ports(arguments.top)
         if not clocks:
             raise NetlistError("no input port reaches a scan flop clock")
+        for clock in clocks:
+            if clock not in SHIFT_CLOCKS:
+                raise NetlistError(f"{clock} reaches a scan flop clock, and the bench shifts only "
+                                   f"{' and '.join(SHIFT_CLOCKS)}")
     except (NetlistError, RecursionError) as error:
         print(f"scan: {error}")
         return 2

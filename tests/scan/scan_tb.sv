@@ -11,15 +11,80 @@ module scan_tb;
   localparam int PATTERN = 2 * FLOPS + 64;
   localparam int CYCLES  = 2 * FLUSH + PATTERN;
 
-  bit                clock   = 1'b0;
-  bit                scan_en = 1'b1;
-  logic [CHAINS-1:0] scan_in = '0;
+  // Shift protocol: scan_en changes with the clocks low, one shift period
+  // ahead of the next rising edge. The layout lets scan_en settle for five
+  // clk periods (4.715 ns) at clk flops and for 4.0 ns at fclk flops, so a
+  // rising edge sooner than that after a change fails the run.
+  localparam real SHIFT_NS        = 5.0;
+  localparam real SCAN_EN_LEAD_NS = SHIFT_NS;
+  localparam real CLK_SETTLE_NS   = 4.715;
+  localparam real FCLK_SETTLE_NS  = 4.0;
+
+  bit                clk       = 1'b0;
+  bit                fclk      = 1'b0;
+  bit                clocks_on = 1'b0;
+  bit                scan_en   = 1'b0;
+  logic [CHAINS-1:0] scan_in   = '0;
   wire  [CHAINS-1:0] scan_out;
 
   `include "scan_dut.svh"
 
-  // Shift clock, 5.0 ns
-  always #2.5 clock = ~clock;
+  // Shift clocks
+  // Both run at 5.0 ns in phase. They stop low while scan_en changes, and
+  // the first rising edge comes at once when they start again.
+  always begin
+    wait (clocks_on);
+    clk  = 1'b1;
+    fclk = 1'b1;
+    #(SHIFT_NS / 2.0);
+    clk  = 1'b0;
+    fclk = 1'b0;
+    #(SHIFT_NS / 2.0);
+  end
+
+  // scan_en settling
+  realtime scan_en_change = -1.0e6;
+  realtime clk_closest    = 1.0e6;
+  realtime fclk_closest   = 1.0e6;
+  int      early_edges    = 0;
+
+  // Edge events: the simulator may take a bare @(scan_en) for logic and
+  // record the change late
+  always @(posedge scan_en or negedge scan_en) begin
+    scan_en_change = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if ($realtime - scan_en_change < clk_closest) begin
+      clk_closest = $realtime - scan_en_change;
+    end
+    if ($realtime - scan_en_change < CLK_SETTLE_NS) begin
+      early_edges++;
+      $display("scan_en FAIL: clk rises %0.3f ns after scan_en changed, at least %0.3f needed",
+               $realtime - scan_en_change, CLK_SETTLE_NS);
+    end
+  end
+
+  always @(posedge fclk) begin
+    if ($realtime - scan_en_change < fclk_closest) begin
+      fclk_closest = $realtime - scan_en_change;
+    end
+    if ($realtime - scan_en_change < FCLK_SETTLE_NS) begin
+      early_edges++;
+      $display("scan_en FAIL: fclk rises %0.3f ns after scan_en changed, at least %0.3f needed",
+               $realtime - scan_en_change, FCLK_SETTLE_NS);
+    end
+  end
+
+  // scan_en changes with the clocks stopped low, then the clocks restart
+  task automatic set_scan_en(input bit value);
+    clocks_on = 1'b0;
+    wait (!clk);
+    #(SHIFT_NS);
+    scan_en = value;
+    #(SCAN_EN_LEAD_NS);
+    clocks_on = 1'b1;
+  endtask
 
   bit stimulus [CHAINS][CYCLES];
   bit response [CHAINS][CYCLES];
@@ -49,11 +114,13 @@ module scan_tb;
   // Shift
   // Inputs change on the falling edge and outputs are read 1 ns later, well
   // before the next rising edge, so out[t] = in[t - length] ^ parity.
+  // A capture edge follows, so that the fall of scan_en is checked too.
   initial begin
     int failures;
     failures = 0;
+    set_scan_en(1'b1);
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      @(negedge clock);
+      @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = stimulus[chain][cycle];
       end
@@ -62,6 +129,9 @@ module scan_tb;
         response[chain][cycle] = scan_out[chain];
       end
     end
+    set_scan_en(1'b0);
+    @(negedge clk);
+    clocks_on = 1'b0;
 
     // Length and parity from the marker, then every later bit
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -124,6 +194,11 @@ module scan_tb;
       end
     end
 
+    if (early_edges != 0) begin
+      $fatal(1, "scan FAIL: %0d clock edges within the scan_en settling time", early_edges);
+    end
+    $display("scan_en PASS: clk and fclk rise at least %0.3f and %0.3f ns after a change",
+             clk_closest, fclk_closest);
     if (failures == 0) begin
       $display("scan PASS: %0d chains, %0d shift cycles", CHAINS, CYCLES);
       $finish;
