@@ -46,8 +46,9 @@ ci-early: tile-place tile-views top-gpl
 ci-checks: tile-place tile-views top-gpl
 	$(MAKE) --no-print-directory fpcheck-tile fpcheck-top fpcheck-selftest
 	$(MAKE) --no-print-directory check-slvt check-slvt-selftest slice-figure-selftest
-	$(MAKE) --no-print-directory scan-tile scan-selftest
-	$(MAKE) --no-print-directory fourstate fourstate-selftest
+	$(MAKE) --no-print-directory scan-tile scan-selftest scan-noise-selftest
+	$(MAKE) --no-print-directory fourstate fourstate-selftest fourstate-gate-selftest
+	$(MAKE) --no-print-directory handoff-manifest-selftest
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level
@@ -57,7 +58,8 @@ ci-checks: tile-place tile-views top-gpl
 # the top, one whole run at a time, and the project's own checks on the
 # layouts. Every step runs; the target fails if any of them failed.
 SIGNOFF_CHECKS := check-slvt fpcheck-tile fpcheck-top scan-tile scan-top \
-                  fourstate top-flat-timing top-flat-timing-selftest slice-figure-routed
+                  fourstate fourstate-gate-selftest top-flat-timing top-flat-timing-selftest \
+                  slice-figure-routed top-view-check top-view-check-selftest top-hold-classes
 
 signoff: tile-final tile-views top-final top-views
 	@status=0; \
@@ -74,21 +76,31 @@ signoff: tile-final tile-views top-final top-views
 
 HANDOFF := $(BUILD)/handoff
 
+# The databases are those of the last stage of each level (final.odb), from
+# which the DEF, netlist and parasitics are written. The manifest lists every
+# file with its checksum and the commit, and fails on a missing or empty view.
 .PHONY: handoff
 handoff: tile-final tile-views top-final top-views
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/gpe_tile $(HANDOFF)/gpe_top $(HANDOFF)/slices
-	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(HANDOFF)/gpe_tile/
+	cp $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(HANDOFF)/gpe_tile/
 	cp $(TILE_BUILD)/final_SS.spef $(TILE_BUILD)/final_FF.spef $(HANDOFF)/gpe_tile/
 	cp $(TILE_BUILD)/views/gpe_tile.lef $(TILE_BUILD)/views/gpe_tile_SS.lib $(TILE_BUILD)/views/gpe_tile_FF.lib $(HANDOFF)/gpe_tile/
 	cp constraints/gpe_tile_func.sdc constraints/gpe_tile_shift.sdc $(HANDOFF)/gpe_tile/
-	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(HANDOFF)/gpe_top/
+	cp $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(HANDOFF)/gpe_top/
 	cp $(TOP_BUILD)/final_SS.spef $(TOP_BUILD)/final_FF.spef $(HANDOFF)/gpe_top/
 	cp $(TOP_BUILD)/views/gpe_top.lef $(TOP_BUILD)/views/gpe_top_SS.lib $(TOP_BUILD)/views/gpe_top_FF.lib $(HANDOFF)/gpe_top/
 	cp constraints/gpe_top_func.sdc constraints/gpe_top_shift.sdc $(HANDOFF)/gpe_top/
 	cp flow/tile/4_slices.tcl flow/tile/make_slice_map.py flow/tile/slice_map.csv $(HANDOFF)/slices/
 	cp -r runs $(HANDOFF)/runs
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
 	@echo "handoff: views in $(HANDOFF)"
+
+# The manifest must be refused for a hand-off with a view removed or empty
+.PHONY: handoff-manifest-selftest
+handoff-manifest-selftest:
+	@$(PYTHON) scripts/handoff_manifest.py selftest --cases tests/cases/handoff_manifest_cases.txt \
+	  --build $(CHECKS_BUILD)/handoff_manifest_selftest
 
 clean:
 	rm -rf $(BUILD)/*

@@ -2,17 +2,22 @@
 # flat_timing.tcl : timing of the top through every tile's netlist
 # ============================================================================
 
-# Run by sta. Paths come from make: CORNER_LIBS_SS and CORNER_LIBS_FF
-# (cells and SRAM views, no tile view), TOP_NETLIST,
-# TOP_SPEF_SS and TOP_SPEF_FF, TILE_NETLIST, TILE_SPEF_SS and TILE_SPEF_FF,
-# FLAT_MODE (func or shift), FLAT_SDC and STAGE_REPORTS.
+# Run by sta, one mode and one corner a session, as sign-off times them:
+# with both corners in one session the fast corner's delays came out a few
+# percent off. Paths come from make: CORNER_LIBS_SS and CORNER_LIBS_FF
+# (cells and SRAM views, no tile view), TOP_NETLIST, TOP_SPEF_SS and
+# TOP_SPEF_FF, TILE_NETLIST, TILE_SPEF_SS and TILE_SPEF_FF, FLAT_MODE (func
+# or shift), FLAT_CORNER (SS or FF), FLAT_SDC and STAGE_REPORTS.
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 
 set mode    [stage_env FLAT_MODE]
-set corners {SS FF}
+set corner  [stage_env FLAT_CORNER]
+if {$corner ni {SS FF}} {
+  error "flat timing: FLAT_CORNER must be SS or FF, not '$corner'"
+}
 
-foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF_SS TOP_SPEF_FF TILE_SPEF_SS TILE_SPEF_FF FLAT_SDC} {
+foreach name [list TOP_NETLIST TILE_NETLIST TOP_SPEF_$corner TILE_SPEF_$corner FLAT_SDC] {
   set path [stage_env $name]
   if {$path eq "" || ![file readable $path]} {
     error "flat timing: $name ($path) cannot be read"
@@ -23,11 +28,9 @@ foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF_SS TOP_SPEF_FF TILE_SPEF_SS TILE
 # Design
 # ----------------------------------------------------------------------------
 
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib [stage_env CORNER_LIBS_$corner] {
-    read_liberty -corner $corner $lib
-  }
+define_corners $corner
+foreach lib [stage_env CORNER_LIBS_$corner] {
+  read_liberty -corner $corner $lib
 }
 
 # The tile's netlist defines gpe_tile, which the top's netlist instantiates
@@ -61,53 +64,41 @@ if {[llength $tiles] != 8} {
   error "flat timing: expected 8 tiles, found [llength $tiles]"
 }
 
-# A file read for one corner replaces the one read before it, so the top's
-# and the tiles' parasitics cannot stand together in a corner. The kit has
-# one set of extraction rules, which makes the slow and fast files equal,
-# so each file is read once for both corners, after a check that they are.
-foreach level {TOP TILE} {
-  if {[file_text [stage_env ${level}_SPEF_SS]] ne [file_text [stage_env ${level}_SPEF_FF]]} {
-    error "flat timing: the slow and fast parasitics of [string tolower $level] differ"
-  }
-}
-read_spef [stage_env TOP_SPEF_SS]
+read_spef [stage_env TOP_SPEF_$corner]
 foreach tile $tiles {
-  read_spef -path $tile [stage_env TILE_SPEF_SS]
+  read_spef -path $tile [stage_env TILE_SPEF_$corner]
 }
-report_parasitic_annotation > [report_file flat_${mode}_annotation.rpt]
+report_parasitic_annotation > [report_file flat_${mode}_${corner}_annotation.rpt]
 
 # ----------------------------------------------------------------------------
 # Slack by corner
 # ----------------------------------------------------------------------------
 
 set failed 0
-set lines {}
-foreach corner $corners {
-  set scene [sta::find_scene $corner]
-  set setup_wns [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-  set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
-  set hold_wns  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-  set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
-  lappend lines [format "flat %-5s %s: setup wns %8.1f tns %10.1f   hold wns %8.1f tns %10.1f" \
-    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-  if {$setup_wns < 0 || $hold_wns < 0} {
-    set failed 1
-  }
-  report_checks -scenes $corner -path_delay max -group_path_count 20 -format end \
-    > [report_file flat_${mode}_${corner}.setup_end.rpt]
-  report_checks -scenes $corner -path_delay min -group_path_count 20 -format end \
-    > [report_file flat_${mode}_${corner}.hold_end.rpt]
-  report_checks -scenes $corner -path_delay min_max -group_path_count 2 -fields {slew cap} \
-    > [report_file flat_${mode}_${corner}.paths.rpt]
+set scene [sta::find_scene $corner]
+set setup_wns [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+set hold_wns  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
+set line [format "flat %-5s %s: setup wns %8.1f tns %10.1f   hold wns %8.1f tns %10.1f" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+if {$setup_wns < 0 || $hold_wns < 0} {
+  set failed 1
 }
+report_checks -path_delay max -group_path_count 20 -format end \
+  > [report_file flat_${mode}_${corner}.setup_end.rpt]
+report_checks -path_delay min -group_path_count 20 -format end \
+  > [report_file flat_${mode}_${corner}.hold_end.rpt]
+report_checks -path_delay min_max -group_path_count 2 -fields {slew cap} \
+  > [report_file flat_${mode}_${corner}.paths.rpt]
 
-set channel [open [report_file flat_$mode.txt] w]
-puts $channel [join $lines \n]
+set channel [open [report_file flat_${mode}_${corner}.txt] w]
+puts $channel $line
 close $channel
-puts [join $lines \n]
+puts $line
 
 if {$failed} {
-  puts "flat timing $mode: FAIL"
+  puts "flat timing $mode $corner: FAIL"
   exit 1
 }
-puts "flat timing $mode: PASS"
+puts "flat timing $mode $corner: PASS"

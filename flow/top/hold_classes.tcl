@@ -128,7 +128,8 @@ foreach inst [$block getInsts] {
 
 # Worst hold slack at FF over the ends that a class's buffers serve, and the
 # mean clock arrival of those ends' registers (early and late averaged)
-# against the mean register arrival of their clock.
+# against the mean register arrival of their clock. Ends in a tile or an
+# SRAM have no register clock at the top and are left out of that mean.
 foreach clock {clk fclk} {
   set mean($clock) [mean_clock_arrival $clock]
 }
@@ -146,6 +147,9 @@ foreach class $classes {
     }
     if {![get_property $pin is_port]} {
       set instance [get_property $pin instance]
+      if {[string match gpe_tile [get_property $instance ref_name]] || [string match fakeram* [get_property $instance ref_name]]} {
+        continue
+      }
       set clock_pins [get_pins -of_objects $instance -filter "is_clock == 1"]
       foreach clock_pin $clock_pins {
         set late  [get_property $clock_pin arrival_max_rise]

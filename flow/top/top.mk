@@ -184,12 +184,14 @@ $(TOP_BUILD)/top_final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
 # ----------------------------------------------------------------------------
 
 # The routed top and the routed tile's netlist and parasitics, read under
-# each tile instance, in both modes at SS and FF. Any negative slack fails.
-# The timer is sta: the layout tool reads a block's parasitics under its
-# instance only in a linked hierarchy, and then finds no such instance.
+# each tile instance, in both modes at SS and FF, one session each. Any
+# negative slack fails. The timer is sta: the layout tool reads a block's
+# parasitics under its instance only in a linked hierarchy, and then finds
+# no such instance.
 TILE_FINAL_NETLIST ?= $(BUILD)/tile/final.v
 TILE_FINAL_SPEF    ?= $(BUILD)/tile/final
 FLAT_MODES         := func shift
+FLAT_CORNERS       := SS FF
 STA                ?= sta
 
 FLAT_VARS = CORNER_LIBS_SS='$(LIBS_SS) $(SRAM_LIBS)' CORNER_LIBS_FF='$(LIBS_FF) $(SRAM_LIBS)' \
@@ -201,10 +203,12 @@ FLAT_VARS = CORNER_LIBS_SS='$(LIBS_SS) $(SRAM_LIBS)' CORNER_LIBS_FF='$(LIBS_FF) 
 top-flat-timing: $(TOP_BUILD)/final.odb
 	@mkdir -p $(TOP_LOGS); status=0; \
 	for mode in $(FLAT_MODES); do \
-	  env $(FLAT_VARS) FLAT_MODE=$$mode FLAT_SDC=constraints/gpe_top_$$mode.sdc \
-	    $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit $(TOP_FLOW)/flat_timing.tcl \
-	    > $(TOP_LOGS)/flat_timing_$$mode.log 2>&1 || status=1; \
-	  grep -E '^flat |^Error|^\[ERROR' $(TOP_LOGS)/flat_timing_$$mode.log; \
+	  for corner in $(FLAT_CORNERS); do \
+	    env $(FLAT_VARS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/gpe_top_$$mode.sdc \
+	      $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit $(TOP_FLOW)/flat_timing.tcl \
+	      > $(TOP_LOGS)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^flat |^Error|^\[ERROR' $(TOP_LOGS)/flat_timing_$${mode}_$$corner.log; \
+	  done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "top-flat-timing: FAIL"; exit 1; fi; \
 	echo "top-flat-timing: PASS"
@@ -213,13 +217,13 @@ top-flat-timing: $(TOP_BUILD)/final.odb
 .PHONY: top-flat-timing-selftest
 top-flat-timing-selftest: $(TOP_BUILD)/final.odb
 	@mkdir -p $(TOP_LOGS); \
-	env $(FLAT_VARS) STAGE_REPORTS=$(TOP_REPORTS)/selftest FLAT_MODE=func \
+	env $(FLAT_VARS) STAGE_REPORTS=$(TOP_REPORTS)/selftest FLAT_MODE=func FLAT_CORNER=SS \
 	  FLAT_SDC=tests/cases/flat_timing_wide_uncertainty.sdc \
 	  $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit $(TOP_FLOW)/flat_timing.tcl \
 	  > $(TOP_LOGS)/flat_timing_selftest.log 2>&1; \
 	status=$$?; \
 	grep -E '^flat ' $(TOP_LOGS)/flat_timing_selftest.log; \
-	if [ $$status -ne 0 ] && grep -q '^flat timing func: FAIL' $(TOP_LOGS)/flat_timing_selftest.log; then \
+	if [ $$status -ne 0 ] && grep -q '^flat timing func SS: FAIL' $(TOP_LOGS)/flat_timing_selftest.log; then \
 	  echo "top-flat-timing-selftest PASS: 300 ps of uncertainty fails"; \
 	else \
 	  echo "top-flat-timing-selftest FAIL: exit status $$status, expected a failing func run"; \
@@ -257,3 +261,45 @@ $(TOP_BUILD)/views/gpe_top.lef: $(TOP_BUILD)/final.odb $(TOP_FLOW)/views.tcl
 $(TOP_BUILD)/views/gpe_top_%.lib: $(TOP_BUILD)/final.odb $(TOP_FLOW)/views.tcl $(TOP_SDC)
 	@echo "top: timing view $*"
 	@$(call stage_run,$(TOP_FLOW)/views.tcl,$(TOP_LOGS)/views_$*.log,$(call kit_vars,$(TOP_VIEW_LIBS_$*),$(TOP_LEFS)) STAGE_SDC='$(TOP_SDC)' STAGE_REPORTS='$(TOP_REPORTS)' STAGE_IN='$<' GPE_TIMING_VIEWS=1 VIEW_LIB='$@' VIEW_CORNER='$*' VIEW_SPEF='$(TOP_BUILD)/final_$*.spef')
+
+# ----------------------------------------------------------------------------
+# Views read back against flat timing
+# ----------------------------------------------------------------------------
+
+# The top's abstract and Liberty under a wrapper that takes the func
+# constraints at its ports, one corner a session, against flat timing of the
+# same layout, port by port. It reads what the flow left and builds nothing,
+# so a missing file fails it.
+
+# A view may be at most 2 ps more optimistic than flat timing at any port. The
+# wrapper reads the view's tables at its own slews and loads, where flat
+# timing has the exact ones and the port wires. On the routed top of commit
+# 80b9e59 this gave at most 0.7 ps at SS and FF. 2 ps leaves room for that
+# and stays under a tenth of the 28 ps setup uncertainty.
+VIEW_CHECK_TOLERANCE ?= 2
+VIEW_CHECK_SDC       := constraints/gpe_top_func.sdc
+VIEW_CHECK_VARS       = STAGE_REPORTS='$(TOP_REPORTS)' VIEW_CHECK_SDC='$(VIEW_CHECK_SDC)'
+
+# $(call view_check_view,CORNER,LIBERTY VIEW,REPORTS,LOG)
+view_check_view = $(call stage_run,$(TOP_FLOW)/view_check.tcl,$(4), \
+  $(call kit_vars,$(call asap7_libs,$(1),RVT) $(SRAM_LIBS)) STAGE_REPORTS='$(3)' \
+  VIEW_CHECK_SDC='$(VIEW_CHECK_SDC)' VIEW_CHECK_STEP=view VIEW_CORNER=$(1) \
+  VIEW_LEF='$(TOP_BUILD)/views/gpe_top.lef' VIEW_LIB='$(2)')
+
+.PHONY: top-view-check
+top-view-check:
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	@rm -f $(TOP_REPORTS)/view_check*.txt
+	@for corner in SS FF; do \
+	  echo "top: view check, flat timing by port at $$corner"; \
+	  env $(FLAT_VARS) $(VIEW_CHECK_VARS) VIEW_CHECK_STEP=flat VIEW_CORNER=$$corner \
+	    $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit $(TOP_FLOW)/view_check.tcl \
+	    > $(TOP_LOGS)/view_check_flat_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/view_check_flat_$$corner.log; exit 1; }; \
+	done
+	@echo "top: view check, views at SS and FF"
+	@$(call view_check_view,SS,$(TOP_BUILD)/views/gpe_top_SS.lib,$(TOP_REPORTS),$(TOP_LOGS)/view_check_SS.log)
+	@$(call view_check_view,FF,$(TOP_BUILD)/views/gpe_top_FF.lib,$(TOP_REPORTS),$(TOP_LOGS)/view_check_FF.log)
+	@env $(VIEW_CHECK_VARS) VIEW_CHECK_STEP=compare VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) \
+	  $(STA) -no_init -no_splash -exit $(TOP_FLOW)/view_check.tcl > $(TOP_LOGS)/view_check.log 2>&1; \
+	status=$$?; cat $(TOP_LOGS)/view_check.log; exit $$status
