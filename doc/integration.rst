@@ -2,67 +2,238 @@
 Ventotene-GPE Integration Notes
 =================================
 
-Ventotene-GPE is delivered as one hardened block, ``gpe_top``, which contains
+Ventotene-GPE is delivered as one hardened block, ``gpe_top``, which holds
 eight hardened instances of ``gpe_tile`` and 16 SRAM macros. The prover die
-carries four such engines. These notes give what chip integration needs to
-place, connect, clock, power, test and drive the block. Ports and registers
-are specified in the Ventotene-GPE Interface Specification and the function,
-floorplan and budgets in the Ventotene-GPE Specification.
+carries four of these blocks beside its NTT and hash engines. The ports and
+registers are specified in the Ventotene-GPE Interface Specification, and the
+function, floorplan and budgets in the Ventotene-GPE Specification.
+
+Every measured figure below names the run that produced it and the report
+it was read from. Runs R06 (tile) and R08 (top) are described in the run
+records, and run R09 rebuilt both levels to the same layouts.
 
 1. Hand-off Views
 =================
 
-The views listed in the table below are built by the Makefile from a clean
+The views listed in the table below are built by ``make handoff`` from a clean
 checkout and the installed tools. None of them is kept in the repository.
 
 ==========================  ===============  ==================================================
 View                        Levels           Content
 ==========================  ===============  ==================================================
-GDS                         tile, top        Layout, the top merged with the tiles and SRAMs
-LEF                         tile, top        Abstract: outline, pins, obstructions, supply pins
+GDS                         tile, top        Layout, the top merged with the tiles. The SRAM
+                                             cells are empty, because the kit has no SRAM
+                                             layout.
+LEF                         tile, top        Abstract with outline, pins, obstructions and
+                                             supply pins
 Liberty                     tile, top        Timing models at SS (0.63 V, 100 C) and at FF
+                                             (0.77 V, 0 C)
 Netlist                     tile, top        Verilog after routing, with scan chains
 SPEF                        tile, top        Extracted parasitics at SS and FF
 SDC                         tile, top        One file a mode, ``func`` and ``shift``
-Databases                   tile, top        Routed layout databases
+DEF                         tile, top        Routed layout with its supply wiring
 Slice-placement script      tile             The script and its committed map of register sites
-Run records                 tile, top        The runs table and a record of each run that
-                                             decided something (runs/)
+Run records                 tile, top        The run table and a record of each run that
+                                             decided something
 ==========================  ===============  ==================================================
 
-2. Outline, Pins and Layers
+The die must merge the SRAM layouts into the empty ``fakeram_256x64`` and
+``fakeram7_256x32`` cells of the GDS.
+
+2. Views and Constraints
+========================
+
+The constraints that go with each set of views are given in the table below.
+The ``func`` and ``shift`` files are the ones that sign-off reads. Both source
+the sign-off command's helper, ``/opt/signoff/sdc.tcl``, which defines
+``at_mean_arrival``, so a session that reads them must provide it.
+
+=====================================  ==================================  ===========================================
+Views                                  Constraints                         Use
+=====================================  ==================================  ===========================================
+Top netlist and SPEF, with the tile's  ``gpe_top_func.sdc``,               Timing of the block in each mode, as
+Liberty views                          ``gpe_top_shift.sdc``               in sign-off, one corner a session with
+                                                                           that corner's SPEF
+Top netlist and SPEF, with the tile's  ``gpe_top_func.sdc``,               Flat timing across the hierarchy, one
+netlist and SPEF under each tile       ``gpe_top_shift.sdc``               corner a session
+Tile netlist and SPEF                  ``gpe_tile_func.sdc``,              Timing of the tile alone
+                                       ``gpe_tile_shift.sdc``
+Top LEF and Liberty views              The die's own constraints           Chip-level timing and placement
+=====================================  ==================================  ===========================================
+
+The Liberty views were written from the routed layout with propagated clocks,
+one corner a session with that corner's SPEF, from the layout constraints
+without the input driver, so the die's own driver is counted once. A Liberty
+view holds no timing exception, so the die's constraints must carry those of
+the ``func`` and ``shift`` files: the scan port multicycles, the 5.0 ns shift
+clocks, the asynchronous resets and the asynchronous ``clk`` and ``fclk``.
+
+The layout constraints (``gpe_top_flow.sdc``, ``gpe_tile_flow.sdc``) serve
+synthesis and layout only and are not for sign-off. They leave ``scan_en``
+free, so that the layout times it and repairs hold on the shift paths.
+
+With the tile's netlist and SPEF under each tile instance, the flat timing
+check (``make top-flat-timing``) gives a func setup slack of +29.8 ps at SS
+and a hold slack of +4.0 ps at FF (run R08, flat timing log of the top).
+
+3. Outline, Pins and Layers
 ===========================
 
-The block is a rectangle of 121.392 x 402.570 um (top flow, floorplan). The
-outline that counts is the one in the LEF. The pin sides are given in the
-table below. Pins on the west and east edges are on M4, and pins on the north
-and south edges are on M5.
+3.1 Top
+-------
 
-=====  ============================================================================
-Edge   Ports
-=====  ============================================================================
-West   ``s_axis_tdata`` (each tile's 64 bits level with its lane, tile 0 in the
-       north), ``s_axis_tvalid``, ``s_axis_tready`` and ``s_axis_tlast`` at the
-       north end, ``clk`` and ``rst_n`` at the middle
-East   ``m_axis_tdata`` (each tile's 32 bits level with its lane),
-       ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast`` at the north end
-North  AHB-Lite ports, ``fclk``, ``frst_n``
-South  ``scan_en``, ``scan_in``, ``scan_out``
-=====  ============================================================================
+The block is a rectangle of 121.392 x 402.570 um (run R08, top LEF). The pin
+sides are given in the table below. Pins on the west and east edges are on M4
+and pins on the north and south edges on M5. Each pin is 0.084 x 0.024 um on
+M4 and 0.024 x 0.084 um on M5 (top LEF).
 
-The block routes signals up to M7 and uses M8 and M9 for its power grid, so
-chip routing must not cross it on M1 to M9. The input stream comes from a DMA
-across the die and the output stream goes to the NTT engine that abuts the
-block on the east.
+=====  =====  ===============================================================
+Edge   Layer  Ports
+=====  =====  ===============================================================
+West   M4     ``s_axis_tdata``, each tile's 64 bits in bit order level with
+              its lane (tile 0 in the north), ``s_axis_tvalid``,
+              ``s_axis_tready`` and ``s_axis_tlast`` at the north end, ``clk``
+              (y = 201.276 um) and ``rst_n`` (y = 200.076 um) at the middle
+East   M4     ``m_axis_tdata``, each tile's 32 bits in bit order level with its
+              lane, ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast``
+              at the north end
+North  M5     ``fclk`` (x = 30.732 um), ``frst_n`` and the AHB-Lite ports,
+              between x = 30.7 and 39.4 um
+South  M5     ``scan_en``, ``scan_in[32:0]``, ``scan_out[32:0]``, between
+              x = 58.2 and 64.5 um
+=====  =====  ===============================================================
 
-3. Clocks, Resets and Port Timing
-=================================
+The input stream comes from a DMA across the die. The output stream goes to
+the NTT engine, which abuts the block on the east.
+
+3.2 Tile
+--------
+
+The tile is a rectangle of 67.608 x 42.120 um (run R06, tile LEF). Its pin
+sides are given in the table below. The die does not reach these pins, which
+the top joins inside the block.
+
+=====  =====  ===============================================================
+Edge   Layer  Ports
+=====  =====  ===============================================================
+West   M4     ``clk`` (middle), ``in_valid``, ``in_pair``, ``pair_*``
+East   M4     ``out_valid``, ``out_result``, ``out_stall``, ``prefix_*``
+North  M5     ``exch_in_l1``, ``exch_in_l2``, ``exch_in_l3``
+South  M5     ``exch_out``, ``rst_n``, ``scan_en``, ``tile_id``, ``scan_in``,
+              ``scan_out``
+=====  =====  ===============================================================
+
+3.3 Routing layers and obstructions
+-----------------------------------
+
+The layers of each level are given in the table below. The routed layers are
+those that carry signal wire in the sign-off report of each level.
+
+=====  ================  ==================  ====================  =================================
+Level  Signal routing    Supply              Supply pins           LEF obstruction
+=====  ================  ==================  ====================  =================================
+Tile   M2 to M6 (R06)    M1, M2 rails, M5    M6 straps (the LEF    M1 to M6 over the whole outline
+                         and M6 straps       also lists the M5
+                                             straps)
+Top    M2 to M7 (R08)    M1 to M9, M8 and    M9 straps             M1 to M9 over the whole outline
+                         M9 power only
+=====  ================  ==================  ====================  =================================
+
+The top's LEF obstructs M1 to M9 over the whole outline, so the die must not
+route any wire across the block on M1 to M9. Signals reach the block only at
+its edge pins on M4 and M5, and the supply only at its M9 straps.
+
+4. Power
+========
+
+4.1 Supply pins and upper straps
+--------------------------------
+
+The block has one supply net, ``VDD``, and one ground net, ``VSS``. Its M9
+straps are its supply pins, and the M8 straps below them are internal. Both
+layers are given in the table below (run R08, top DEF and LEF). Coordinates
+are strap centres from the block's lower left corner.
+
+=====  ==========  ======  =======  =====================================================
+Layer  Direction   Net     Width    Placement
+=====  ==========  ======  =======  =====================================================
+M9     vertical    VDD     1.6 um   Six straps at x = 4.446, 16.946, 54.446, 66.946,
+                                    104.446 and 116.946 um, from y = 1.071 to 401.499 um
+M9     vertical    VSS     1.6 um   Four straps at x = 29.446, 41.946, 79.446 and
+                                    91.946 um, from y = 1.071 to 401.499 um
+M8     horizontal  VDD     1.6 um   Every 5.4 um from y = 5.130 um, 74 straps
+M8     horizontal  VSS     1.6 um   Every 5.4 um from y = 2.430 um, 74 straps
+=====  ==========  ======  =======  =====================================================
+
+The M9 straps stand in pairs of one net, 12.5 um apart and 50 um from the
+next pair of that net, with each pair centred under a column of bumps. Below
+M8 the grid joins the tiles' M6 supply pins from M7, and denser M5 to M7
+straps carry the SRAM current up to M8.
+
+4.2 Bumps assumed by the IR-drop figure
+---------------------------------------
+
+The static IR drop was computed with ideal supplies at feed points on the M9
+straps under an assumed bump array, given in the table below (generated from
+the power grid by ``make top-bump-sources`` and read by the ir check of run
+R08). The VSS array lies half a pitch
+off the VDD array in both directions. Each bump is a 16 um pad, and its feed
+points are on every M9 strap of its net under the pad, at the pad centre and
+6 um to either side along the strap, kept 1 um inside the block.
+
+======  =======  =========================  =================================  =====  ===========
+Rail    Pitch    Pad columns, x (um)        Pad rows, y (um)                   Pads   Feed points
+======  =======  =========================  =================================  =====  ===========
+VDD     50 um    10.696, 60.696, 110.696    Nine, from 1.285 every 50          27     150
+VSS     50 um    35.696, 85.696             Eight, from 26.285 every 50        16     96
+======  =======  =========================  =================================  =====  ===========
+
+The die's bumps must feed the M9 straps at least as densely. If they lie
+elsewhere, the top's drop must be computed again with their feed points.
+
+4.3 IR-drop budget
+------------------
+
+The static drop limit is 3% per rail from the bump feed points to the cells.
+The drops of the two levels add, and the limit is shared as 2.5% in the top
+grid and 0.5% in the tile grid, so the whole 3% is taken by the block. The
+drop ahead of the feed points, in the package, the bumps and the die's own
+wiring to them, is outside this limit and was not analysed. The shares and
+the worst static drops measured on the workload at TT are given in the table
+below (sign-off reports, ir check).
+
+======  ======  ==================  ======  ==================  ===========  ===============
+Rail    Share   Top grid (R08)      Share   Tile grid (R06)     Both         Left of 3%
+        top                         tile
+======  ======  ==================  ======  ==================  ===========  ===============
+VDD     2.5%    0.748% (5.23 mV)    0.5%    0.368% (2.58 mV)    1.116%       1.884%
+VSS     2.5%    1.359% (9.51 mV)    0.5%    0.467% (3.27 mV)    1.826%       1.174%
+======  ======  ==================  ======  ==================  ===========  ===============
+
+The sum is taken over the worst point of each level, which need not lie in
+the same place, so it bounds the drop from above.
+
+4.4 Power
+---------
+
+On the workload at TT the block draws 174.6 mW, of which 169.1 mW is in the
+macros (run R08, sign-off power check). The eight tiles count with 5.147 mW
+each from their own run. The SRAMs count with their Liberty power and a
+stated 6 mW for each 256x64 macro and 4 mW for each 256x32 macro, so the
+total is an estimate.
+
+5. Clocks
+=========
+
+5.1 Clocks and modes
+--------------------
 
 The clocks to provide are listed in the table below. ``clk`` and ``fclk``
-are asynchronous to each other. No phase relation between them is assumed.
+are asynchronous to each other, and no phase relation between them is
+assumed.
 
 =====  ======  ==========  =======================================
-Clock  Mode    Period      Notes
+Clock  Mode    Period      Use
 =====  ======  ==========  =======================================
 clk    func    0.943 ns    Core, streams and SRAMs
 fclk   func    2.0 ns      AHB-Lite
@@ -70,103 +241,180 @@ clk    shift   5.0 ns      Scan shift, ``scan_en`` = 1
 fclk   shift   5.0 ns      Scan shift, ``scan_en`` = 1
 =====  ======  ==========  =======================================
 
-Both resets are active low and may be asserted and released at any time,
-because each has its own synchronizer. Each clock must run while its reset is
-low, and the minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``fclk``
-cycles for ``frst_n``. The effect of each reset is specified in the
-Ventotene-GPE Interface Specification, section 4.
+5.2 Insertion delay
+-------------------
 
-The port budgets that the block is built to are given in the table below.
-The surrounding logic must meet the complementary budgets.
+The port budgets of section 6 count from the mean clock arrival at the
+block's port registers, the registers that a port drives or that drive a
+port. That arrival from the clock pin, and the largest deviation of a port
+register from it, are given in the table below for each corner (run R08,
+sign-off report, clocks check). The shift mode has the same trees and the
+same figures.
 
-==============  ================================  ==================================
-Ports           Budget taken outside the block    Reason
-==============  ================================  ==================================
-``s_axis_*``    470 ps of the 943 ps period       The DMA is across the die
-``m_axis_*``    380 ps of the 943 ps period       The NTT engine abuts the block
-AHB-Lite        1.0 ns each way of 2.0 ns         Fabric bus
-==============  ================================  ==================================
+=====  ======  =======================  ============================  ==============
+Clock  Corner  Mean arrival at port     Largest deviation from the    Port registers
+               registers (ps)           mean (ps)
+=====  ======  =======================  ============================  ==============
+clk    SS      341.2                    21.1                          930
+clk    TT      251.4                    14.0                          930
+clk    FF      201.0                    11.9                          930
+fclk   SS      88.1                     1.2                           177
+fclk   TT      63.3                     1.3                           177
+fclk   FF      49.5                     1.4                           177
+=====  ======  =======================  ============================  ==============
 
-The stream outputs, including ``s_axis_tready``, come from registers.
+The deviation of each port register from the mean is timed inside the block.
+The die's tree should therefore reach the block's ``clk`` pin earlier than the
+die's own flops on the stream interfaces by the mean arrival of ``clk`` above,
+and the ``fclk`` pin earlier than the AHB-Lite flops by that of ``fclk``, at
+every corner. Any difference between the die's clock at those flops and the
+block's mean comes out of the outside budget, of setup on one side and of
+hold on the other. The two trees need not be balanced to each other.
+
+The Liberty views also carry a minimum and a maximum clock-tree path for
+``clk`` and ``fclk``. They are not the figure to balance to, because the
+budgets count from the mean at the port registers. The arrivals inside the block, at the tile registers and at the
+SRAM clock pins, are given in the Ventotene-GPE Specification, section 6.4.
+
+6. Port Timing
+==============
+
+The port budgets that the block is built to are given in the table below,
+counted from the mean arrival of section 5.2. The die's logic must meet the
+complementary budgets, and both the minimum and the maximum.
+
+==============  =====  =============  ======================  =================================
+Ports           Mode   Max outside    Min outside             Reason
+==============  =====  =============  ======================  =================================
+``s_axis_*``    both   470 ps         0                       The DMA is across the die
+``m_axis_*``    both   380 ps         0                       The NTT engine abuts the block
+AHB-Lite        both   1.0 ns         0                       Fabric bus on ``fclk``
+``scan_in``,    both   2.0 ns         0                       Tester, 5.0 ns shift period
+``scan_out``
+==============  =====  =============  ======================  =================================
+
+The stream outputs, ``s_axis_tready`` among them, come from registers.
 ``hrdata`` does not. It is driven from the AHB address-phase registers and
 the register file through the read multiplexer, within the 1.0 ns output
-budget. ``hreadyout`` and ``hresp`` are decoded from the two registers of
-the ERROR response. In the ``func`` mode the block's SDC gives the scan ports
-multicycle paths, for the reason given in the Ventotene-GPE Specification,
-section 8.2.
+budget. ``hreadyout`` and ``hresp`` come from the two registers of the ERROR
+response. The resets are asynchronous and enter their own synchronizers,
+which the block times from the pin within 943 ps.
 
-4. Power
-========
+7. Reset and Configuration
+==========================
 
-The block has one supply, VDD, and one ground, VSS. The power is estimated at
-120 to 180 mW, of which 80 mW is in the SRAMs at 6 mW for each 256x64 macro
-and 4 mW for each 256x32 macro. These figures are estimates until the workload
-run gives the activity.
+Both resets are active low, asynchronous at the port and synchronized
+inside, so they may be asserted and released in either order. Their minimum
+lengths and release are given in the Ventotene-GPE Interface Specification,
+section 4.1, and the effect of each in section 4.2. After power-up, the block
+is brought into operation as follows:
 
-Each rail is fed from a bump array at 50 um pitch, centred on the outline,
-with the VSS array half a pitch off the VDD array in both directions. Over
-121.392 x 402.570 um this gives 27 VDD bumps in three columns of nine and 16
-VSS bumps in two columns of eight. Each bump is a 16 um pad, and its feed
-points lie along the M9 straps of its rail under the pad. The static IR-drop
-limit of 3% per rail is shared as 2.5% in the top grid and 0.5% in the tile
-grid, and covers the drop from the bumps to the cells. The package and chip drop to the
-bumps is outside that limit.
+1. Run ``clk`` and ``fclk`` at their functional periods, with ``scan_en`` at 0.
+2. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``frst_n`` low for at
+   least 4 ``fclk`` cycles, with each clock running.
+3. Release both resets.
+4. Start AHB-Lite transfers from the third ``fclk`` rising edge after
+   ``frst_n`` rises. Earlier ones get the ERROR response (Interface
+   Specification, section 4.3).
+5. Write SEED and JOB_BATCHES, in either order. They cross to the core
+   together, and every write sets CONFIG_PENDING and is followed by a
+   transfer of the latest values (Interface Specification, section 5.1).
+6. Read STATUS until CONFIG_PENDING (bit 4) reads 0.
+7. Offer the first beat of the job on the input stream.
 
-5. Scan
+A job that needs the reset values (SEED = 1, JOB_BATCHES = 0, a job without
+end) can skip step 5 but not step 6. For every later job, the writes and the
+wait for CONFIG_PENDING must be complete before the first beat of that job is
+offered, and the configuration must not be written while that beat is
+offered (Interface Specification, section 8). After a core reset alone,
+``s_axis_tready`` stays 0 until the core holds its configuration again, and
+software waits for CONFIG_PENDING to read 0 before it offers a beat.
+
+At full rate a batch takes 818 ``clk`` cycles (run R08, workload run of the
+sign-off bench). The carry is read as CARRY_NUM and then CARRY_DEN
+(Interface Specification, section 3.4), and the sticky flags are cleared by
+writing 1 to their bits (section 3.3).
+
+8. Scan
 =======
 
-The block has 33 scan chains, all shifted in the ``shift`` mode with
-``scan_en`` = 1. The chains are listed in the table below. Chain lengths
-follow from the placed design. Each tile contributes 566 or 567 flops to each
-of its four chains (tile flow, scan stitch). The top's share follows from the
-top's scan stitch.
+8.1 Chains
+----------
 
-=============  ======  =======================================================
-Chains         Clock   Content
-=============  ======  =======================================================
-0 to 31        clk     Chain 4t + k runs through chain k of tile t and a share
-                       of the top's own ``clk`` flops
-32             fclk    The top's ``fclk`` flops
-=============  ======  =======================================================
+The block has 33 scan chains on the south edge, listed in the table below.
+Chain lengths are from the top's scan stitch report and the scan shift
+simulation of all 33 chains on the stitched netlist (run R08). Chain 4t + k
+runs through chain k of tile t (566 or 567 flops) and then 147 or 148 of the
+top's own ``clk`` flops.
 
-No chain mixes clocks. Clock gates are transparent while ``scan_en`` is 1.
+===========  =====  =====================  =========  ========================================
+Chains       Clock  Ports                  Flops      Notes
+===========  =====  =====================  =========  ========================================
+0 to 31      clk    ``scan_in[31:0]``,     714 or     715 flops on chains 1, 9, 17 and 25,
+                    ``scan_out[31:0]``     715        which return their data inverted
+32           fclk   ``scan_in[32]``,       388        The top's ``fclk`` flops
+                    ``scan_out[32]``
+===========  =====  =====================  =========  ========================================
 
-6. Operation
-============
+No chain mixes clocks. ``scan_en`` is common to all chains and is the test
+enable of every clock gate, which it holds open while it is 1.
 
-6.1 Starting a job
+8.2 Shift protocol
 ------------------
 
-A job is started as follows:
+A shift runs as follows:
 
-1. Write SEED and JOB_BATCHES (JOB_BATCHES = 0 for a job without end).
-2. Read STATUS until CONFIG_PENDING (bit 4) reads 0.
-3. Stream the batches on the input stream, 256 beats a batch, and take the
-   results from the output stream.
+1. With both clocks low, set ``scan_en`` to 1 at least one shift period
+   (5.0 ns) before the next rising edge of ``clk`` or ``fclk``.
+2. Run both clocks at 5.0 ns. Each ``scan_in`` may settle up to 2.0 ns after
+   a rising edge, and each ``scan_out`` is valid in the last 2.0 ns before the
+   next one (section 6).
+3. With both clocks low, set ``scan_en`` to 0 at least 5.0 ns before the next
+   rising edge of either clock.
 
-The job starts at its first accepted beat. With JOB_BATCHES greater than 0
-the next accepted beat after the last batch starts a new job with the values
-then held. A change of SEED or JOB_BATCHES for the next job is therefore
-written, and CONFIG_PENDING awaited, before the first beat of that job is
-offered. Because ``s_axis_tready`` is registered, it can still be 1 for one
-cycle after a write has raised the core's copy of CONFIG_PENDING, and a beat
-offered then would start the job with the old values. A job without end is
-ended by a core reset. BUSY (bit 3) is 1 while a batch is in progress.
+The 5.0 ns margin on ``scan_en`` is needed because the layout times it to
+settle within 4.715 ns (five ``clk`` periods) at the ``clk`` flops and within
+4.0 ns at the ``fclk`` flops. The sign-off modes hold ``scan_en`` constant and
+do not time its changes.
 
-A batch takes 818 cycles of ``clk`` at full rate (workload run of the
-sign-off bench), against a bound of 900.
+In the functional mode ``scan_en`` is 0, the ``scan_in`` ports have no effect
+on the function and ``scan_out`` carries no functional data (Ventotene-GPE
+Specification, section 8.2). The ``func`` constraints give the scan ports
+multicycle paths that rest on ``scan_out`` being read only while shifting.
 
-6.2 Reading the carry and the flags
------------------------------------
+9. Estimates and Checks Not Made
+================================
 
-BATCHES_DONE, CARRY_NUM and CARRY_DEN are updated together when the last
-output beat of a batch is accepted. Read CARRY_NUM first and then CARRY_DEN,
-which returns the denominator that belongs to the numerator just read. The
-sticky flags ZERO_DEN, NONCANON and FRAMING in STATUS are cleared by writing 1
-to their bits.
+The figures and checks listed in the table below rest on estimates or were
+not made.
 
-7. Status
-=========
-
-The sign-off status of each level, the measured figures and the checks that
-are still open are kept in the README.
+======================================  ==================================================
+Item                                    State
+======================================  ==================================================
+SRAM timing                             The SRAM Liberty models are typical only and are
+                                        derated by 10% at every corner. The SRAM clock
+                                        offsets, the SRAM port budgets of the tile and
+                                        every hold margin into or out of an SRAM are
+                                        estimates.
+SRAM power                              Liberty power plus the stated 6 and 4 mW a macro,
+                                        so the block's power and IR drop are estimates
+Glitch power                            Not counted. The activity comes from a run
+                                        without cell delays.
+DRC at the top                          The deck ran on a drawn sample of the top's
+                                        windows. The coverage and the seeds are given in
+                                        the run records.
+DRC markers of stock rules              Markers in rules that the kit's own blocks also
+                                        break are not judged (175,086 markers in 14 rules
+                                        at the top, R08)
+LVS                                     The kit has no LVS deck. Metal and vias were traced
+                                        to the cells' pins and no device was extracted.
+                                        At the top the tiles were traced to their pins and
+                                        checked in their own run.
+SRAMs in DRC and LVS                    Black boxes without layout, taken as their LEF pins
+Antenna rules, fault coverage           Not checked at either level. No test patterns were
+                                        generated.
+Scan capture                            Only shifting was simulated. The multicycles on the
+                                        scan outputs in the functional mode are not tested.
+IR drop                                 Static only, with ideal supplies at the assumed
+                                        feed points of section 4.2
+======================================  ==================================================

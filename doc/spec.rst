@@ -558,6 +558,56 @@ their SRAM port delays (section 8.2). The SRAM models are typical only and are
 derated by 10%. The window and all figures that rest on the SRAM timing are
 therefore estimates.
 
+6.5 Floorplan tolerances
+------------------------
+
+The floorplan check in CI compares the placed layouts with the figures of
+sections 5.4 and 6.1 to 6.3. The figures that it matches within a tolerance
+are given in the table below, and each tolerance is derived after it.
+
+==================================  ==============================  ================================
+Figure                              Tolerance                       Reason
+==================================  ==============================  ================================
+Tile height, the SRAM's 42.0 um     One row, 0.27 um                Whole rows
+Tile starting utilization, 62%      1.5 points either way           Placement density
+Spread of the tile's four chains    10% of the longest chain        Shift time
+Die outline of section 6.3          10% in each direction           Channel limit
+``clk`` (tile and top) and          5% of the edge length from      Clock and reset trees
+``rst_n`` (top) at the middle of    the middle
+the west edge
+==================================  ==============================  ================================
+
+The tile height is a whole number of rows, so it matches the SRAM height to
+within one row at best. A taller tile would set the lane height in place of
+the SRAMs. At 157 rows (42.39 um) every lane would be 0.288 um taller and the
+die 2.3 um taller.
+
+The flow rounds the core width up to whole sites, which lowers the starting
+utilization by less than 0.1 point. The tolerance therefore only guards
+against a floorplan built at another utilization. From floorplan to detailed
+placement the utilization of the tile rises by a factor of 1.16 (62.0% to
+71.9% by the floorplan check on the layout of run R06), so a start 1.5 points
+high still places at 73.6%, under the tile's placement density of 76%. A
+start 1.5 points low widens the tile by 1.6 um.
+
+The four chains of the tile hold 2,266 flops between them. With a spread of
+at most 10% of the longest chain, the longest holds at most 612 flops
+(2,266 / 3.7) against 567 for an even split. The longest top chain, which adds
+up to 148 top flops, then holds at most 760 flops against 715, and every scan
+pattern shifts at most 6.3% longer.
+
+The die outline is derived from the tile in section 6.3. Seven channels
+widened from 6.024 um to their limit of 10 um would add 27.8 um, 6.9% of the
+height, which the tolerance of 10% admits. One lane more or fewer changes the
+height by 48.144 um (12.0%) and is rejected. Across the die, 10% is 12.1 um,
+less than the width of the pair SRAM column.
+
+A clock pin within 5% of the middle of its edge is at least 45% of the edge
+length from either end, so the tree reaches both ends of the level over
+lengths that differ by at most a tenth of the edge. At the top this is
+20.1 um, which keeps ``clk`` and ``rst_n`` level with lanes 3 and 4 or the
+channel between them. In the tile it is 2.1 um.
+
 7. Power Grid and IR Drop
 =========================
 

@@ -20,18 +20,17 @@ import sys
 # Targets
 # ============================================================================
 
-# Each target with the section of the Ventotene-GPE Specification that
-# states it. The tolerances marked "check" are not stated there and are this
-# check's own. Flow settings (routing layers, placement density, keep-outs)
-# are read from the flow scripts.
+# Each target and tolerance with the section of the Ventotene-GPE
+# Specification that states it. Flow settings (routing layers, placement
+# density, keep-outs) are read from the flow scripts.
 SPEC_TILE = {
     "height_um":             (42.0,  "6.1 Tile"),
-    "height_tolerance_rows": (1,     "check"),
+    "height_tolerance_rows": (1,     "6.5 Floorplan tolerances"),
     "start_utilization_pct": (62.0,  "6.1 Tile"),
-    "utilization_tolerance": (1.5,   "check"),
+    "utilization_tolerance": (1.5,   "6.5 Floorplan tolerances"),
     "top_layer":             ("M6",  "6.1 Tile"),
     "scan_chains":           (4,     "5.4 Scan"),
-    "chain_balance_pct":     (10.0,  "check"),
+    "chain_balance_pct":     (10.0,  "6.5 Floorplan tolerances"),
     "slice_within_um":       (2.0,   "6.2 Register slices"),
     "slice_share_pct":       (95.0,  "6.2 Register slices"),
 }
@@ -39,12 +38,12 @@ SPEC_TILE = {
 SPEC_TOP = {
     "columns_um":            (53.784,  "6.3 Top"),
     "height_um":             (402.570, "6.3 Top"),
-    "outline_tolerance_pct": (10.0,  "check"),
+    "outline_tolerance_pct": (10.0,  "6.5 Floorplan tolerances"),
     "lanes":                 (8,     "6.3 Top"),
     "channel_max_um":        (10.0,  "6.3 Top"),
     "sram_gap_um":           (4.0,   "6.3 Top"),
     "stream_bits_per_lane":  ((64, 32), "6.3 Top"),
-    "middle_tolerance_pct":  (5.0,   "check"),
+    "middle_tolerance_pct":  (5.0,   "6.5 Floorplan tolerances"),
     "edge_pin_layers":       (("M4", "M5"), "6.1 Tile"),
     "top_signal_layer":      ("M7",  "6.3 Top"),
     "top_supply_layer":      ("M9",  "6.3 Top"),
