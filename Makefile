@@ -61,10 +61,13 @@ SIGNOFF_CHECKS := check-slvt fpcheck-tile fpcheck-top scan-tile scan-top \
                   fourstate fourstate-gate-selftest top-flat-timing top-flat-timing-selftest \
                   slice-figure-routed top-view-check top-view-check-selftest top-hold-classes
 
+# SIGNOFF_FLAGS passes options to both runs, --record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: tile-final tile-views top-final top-views
 	@status=0; \
-	signoff run signoff/gpe_tile.toml || status=1; \
-	signoff run signoff/gpe_top.toml || status=1; \
+	signoff run signoff/gpe_tile.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/gpe_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
