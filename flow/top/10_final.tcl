@@ -53,6 +53,7 @@ foreach corner {SS TT FF} {
 foreach corner $::corners {
   read_spef -corner $corner ${out}_$corner.spef
 }
+reload_constraints
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -331,7 +331,15 @@ if {$old_net ne "NULL"} {
 lassign [port_location $block "scan_out\[32\]"] x y
 set flops [order_from_end $units(fclk) $x $y]
 set last [thread_chain $block $flops [port_net $block "scan_in\[32\]"]]
-$fabric_out connect [gate_chain_end $block $last 32 $x $y]
+
+# The port was tied off, so it has no buffer yet: the gate drives one.
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_32"]
+[$port_buffer findITerm A] connect [gate_chain_end $block $last 32 $x $y]
+set port_net [odb::dbNet_create $block "scan_out_port_32"]
+[$port_buffer findITerm Y] connect $port_net
+$fabric_out connect $port_net
+$port_buffer setLocation $x $y
+$port_buffer setPlacementStatus PLACED
 lappend lengths "32:[llength $flops]"
 
 global_connect

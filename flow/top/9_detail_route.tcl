@@ -22,21 +22,39 @@ detailed_route \
   -verbose 1
 
 # ----------------------------------------------------------------------------
-# SRAM clock buffers and hold on extracted wires
+# SRAM clock buffers, setup and hold on extracted wires
 # ----------------------------------------------------------------------------
 
 # The SRAM clocks were tuned on estimates, and their branches are long, so
 # the routed offsets can leave the 80 to 100 ps window. The buffers are
-# sized again on extracted parasitics. Hold was repaired on global routes
-# with nothing in hand, so the few ends that the detailed wires take below
-# zero get hold buffers here. Each round routes the touched nets again and
-# is repeated until nothing changes.
+# sized again on extracted parasitics. Setup and hold were repaired on
+# global routes with nothing in hand, so the few ends that the detailed
+# wires take below zero are repaired here, setup first. Each round routes
+# the nets whose pins changed again, and is repeated until nothing changes.
 set block [ord::get_db_block]
 set spef  [file rootname [stage_env STAGE_OUT]]_sram.spef
 set sram_cells {
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 }
+
+# Cells by name with their master and place, nets by name with their pins
+proc layout_snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
 set routed_hold_buffers 0
 for {set round 0} {$round < 4} {incr round} {
   extract_parasitics -ext_model_file [stage_env KIT_RC_RULES]
@@ -44,28 +62,39 @@ for {set round 0} {$round < 4} {incr round} {
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
-  set changed [resize_sram_buffers $block [tiles_by_lane $block] 90.0 $sram_cells]
+  # The port budgets count from the mean clock arrival, which the
+  # constraints find when they are read: read them again on these wires.
+  reload_constraints
+  lassign [layout_snapshot $block] cells_before nets_before
+  resize_sram_buffers $block [tiles_by_lane $block] 90.0 $sram_cells
 
-  # Hold misses on the extracted wires
-  set hold_wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]
-  puts [format "detail route: round %d, hold wns at FF %.1f ps" $round $hold_wns]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+  set setup_wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
+  set hold_wns  [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]
+  puts [format "detail route: round %d, setup wns at SS %.1f ps, hold wns at FF %.1f ps" $round $setup_wns $hold_wns]
+  if {$setup_wns < 0.0} {
+    repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
   }
-  if {$hold_wns < 0.0} {
+  if {[expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}] < 0.0} {
+    set count [llength [$block getInsts]]
     repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
+    incr routed_hold_buffers [expr {[llength [$block getInsts]] - $count}]
   }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      lappend changed $inst
-      incr routed_hold_buffers
-    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
+
+  # Cells that are new, resized or moved, and nets whose pins changed
+  lassign [layout_snapshot $block] cells_after nets_after
+  set changed {}
+  dict for {name value} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $value} {
+      lappend changed [$block findInst $name]
     }
   }
-  if {[llength $changed] == 0} {
+  set nets {}
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      lappend nets [$block findNet $name]
+    }
+  }
+  if {[llength $changed] == 0 && [llength $nets] == 0} {
     break
   }
 
@@ -82,7 +111,6 @@ for {set round 0} {$round < 4} {incr round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  set nets {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       lappend nets [$iterm getNet]
