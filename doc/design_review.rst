@@ -6,10 +6,13 @@ The architecture was reviewed before design work by reviewers who had no part
 in it and who worked concrete cases through it: area and pins against the
 floorplan, timing budgets across the hierarchy and corners, the clock and
 power plans, and the design's own hazards. A second review covered the
-interface of the register block and the two clock domains. Every fault found
-is listed in section 1 with the fix now in the Ventotene-GPE Specification
-and Ventotene-GPE Interface Specification, the test or run that covers it and
-the state of that test or run.
+interface of the register block and the two clock domains. Reading the
+signed-off design later found the items DR-17 to DR-24: checks that did not
+cover what they claimed, timing exceptions without a proof, and hold repair
+well beyond its need. Every fault found is listed in section 1 with the fix
+now in the Ventotene-GPE Specification and Ventotene-GPE Interface
+Specification, the test or run that covers it and the state of that test or
+run.
 
 The testbench runs named below are runs of the top-level testbench, selected
 by the plusarg ``test=NAME``. The status of every check, and the weaknesses
@@ -64,10 +67,9 @@ where a budget or structure was unsound without a functional fault.
        SRAM clock pins alone run early by a fixed 80 to 100 ps at SS, inside
        a window of about 35 to 180 ps, and the tile constraints state it.
      - Flat timing across the hierarchy at SS and FF after the first routed
-       top, and the top's hold buffer count in runs/. Flat timing passes (func
-       setup +29.8 ps at SS, hold +4.0 ps at FF). The SRAM clocks run early
-       by 82.5 to 92.7 ps at SS, and the top holds about 4,800 hold buffers
-       (R08).
+       top, and the top's hold buffer count in runs/. Flat timing passes in
+       both modes at SS and FF, and the SRAM clocks run early by 80.6 to
+       99.1 ps at SS (R10). The hold buffers are covered by DR-21.
    * - DR-04
      - A one-cycle output stall in the backward pass. The SRAM output
        register cannot stop, so the word in flight is overwritten, a segment
@@ -126,9 +128,8 @@ where a budget or structure was unsound without a functional fault.
      - The clock gate wrapper forces its enable on while its domain's reset
        is asserted.
      - ``test=core_reset`` with core resets mid-exchange and mid-inversion,
-       which passes on RTL, and the mutant analysis of section 3.2. The
-       four-state simulation passes, but it does not cover this fix
-       (section 3.3).
+       which passes on RTL, and the four-state simulation, which checks
+       every clock gate (DR-17) and passes on RTL.
    * - DR-10
      - Eight 42 um lanes and seven 10 um channels need 406 um before the
        north band and margins, more than the 405 um die then planned.
@@ -196,6 +197,125 @@ where a budget or structure was unsound without a functional fault.
        until the core holds the reset configuration.
      - ``test=fabric_reset``. Passes on RTL.
 
+   * - DR-17
+     - A clock gate without its reset override is closed in reset, because
+       its enable comes from reset logic and is 0, so the flops behind it
+       never see the reset edge. Where the enable is unknown instead,
+       four-state simulation takes the unknown gated clock for an edge and
+       resets the flops anyway. The four-state run passed with the override
+       removed from every gate.
+     - medium
+     - The four-state simulation checks every clock gate cell, found by its
+       module. Once the domain's reset has lasted its minimum length, the
+       gate's latched enable must be 1 while that reset is held and never
+       unknown afterwards. A run that finds no gate, or a gate it cannot
+       check, fails.
+     - ``make fourstate`` passes on RTL (463 gates checked).
+       ``make fourstate-gate-selftest`` ties the carry register's gate out of
+       reset and fails, naming ``u_exchange.u_carry_gate``, while no control
+       output goes unknown. ``make fourstate-selftest`` still fails as it
+       must on ``m_axis_tlast``.
+   * - DR-18
+     - The multicycles on ``scan_in`` in the functional mode (setup 5, hold
+       4 on ``clk``, setup 2, hold 1 on ``fclk``) had no proof. A scan flop
+       whose scan input reached its data while ``scan_en`` is low would
+       change results within one cycle, untimed.
+     - medium
+     - The multicycles stay, with the bench run ``scan_noise`` as their
+       check: two jobs of the workload with ``scan_en`` at 0 and every
+       ``scan_in`` bit drawn at random at each edge of ``clk`` and ``fclk``,
+       whose results must be bit-identical to the model.
+     - ``test=scan_noise`` passes on RTL and, in sign-off's gate-level
+       simulation, on the synthesized and final netlists of both levels.
+       ``make scan-noise-selftest`` fails it on a patch that lets
+       ``scan_in[5]`` into the stream. It is a test over drawn stimuli, not
+       a proof.
+   * - DR-19
+     - The multicycles on ``scan_out`` in the functional mode rested on the
+       ports being read only while shifting, which nothing checked. A
+       receiver sampling at the ``clk`` rate would see chain ends that
+       settle up to 1.3 ns after the edge.
+     - medium
+     - The tile's ``scan_out`` is timed in one ``clk`` cycle with a 600 ps
+       budget, as for the lane outputs. Each top chain leaves through an
+       AND with ``scan_en``, so no functional path reaches the top's
+       ``scan_out``. Both multicycles are removed.
+     - Sign-off timing of both levels in both modes, with no exception on
+       the chain ends, and the scan shift simulation of all 33 top chains
+       through the chain end gates (``make scan-top``). Both pass (R10).
+   * - DR-20
+     - The ``scan_en`` multicycles of the flow constraints (setup 5, hold 4
+       to ``clk`` flops, 4,000 ps to ``fclk`` flops) had no check. A clock
+       edge before ``scan_en`` has settled lets some flops shift while
+       others capture. The scan shift bench changed ``scan_en`` 2.5 ns
+       before an edge.
+     - medium
+     - The shift protocol is stated: clocks stopped low, ``scan_en``
+       changed at least one shift period before the next rising edge. The
+       scan shift bench follows it and asserts at every edge of ``clk`` and
+       ``fclk`` that ``scan_en`` has been stable for 4.715 ns and 4.0 ns.
+     - ``make scan-tile`` and ``make scan-top`` pass with the assertion.
+       ``make scan-selftest`` fails it on a bench that restarts the clocks 1
+       ns after the change, while every chain passes.
+   * - DR-21
+     - The top carried 4,828 hold buffers, about a sixth of its placed
+       cells. The tree and route stages repaired every path to 10 ps and
+       padded ends that already met it, scan hops crossed between gated
+       branches, stream data needed 40 ps to its port registers, and the
+       tile registers ran 7 to 14 ps ahead of the top's.
+     - low
+     - A margin only on paths into a tile, no padding, hold repaired on the
+       extracted layout, chains that finish one clock net before the next,
+       delay cells as the stream ports' buffers, and a buffer at each early
+       tile clock pin to balance the tiles to the top at SS and FF
+       (Ventotene-GPE Specification, sections 5.4, 6.4 and 8.3).
+     - ``make top-hold-classes`` sorts the buffers by the paths they serve.
+       4,828 before (R09 layout), 418 after (R10), with sign-off hold and
+       flat timing passing at FF in both modes.
+   * - DR-22
+     - The outline was fixed at RTL freeze, but no limit held it, so a
+       later flow change could grow the die unseen.
+     - low
+     - The locked limits hold the die area of each level as a goal: at most
+       2,848 um² for the tile and 48,869 um² for the top.
+     - Sign-off's goals check at both levels. The tile is 2,847.65 um² and
+       the top 48,868.8 um² (R10).
+   * - DR-23
+     - The floorplan check matched figures within tolerances that the
+       specification did not state, so the check, not the specification,
+       set what passes.
+     - low
+     - Each tolerance is stated with its reason in the Ventotene-GPE
+       Specification, section 6.5, which the script cites.
+     - ``make fpcheck-tile fpcheck-top fpcheck-selftest`` pass with
+       unchanged values (tile 12 items, top 26, self-test 33).
+   * - DR-24
+     - The surviving mutants were listed as 7, 28, 93 and 105 here and as
+       7, 27, 93 and 106 elsewhere, and no list named the run it came from.
+     - low
+     - Every list is taken from one named mutant run (section 3.2).
+     - The mutant run of the sign-off run R10.
+   * - DR-25
+     - The top's timing views were handed off without being read back. A
+       view optimistic at a port would hide a miss in the chip's timing.
+     - medium
+     - The top's LEF and Liberty are timed under a wrapper with the
+       functional constraints, one corner a session, and compared port by
+       port with flat timing of the same layout. A port more than 2 ps
+       optimistic fails.
+     - ``make top-view-check`` passes at SS and FF (R11), and its self-test
+       fails on a view with a pin removed and one setup lowered. The two
+       asynchronous resets are reported and not judged, because their bound
+       ignores clock latency, which no view can hold.
+   * - DR-26
+     - A whole sign-off run draws 107 of the top's 533 DRC windows, so most
+       of the top's layout was never checked by the deck.
+     - medium
+     - The DRC check is run under further seeds on the release layout until
+       their draws together cover the die, and any marker is fixed at its
+       cause.
+     - The DRC coverage record (R12).
+
 2. Checks That Held
 ===================
 
@@ -226,9 +346,10 @@ given in the table.
    * - Exchange schedule and interleaving with stalls mid-round
      - ``test=random``, ``test=stalls``. Both pass.
    * - Zero-denominator behaviour
-     - ``test=zero_den``. Passes.
+     - ``test=zero_den``, run with ``test=noncanon_framing`` in one bench
+       run. Passes.
    * - Reduction of p, 2p and 2^32 - 1, and framing
-     - ``test=noncanon_framing``. Passes.
+     - ``test=noncanon_framing``, in the same run. Passes.
    * - Pins per edge
      - The floorplan check in CI. Passes at both levels.
    * - Exchange hop in one cycle (about 745 of 915 ps on the longest hop)
@@ -243,9 +364,8 @@ given in the table.
 --------
 
 The tests and runs made on the design as built are listed in the table
-below. The bench, mutant and coverage figures come from one run of the
-sign-off command on the RTL
-(``signoff run signoff/gpe_top.toml --only lock,design,bench,mutants,coverage``).
+below. The bench, mutant and coverage figures come from the whole sign-off
+run of the top in run R10.
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +373,10 @@ sign-off command on the RTL
 
    * - Test or run
      - Result
-   * - Top-level testbench, twelve runs, on the RTL of the top and the tile
-     - All twelve pass
+   * - Top-level testbench, twelve runs (thirteen tests, ``zero_den`` and
+       ``noncanon_framing`` in one run), on the RTL of the top and the tile,
+       and on the synthesized and final netlists of both levels
+     - All pass
    * - Mutants, all
      - 28 of 30 caught (bar 85%)
    * - Mutants, control
@@ -267,10 +389,19 @@ sign-off command on the RTL
      - Pass, 12 batches and 40,037 products a depth
    * - Depth test, workload and stalls at depths 4 and 6 (tests/depth)
      - Pass
-   * - Four-state simulation (tests/fourstate) and its self-test
-     - Passes, and fails as it must on an output register left out of reset
-   * - Scan shift simulation on the placed tile's four chains (tests/scan)
-     - Passes, chains of 566, 567, 566 and 567 flops
+   * - Four-state simulation (tests/fourstate) and its self-tests
+     - Passes with 463 clock gates checked, and fails as it must on an output
+       register left out of reset and on a clock gate without its reset
+       override
+   * - Bench run ``scan_noise`` and its self-test
+     - Passes on RTL and both netlists, and fails as it must on RTL that
+       lets a scan input into the stream
+   * - Scan shift simulation on the placed tile's four chains (tests/scan),
+       with the ``scan_en`` protocol asserted at every clock edge, and its
+       self-tests
+     - Passes, chains of 566, 567, 566 and 567 flops. The self-tests fail as
+       they must on a moved scan input, a truncated netlist and clock edges
+       1 ns after ``scan_en`` changes
    * - Floorplan check in CI
      - Passes at both levels (tile 12 of 12 items, top 26 of 26)
    * - Equivalence of the stitched, placed tile netlist against the RTL,
@@ -278,19 +409,26 @@ sign-off command on the RTL
      - Equivalent
    * - Sign-off runs of both levels: testbench on the netlists, equivalence,
        crossings, routed timing in both modes, DRC, LVS, IR drop
-     - SIGNOFF PASS, tile on commit 0db3dfb (R06), top on commit a039e69
-       (R08)
-   * - Flat timing across the hierarchy (DR-03)
-     - Passes in both modes at SS and FF
-   * - Scan shift simulation of the top's 33 chains on the final netlist
-     - Passes, chains of 714 or 715 flops on ``clk`` and 388 on ``fclk``
+     - SIGNOFF PASS at both levels (R10), and from a clean clone of the
+       release commit (R13)
+   * - Flat timing across the hierarchy (DR-03), one mode and one corner a
+       session, and its self-test
+     - Passes in both modes at SS and FF (R10)
+   * - Scan shift simulation of the top's 33 chains on the stitched netlist
+     - Passes, chains of 714 or 715 flops on ``clk`` and 388 on ``fclk``,
+       through the chain end gates
+   * - The top's views against flat timing (DR-25), and its self-test
+     - Passes at SS and FF (R11)
+   * - DRC of the top under further seeds (DR-26)
+     - See the DRC coverage record (R12)
 
 3.2 Surviving mutants
 ---------------------
 
-Four mutants survived the testbench. Each was analysed, and none changes a
-result that the specification defines. They are weaknesses of the testbench,
-listed in the table below.
+Four mutants survived the testbench in the mutant run of R10: 7, 27, 93 and
+106, numbered as that run numbers them. Each was analysed, and none changes
+a result that the specification defines. They are weaknesses of the
+testbench, listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -303,16 +441,18 @@ listed in the table below.
      - Bit 1 of the report handshake's guard counter stuck at 0
      - The guard matters only if a report followed within 15 cycles of a
        core reset. A batch takes about 770 cycles, so no report can.
-   * - 28
+   * - 27
      - The reset override of one register-file clock gate in tile 6 stuck
        at 0
      - That register-file entry is always written before it is read, so its
-       missed reset is never seen.
+       missed reset is never seen by the bench. The four-state simulation
+       checks this class of fault (DR-17), but sign-off's mutant run uses
+       the bench alone.
    * - 93
      - The configuration handshake's destination valid stuck at 1 in reset
      - The core re-holds its last word, which equals the fabric side's
        latest while CONFIG_PENDING is 0.
-   * - 105
+   * - 106
      - ``seed_valid`` in ``gpe_exchange`` stuck at 1
      - Tile 0's level-1 input register follows (SEED mod p, 1) while no job
        runs, so tile 0 captures the same seed either way.
@@ -321,9 +461,11 @@ listed in the table below.
 ---------------------------------------------
 
 The four-state simulation checks that no control output is unknown after
-reset. It passes on the RTL, and its self-test shows that it fails on an
-output register left out of reset. It does not catch a clock gate whose reset
-override is removed, because four-state simulation treats an unknown gate
-enable as a clock edge, so the gated flop is reset anyway. The clock gate fix
-of DR-09 is therefore covered by the bench's core resets mid-exchange and by
-the mutant analysis above, and not by that run.
+reset. It also checks that each of the 463 clock gates is open at the end of
+a minimum-length reset and that its latched enable is never unknown from
+then on. Its self-tests show that it fails on an output register left out of
+reset, and on the carry register's clock gate without its reset override,
+which the control-output check alone passes. The check starts when the
+reset has lasted its minimum length, so it samples the open gate at one
+edge of each gate. All 463 gates are on ``clk``, so the ``fclk`` side of the
+check has no gate to check.

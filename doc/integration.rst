@@ -9,8 +9,8 @@ registers are specified in the Ventotene-GPE Interface Specification, and the
 function, floorplan and budgets in the Ventotene-GPE Specification.
 
 Every measured figure below names the run that produced it and the report
-it was read from. Runs R06 (tile) and R08 (top) are described in the run
-records, and run R09 rebuilt both levels to the same layouts.
+it was read from. Runs R06 (tile) and R10 (top) are described in the run
+records.
 
 1. Hand-off Views
 =================
@@ -32,9 +32,12 @@ Netlist                     tile, top        Verilog after routing, with scan ch
 SPEF                        tile, top        Extracted parasitics at SS and FF
 SDC                         tile, top        One file a mode, ``func`` and ``shift``
 DEF                         tile, top        Routed layout with its supply wiring
+Database                    tile, top        The final stage's layout database (.odb)
 Slice-placement script      tile             The script and its committed map of register sites
 Run records                 tile, top        The run table and a record of each run that
                                              decided something
+Manifest                    both             Every delivered file with its SHA-256 checksum and
+                                             size, and the commit it was built from
 ==========================  ===============  ==================================================
 
 The die must merge the SRAM layouts into the empty ``fakeram_256x64`` and
@@ -65,16 +68,32 @@ The Liberty views were written from the routed layout with propagated clocks,
 one corner a session with that corner's SPEF, from the layout constraints
 without the input driver, so the die's own driver is counted once. A Liberty
 view holds no timing exception, so the die's constraints must carry those of
-the ``func`` and ``shift`` files: the scan port multicycles, the 5.0 ns shift
-clocks, the asynchronous resets and the asynchronous ``clk`` and ``fclk``.
+the ``func`` and ``shift`` files: the ``scan_in`` multicycles, the 5.0 ns
+shift clocks, the asynchronous resets and the asynchronous ``clk`` and
+``fclk``.
+
+Read back under a wrapper with the ``func`` constraints, the top's views give
+every port's setup and hold slack within 2 ps of flat timing of the same
+layout at SS and FF (run R11, ``make top-view-check``). The two resets are
+the exception. The block bounds ``rst_n`` and ``frst_n`` to their
+synchronizers by 943 ps without clock latency, which a Liberty view cannot
+hold. The view times them by a setup arc to the clock pin with the clock
+insertion taken off, so it reads them 313 ps (``rst_n``) and 67 ps
+(``frst_n``) better than the block's own bound at SS. The die must therefore
+bound the wire from its reset sources to these pins itself, and must not rely
+on the views' reset arcs. The views also carry arcs from ``clk`` to
+``scan_out`` whatever ``scan_en`` is, while the block holds ``scan_out`` at 0
+in the functional mode, so the die must not time those arcs in that mode.
 
 The layout constraints (``gpe_top_flow.sdc``, ``gpe_tile_flow.sdc``) serve
 synthesis and layout only and are not for sign-off. They leave ``scan_en``
 free, so that the layout times it and repairs hold on the shift paths.
 
 With the tile's netlist and SPEF under each tile instance, the flat timing
-check (``make top-flat-timing``) gives a func setup slack of +29.8 ps at SS
-and a hold slack of +4.0 ps at FF (run R08, flat timing log of the top).
+check (``make top-flat-timing``, one mode and one corner a session) gives a
+func setup slack of +29.8 ps at SS and a hold slack of +1.1 ps at FF, and in
+the shift mode a hold slack of +3.8 ps at FF (run R10, flat timing logs of
+the top).
 
 3. Outline, Pins and Layers
 ===========================
@@ -82,7 +101,7 @@ and a hold slack of +4.0 ps at FF (run R08, flat timing log of the top).
 3.1 Top
 -------
 
-The block is a rectangle of 121.392 x 402.570 um (run R08, top LEF). The pin
+The block is a rectangle of 121.392 x 402.570 um (run R10, top LEF). The pin
 sides are given in the table below. Pins on the west and east edges are on M4
 and pins on the north and south edges on M5. Each pin is 0.084 x 0.024 um on
 M4 and 0.024 x 0.084 um on M5 (top LEF).
@@ -135,7 +154,7 @@ Level  Signal routing    Supply              Supply pins           LEF obstructi
 Tile   M2 to M6 (R06)    M1, M2 rails, M5    M6 straps (the LEF    M1 to M6 over the whole outline
                          and M6 straps       also lists the M5
                                              straps)
-Top    M2 to M7 (R08)    M1 to M9, M8 and    M9 straps             M1 to M9 over the whole outline
+Top    M2 to M7 (R10)    M1 to M9, M8 and    M9 straps             M1 to M9 over the whole outline
                          M9 power only
 =====  ================  ==================  ====================  =================================
 
@@ -151,7 +170,7 @@ its edge pins on M4 and M5, and the supply only at its M9 straps.
 
 The block has one supply net, ``VDD``, and one ground net, ``VSS``. Its M9
 straps are its supply pins, and the M8 straps below them are internal. Both
-layers are given in the table below (run R08, top DEF and LEF). Coordinates
+layers are given in the table below (run R10, top DEF and LEF). Coordinates
 are strap centres from the block's lower left corner.
 
 =====  ==========  ======  =======  =====================================================
@@ -176,7 +195,7 @@ straps carry the SRAM current up to M8.
 The static IR drop was computed with ideal supplies at feed points on the M9
 straps under an assumed bump array, given in the table below (generated from
 the power grid by ``make top-bump-sources`` and read by the ir check of run
-R08). The VSS array lies half a pitch
+R10). The VSS array lies half a pitch
 off the VDD array in both directions. Each bump is a 16 um pad, and its feed
 points are on every M9 strap of its net under the pad, at the pad centre and
 6 um to either side along the strap, kept 1 um inside the block.
@@ -203,11 +222,11 @@ the worst static drops measured on the workload at TT are given in the table
 below (sign-off reports, ir check).
 
 ======  ======  ==================  ======  ==================  ===========  ===============
-Rail    Share   Top grid (R08)      Share   Tile grid (R06)     Both         Left of 3%
+Rail    Share   Top grid (R10)      Share   Tile grid (R06)     Both         Left of 3%
         top                         tile
 ======  ======  ==================  ======  ==================  ===========  ===============
-VDD     2.5%    0.748% (5.23 mV)    0.5%    0.368% (2.58 mV)    1.116%       1.884%
-VSS     2.5%    1.359% (9.51 mV)    0.5%    0.467% (3.27 mV)    1.826%       1.174%
+VDD     2.5%    1.318% (9.23 mV)    0.5%    0.368% (2.58 mV)    1.686%       1.314%
+VSS     2.5%    1.721% (12.0 mV)    0.5%    0.467% (3.27 mV)    2.188%       0.812%
 ======  ======  ==================  ======  ==================  ===========  ===============
 
 The sum is taken over the worst point of each level, which need not lie in
@@ -216,8 +235,8 @@ the same place, so it bounds the drop from above.
 4.4 Power
 ---------
 
-On the workload at TT the block draws 174.6 mW, of which 169.1 mW is in the
-macros (run R08, sign-off power check). The eight tiles count with 5.147 mW
+On the workload at TT the block draws 174.5 mW, of which 169.1 mW is in the
+macros (run R10, sign-off power check). The eight tiles count with 5.147 mW
 each from their own run. The SRAMs count with their Liberty power and a
 stated 6 mW for each 256x64 macro and 4 mW for each 256x32 macro, so the
 total is an estimate.
@@ -247,20 +266,20 @@ fclk   shift   5.0 ns      Scan shift, ``scan_en`` = 1
 The port budgets of section 6 count from the mean clock arrival at the
 block's port registers, the registers that a port drives or that drive a
 port. That arrival from the clock pin, and the largest deviation of a port
-register from it, are given in the table below for each corner (run R08,
-sign-off report, clocks check). The shift mode has the same trees and the
+register from it, are given in the table below for each corner (run R10,
+sign-off report, clocks check, ``func`` mode). The shift mode has the same trees and the
 same figures.
 
 =====  ======  =======================  ============================  ==============
 Clock  Corner  Mean arrival at port     Largest deviation from the    Port registers
                registers (ps)           mean (ps)
 =====  ======  =======================  ============================  ==============
-clk    SS      341.2                    21.1                          930
-clk    TT      251.4                    14.0                          930
-clk    FF      201.0                    11.9                          930
-fclk   SS      88.1                     1.2                           177
-fclk   TT      63.3                     1.3                           177
-fclk   FF      49.5                     1.4                           177
+clk    SS      349.3                    21.1                          901
+clk    TT      255.7                    18.9                          901
+clk    FF      204.0                    19.1                          901
+fclk   SS      88.1                     1.7                           176
+fclk   TT      63.1                     1.4                           176
+fclk   FF      49.3                     1.4                           176
 =====  ======  =======================  ============================  ==============
 
 The deviation of each port register from the mean is timed inside the block.
@@ -289,8 +308,8 @@ Ports           Mode   Max outside    Min outside             Reason
 ``s_axis_*``    both   470 ps         0                       The DMA is across the die
 ``m_axis_*``    both   380 ps         0                       The NTT engine abuts the block
 AHB-Lite        both   1.0 ns         0                       Fabric bus on ``fclk``
-``scan_in``,    both   2.0 ns         0                       Tester, 5.0 ns shift period
-``scan_out``
+``scan_in``     both   2.0 ns         0                       Tester, 5.0 ns shift period
+``scan_out``    shift  2.0 ns         0                       Tester, 5.0 ns shift period
 ==============  =====  =============  ======================  =================================
 
 The stream outputs, ``s_axis_tready`` among them, come from registers.
@@ -330,7 +349,7 @@ offered (Interface Specification, section 8). After a core reset alone,
 ``s_axis_tready`` stays 0 until the core holds its configuration again, and
 software waits for CONFIG_PENDING to read 0 before it offers a beat.
 
-At full rate a batch takes 818 ``clk`` cycles (run R08, workload run of the
+At full rate a batch takes 818 ``clk`` cycles (run R10, workload run of the
 sign-off bench). The carry is read as CARRY_NUM and then CARRY_DEN
 (Interface Specification, section 3.4), and the sticky flags are cleared by
 writing 1 to their bits (section 3.3).
@@ -343,7 +362,7 @@ writing 1 to their bits (section 3.3).
 
 The block has 33 scan chains on the south edge, listed in the table below.
 Chain lengths are from the top's scan stitch report and the scan shift
-simulation of all 33 chains on the stitched netlist (run R08). Chain 4t + k
+simulation of all 33 chains on the stitched netlist (run R10). Chain 4t + k
 runs through chain k of tile t (566 or 567 flops) and then 147 or 148 of the
 top's own ``clk`` flops.
 
@@ -377,10 +396,11 @@ settle within 4.715 ns (five ``clk`` periods) at the ``clk`` flops and within
 4.0 ns at the ``fclk`` flops. The sign-off modes hold ``scan_en`` constant and
 do not time its changes.
 
-In the functional mode ``scan_en`` is 0, the ``scan_in`` ports have no effect
-on the function and ``scan_out`` carries no functional data (Ventotene-GPE
-Specification, section 8.2). The ``func`` constraints give the scan ports
-multicycle paths that rest on ``scan_out`` being read only while shifting.
+In the functional mode ``scan_en`` is 0 and the ``scan_in`` ports have no
+effect on the function, which the ``func`` constraints' multicycles on them
+rest on (Ventotene-GPE Specification, section 8.2). Each chain leaves the
+block through an AND gate with ``scan_en``, so ``scan_out`` is 0 in the
+functional mode, as in the RTL, and no functional path reaches it.
 
 9. Estimates and Checks Not Made
 ================================
@@ -400,12 +420,12 @@ SRAM power                              Liberty power plus the stated 6 and 4 mW
                                         so the block's power and IR drop are estimates
 Glitch power                            Not counted. The activity comes from a run
                                         without cell delays.
-DRC at the top                          The deck ran on a drawn sample of the top's
-                                        windows. The coverage and the seeds are given in
-                                        the run records.
+DRC at the top                          The deck runs on a drawn sample of the top's
+                                        windows. The coverage of the seeds run on the
+                                        release layout is given in the run records (R12).
 DRC markers of stock rules              Markers in rules that the kit's own blocks also
-                                        break are not judged (175,086 markers in 14 rules
-                                        at the top, R08)
+                                        break are not judged (172,793 markers in 14 rules
+                                        at the top, R10)
 LVS                                     The kit has no LVS deck. Metal and vias were traced
                                         to the cells' pins and no device was extracted.
                                         At the top the tiles were traced to their pins and
@@ -413,8 +433,13 @@ LVS                                     The kit has no LVS deck. Metal and vias 
 SRAMs in DRC and LVS                    Black boxes without layout, taken as their LEF pins
 Antenna rules, fault coverage           Not checked at either level. No test patterns were
                                         generated.
-Scan capture                            Only shifting was simulated. The multicycles on the
-                                        scan outputs in the functional mode are not tested.
+Scan capture                            Only shifting was simulated, with the ``scan_en``
+                                        protocol asserted at every clock edge. The
+                                        ``scan_in`` multicycles rest on the bench run
+                                        ``scan_noise``, a test over drawn stimuli.
+Reset arcs of the views                 The views time ``rst_n`` and ``frst_n`` by a setup
+                                        arc to the clock pin, not by the block's bound
+                                        without clock latency (section 2)
 IR drop                                 Static only, with ideal supplies at the assumed
                                         feed points of section 4.2
 ======================================  ==================================================

@@ -48,7 +48,9 @@ Port               Dir  Width  Clock  Description
 
 Chain 4t + k runs through chain k of tile t. Before scan insertion the RTL
 connects ``scan_out[4t+k]`` to tile t's ``scan_out[k]`` and ties
-``scan_out[32]`` to 0.
+``scan_out[32]`` to 0. After insertion every chain leaves the top through an
+AND gate with ``scan_en``, so ``scan_out`` reads 0 while ``scan_en`` is 0, as
+in the RTL.
 
 2. Streams
 ==========

@@ -414,6 +414,17 @@ synchronizer. Scan flops are swapped in after the floorplan and the chains are
 stitched by location after the first global placement. The four chains of
 the placed tile hold 566, 567, 566 and 567 flops (tile flow, scan stitch).
 
+At the top a chain takes every flop of one clock net (one clock gate's
+branch) before it moves to the next, so that few shift hops cross between
+gated branches, whose skew would need hold buffers. Each top chain leaves
+through an AND gate with ``scan_en``, so ``scan_out`` is 0 in the
+functional mode and no functional path reaches it. While shifting, both
+clocks run at 5.0 ns, and ``scan_en`` changes only with the clocks stopped
+low, at least one shift period before the next rising edge of ``clk`` or
+``fclk``. The layout lets ``scan_en`` settle for five ``clk`` periods
+(4.715 ns) at the ``clk`` flops and 4.0 ns at the ``fclk`` flops. In the
+functional mode ``scan_in`` reaches no function.
+
 6. Floorplan and Physical Plan
 ==============================
 
@@ -545,10 +556,16 @@ TT      119.5
 FF      95.0
 ======  ===============================
 
-In the routed top the tile registers are reached at 329.7 ps at SS (321.4 to
-336.3 ps over the eight tiles) and the top's own clk registers at 336.5 ps,
-and the SRAM clock pins run 82.5 to 92.7 ps early at SS and 41.2 to 55.0 ps
-at FF (run R08).
+The tree builder leaves the tile registers 10 to 15 ps ahead of the top's
+own registers, which is inside its skew bound but costs hold from a tile
+into the top, and port hold in flat timing, whose mean arrival counts the
+tile registers too. Each tile clock pin that is early therefore gets a
+buffer of its own, sized so that its registers meet the mean of the top's
+registers at SS. In the routed top the tile registers are reached at 345.7
+ps at SS (341.8 to 348.8 ps over the eight tiles) and the top's own clk
+registers at 346.4 ps, and at FF at 198.3 and 200.9 ps. The SRAM clock pins
+run 80.6 to 99.1 ps early at SS and 45.8 to 57.8 ps at FF (top flow, final
+stage, run R10).
 
 The SRAM clock pins alone are clocked early by a fixed 80 to 100 ps at SS. The
 window is bounded below by the SRAM input hold of 50 ps at every corner, which
@@ -691,22 +708,45 @@ Tile ports                                  Max, ps   Min, ps   Derivation
 ``pair_*`` and ``prefix_*`` outputs         160       -15       Setup 55 + 100 + 5 (SRAM setup with derate,
                                                                 the largest early offset, wire). Hold 40 - 55,
                                                                 so data must reach the pin 15 after the edge.
-``scan_in``, ``scan_out``                   2600      0         The top's scan port budget of 2000 and up to
-                                                                600 of route across the die
+``scan_in``, and ``scan_out`` in            2600      0         The top's scan port budget of 2000 and up to
+the ``shift`` mode                                              600 of route across the die
+``scan_out`` in the ``func`` mode           600       0         Into the scan input of a top flop, as for the
+                                                                lane outputs
 ==========================================  ========  ========  ================================================
 
-In the ``func`` mode the scan ports of both levels have multicycle paths
+In the ``func`` mode the scan inputs of both levels have multicycle paths
 (setup 5, hold 4 on ``clk``, setup 2, hold 1 for the ``fclk`` chain of the
-top). In that mode ``scan_en`` is 0, and the equivalence proof of the
-stitched, placed tile netlist against the RTL, which reads no scan input,
-holds ``scan_en`` at 0. The proof therefore shows that no scan input reaches
-any register or output in that mode. The ``shift`` mode times these paths at
-5000 ps. Sign-off's equivalence of the routed top against the RTL holds
-``scan_en`` at 0 in the same way (run R08). The multicycles to the scan
-outputs rest on those ports being read only while shifting, which no test
-checks.
+top), because they carry data only while shifting. In that mode
+``scan_en`` is 0, and the equivalence proof of the stitched, placed tile
+netlist against the RTL, which reads no scan input, holds ``scan_en`` at 0,
+so no scan input reaches any register or output in that mode. The bench run
+``scan_noise`` shows the same in simulation: it drives every ``scan_in``
+bit at random in every cycle and must give bit-identical results, and
+sign-off runs it on the RTL and on the synthesized and final netlists of
+both levels. The tile's ``scan_out`` is timed in one ``clk`` cycle in the
+``func`` mode, and the top's ``scan_out`` is held at 0 there by its chain
+end gates, so neither has an exception. The ``shift`` mode times every
+chain end at 5000 ps with no exception.
 
-8.3 Area and threshold voltage
+8.3 Hold
+--------
+
+Hold is checked with the specification's 8 ps of uncertainty and 5% OCV at
+FF. The layout flow repairs it to exactly that on the top's own paths, with
+no margin and no padding of ends that meet it. Paths that end in a tile get
+10 ps more in the flow's constraints (hold uncertainty of 18 ps at the tile
+clock pins), because the tile's timing view reads hold at its inputs a few
+ps better than flat timing through the tile's netlist. The few ends that the
+detailed wires take below zero are repaired on the extracted layout before
+the final stage.
+
+Stream data is held for no time after the mean clock arrival, so a path
+from ``s_axis_tdata`` to its port register needs about 40 ps at FF (8 ps of
+uncertainty, the register's hold time and 5% late on a clock path of about
+200 ps). The port buffer of each of these inputs is therefore a delay cell
+(HB3xp67) that covers most of it.
+
+8.4 Area and threshold voltage
 ------------------------------
 
 The engine holds 8 x 14,032 + 14,567 = 126,823 cells by synthesis and 16
