@@ -2,13 +2,6 @@
 # ============================================================================
 # fp_check.py : placed floorplan and scan chains against the specification
 # ============================================================================
-"""Usage:
-  fp_check.py tile --floorplan-def DEF --placed-def DEF --lef LEF... --flow TCL...
-                   --slice-map CSV [--slice-figure SCRIPT]
-  fp_check.py top  --placed-def DEF --lef LEF... --flow TCL...
-  fp_check.py selftest --cases TXT --lef LEF... --build DIR
-"""
-
 import argparse
 import math
 import os

@@ -2,11 +2,6 @@
 # ============================================================================
 # handoff_manifest.py : checksum manifest of the hand-off views
 # ============================================================================
-"""Usage:
-  handoff_manifest.py HANDOFF_DIR
-  handoff_manifest.py selftest --cases TXT --build DIR
-"""
-
 import argparse
 import hashlib
 import os

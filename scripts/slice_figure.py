@@ -2,12 +2,6 @@
 # ============================================================================
 # slice_figure.py : share of slice registers on their sites
 # ============================================================================
-"""Usage: slice_figure.py LAYOUT.def SLICE_MAP.csv [--limit 95] [--within 2.0]
-
-Prints FIGURE slice_within_2um PERCENT and exits 1 below the limit. A map
-register that the layout lacks, or has unplaced, counts as off its site.
-"""
-
 import argparse
 import math
 import re

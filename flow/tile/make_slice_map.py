@@ -2,8 +2,6 @@
 # ============================================================================
 # make_slice_map.py : slice register sites from the tile floorplan
 # ============================================================================
-"""Usage: make_slice_map.py FLOORPLAN.def > slice_map.csv"""
-
 import re
 import sys
 
@@ -153,6 +151,8 @@ def bits_of(components, pattern):
 
 
 def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: make_slice_map.py FLOORPLAN.def > slice_map.csv")
     path = sys.argv[1]
     units, rows, components, fixed, pins = read_def(path)
     step = rows[0][3]

@@ -2,15 +2,12 @@
 # ============================================================================
 # run.sh : four-state reset simulation of gpe_top
 # ============================================================================
-# Usage: tests/fourstate/run.sh [PATCH]
-# With a patch (for patch -p1), the RTL is copied to the build folder and
-# patched there, and the run is expected to fail.
-# The run goes to $FOURSTATE_BUILD/CASE, build/checks/fourstate/CASE by default.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
+# A patch (for patch -p1) is applied to a copy of the RTL, for the self-tests.
 patch_file=${1:-}
 if [ -n "$patch_file" ]; then
   case_name=$(basename "$patch_file" .patch)
