@@ -2,16 +2,6 @@
 # ============================================================================
 # equivalence.sh : eqcheck of a placed netlist against the RTL
 # ============================================================================
-#
-# equivalence.sh DIR TOP "RTL FILES" SYNTH.v PLACED.v "LIBS" STAGES "PORTS" CONSTANTS
-#
-# The proof runs in two jobs that each close in seconds, where one job from
-# the RTL to the placed netlist ran out of time: the RTL against the
-# synthesized netlist, guided by the synthesis stages, and that netlist
-# against the placed one, register by register with the scan enable held.
-# PORTS are outputs that the RTL ties off (scan outputs), taken off both
-# sides. eqcheck refuses paths through links and inputs in its own folder,
-# so each job runs in the real folder with its inputs one folder below.
 set -euo pipefail
 
 dir=$1 top=$2 rtl=$3 synth=$4 placed=$5 libs=$6 stages=$7 ports=$8 constants=$9
@@ -19,6 +9,8 @@ tools=$(cd "$(dirname "$0")" && pwd)
 wall=${EQCHECK_WALL:-900}
 threads=${EQCHECK_THREADS:-8}
 
+# eqcheck refuses paths through links and inputs in its own folder, so each
+# job runs in the real folder with its inputs one folder below.
 mkdir -p "$dir"
 dir=$(realpath "$dir")
 rm -rf "$dir/rtl_synth" "$dir/synth_placed"
@@ -30,6 +22,7 @@ for lib in $libs; do
   lib_flags+=(--lib "$lib")
   lib_list="${lib_list:+$lib_list, }'$lib'"
 done
+# The RTL ties off the scan outputs, so both sides lose them.
 port_flags=()
 for port in $ports; do
   port_flags+=(--remove-port "$port")
@@ -45,7 +38,8 @@ cp "$dir/rtl_synth/in/net.v" "$dir/synth_placed/in/gold.v"
 cp "$dir/rtl_synth/in/ref.v.boxes" "$dir/synth_placed/in/ref.v.boxes"
 python3 "$tools/netlist_drop_ports.py" "$placed" "$dir/synth_placed/in/net.v" $ports
 
-# RTL against the synthesized netlist
+# RTL against the synthesized netlist. One job from the RTL to the placed
+# netlist ran out of time, where these two close in seconds.
 cat > "$dir/rtl_synth/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']

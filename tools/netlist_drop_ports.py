@@ -1,17 +1,15 @@
 # ============================================================================
 # netlist_drop_ports.py : turn output ports of a netlist into wires
 # ============================================================================
-"""Usage: netlist_drop_ports.py IN.v OUT.v PORT...
-
-The equivalence check compares a netlist whose scan outputs are stitched
-against RTL that ties them off, so both sides lose those ports.
-"""
-
 import re
 import sys
 
 
+# The scan outputs are stitched in the netlist and tied off in the RTL, so
+# the equivalence check takes them off both sides.
 def main():
+    if len(sys.argv) < 3:
+        sys.exit("usage: netlist_drop_ports.py IN.v OUT.v PORT...")
     source, target, *ports = sys.argv[1:]
     text = open(source).read()
     for port in ports:

@@ -2,7 +2,6 @@
 # ============================================================================
 # sim_fourstate.sh : four-state simulation of a file list
 # ============================================================================
-# Arguments: FILE_LIST TOP LOG
 set -u
 
 file_list=$1
