@@ -68,7 +68,7 @@ where a budget or structure was unsound without a functional fault.
        a window of about 35 to 180 ps, and the tile constraints state it.
      - Flat timing across the hierarchy at SS and FF after the first routed
        top, and the top's hold buffer count in runs/. Flat timing passes in
-       both modes at SS and FF, and the SRAM clocks run early by 80.6 to
+       both modes at SS and FF, and the SRAM clocks run early by 80.4 to
        99.1 ps at SS (R10). The hold buffers are covered by DR-21.
    * - DR-04
      - A one-cycle output stall in the backward pass. The SRAM output
@@ -270,7 +270,7 @@ where a budget or structure was unsound without a functional fault.
        tile clock pin to balance the tiles to the top at SS and FF
        (Ventotene-GPE Specification, sections 5.4, 6.4 and 8.3).
      - ``make top-hold-classes`` sorts the buffers by the paths they serve.
-       4,828 before (R09 layout), 418 after (R10), with sign-off hold and
+       4,828 before (R08 layout), 416 after (R10), with sign-off hold and
        flat timing passing at FF in both modes.
    * - DR-22
      - The outline was fixed at RTL freeze, but no limit held it, so a
@@ -293,8 +293,10 @@ where a budget or structure was unsound without a functional fault.
      - The surviving mutants were listed as 7, 28, 93 and 105 here and as
        7, 27, 93 and 106 elsewhere, and no list named the run it came from.
      - low
-     - Every list is taken from one named mutant run (section 3.2).
-     - The mutant run of the sign-off run R10.
+     - Every list is taken from one named mutant run (section 3.2), and
+       the tile's survivors, listed nowhere before, are analysed too.
+     - The mutant runs of the top and the tile in R10; the release run R13
+       draws the same mutants and finds the same survivors.
    * - DR-25
      - The top's timing views were handed off without being read back. A
        view optimistic at a port would hide a miss in the chip's timing.
@@ -314,7 +316,10 @@ where a budget or structure was unsound without a functional fault.
      - The DRC check is run under further seeds on the release layout until
        their draws together cover the die, and any marker is fixed at its
        cause.
-     - The DRC coverage record (R12).
+     - Sixteen draws on the release layout passed with no violation and
+       covered 346 of the 533 windows: 299 of the 383 that hold the top's
+       own cells and 47 of the 150 wholly over a tile or an SRAM (R12).
+       Full coverage was not reached and stays open.
 
 2. Checks That Held
 ===================
@@ -378,9 +383,9 @@ run of the top in run R10.
        and on the synthesized and final netlists of both levels
      - All pass
    * - Mutants, all
-     - 28 of 30 caught (bar 85%)
+     - Top 28 of 30, tile 27 of 30 caught (bar 85%)
    * - Mutants, control
-     - 18 of 20 caught (bar 70%)
+     - Top 18 of 20, tile 20 of 20 caught (bar 70%)
    * - Coverage
      - 99.9% of lines (805 of 806) and 99.7% of branches (341 of 342). The
        line missed is the default arm of the exchange operand select in
@@ -420,13 +425,13 @@ run of the top in run R10.
    * - The top's views against flat timing (DR-25), and its self-test
      - Passes at SS and FF (R11)
    * - DRC of the top under further seeds (DR-26)
-     - See the DRC coverage record (R12)
+     - Every draw passes, 346 of 533 windows covered (R12)
 
 3.2 Surviving mutants
 ---------------------
 
-Four mutants survived the testbench in the mutant run of R10: 7, 27, 93 and
-106, numbered as that run numbers them. Each was analysed, and none changes
+Four mutants survived the testbench in the top's mutant run of R10: 7, 27,
+93 and 106, numbered as that run numbers them. Each was analysed, and none changes
 a result that the specification defines. They are weaknesses of the
 testbench, listed in the table below.
 
@@ -456,6 +461,35 @@ testbench, listed in the table below.
      - ``seed_valid`` in ``gpe_exchange`` stuck at 1
      - Tile 0's level-1 input register follows (SEED mod p, 1) while no job
        runs, so tile 0 captures the same seed either way.
+
+The tile's own mutant run in R10 draws from the tile's modules alone. Three
+of its 30 mutants survived (27 of 30 caught, and 20 of 20 in control logic),
+listed in the table below with the reading of the RTL that explains each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no run sees it
+   * - 13
+     - ``b_valid`` left out of the register-file write enable of
+       multiplier B
+     - An idle issue carries the tag TAG_NONE (31), which the enable's tag
+       test already refuses. Only in the first cycles after reset, while the
+       tag chain holds its reset value 0, does the mutant write register 0,
+       which is written again before it is read.
+   * - 17
+     - The first tree level starts at step D - 2 instead of D
+     - The two early issues write level-0 results that the regular issues
+       at steps D + 2 and D + 3 write again before the next level reads them,
+       so no port sees a change.
+   * - 26
+     - Bit 6 of the prefix SRAM address inverted
+     - The inversion applies to every write and every read alike, so the
+       prefix SRAM holds the same rows at other addresses. No test at the
+       ports can see it.
 
 3.3 Four-state simulation and the clock gates
 ---------------------------------------------

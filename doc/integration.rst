@@ -10,7 +10,8 @@ function, floorplan and budgets in the Ventotene-GPE Specification.
 
 Every measured figure below names the run that produced it and the report
 it was read from. Runs R06 (tile) and R10 (top) are described in the run
-records.
+records. Release 1.0 is commit 46d6d54, whose release run R13 rebuilt both
+levels from a clean clone to the same layouts and figures.
 
 1. Hand-off Views
 =================
@@ -421,8 +422,9 @@ SRAM power                              Liberty power plus the stated 6 and 4 mW
 Glitch power                            Not counted. The activity comes from a run
                                         without cell delays.
 DRC at the top                          The deck runs on a drawn sample of the top's
-                                        windows. The coverage of the seeds run on the
-                                        release layout is given in the run records (R12).
+                                        windows. Sixteen draws on the release layout
+                                        covered 346 of its 533 windows, with no violation
+                                        (R12). The rest were not checked at the top.
 DRC markers of stock rules              Markers in rules that the kit's own blocks also
                                         break are not judged (172,793 markers in 14 rules
                                         at the top, R10)

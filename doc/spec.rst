@@ -561,10 +561,10 @@ own registers, which is inside its skew bound but costs hold from a tile
 into the top, and port hold in flat timing, whose mean arrival counts the
 tile registers too. Each tile clock pin that is early therefore gets a
 buffer of its own, sized so that its registers meet the mean of the top's
-registers at SS. In the routed top the tile registers are reached at 345.7
-ps at SS (341.8 to 348.8 ps over the eight tiles) and the top's own clk
-registers at 346.4 ps, and at FF at 198.3 and 200.9 ps. The SRAM clock pins
-run 80.6 to 99.1 ps early at SS and 45.8 to 57.8 ps at FF (top flow, final
+registers at SS. In the routed top the tile registers are reached at 344.7
+ps at SS (340.3 to 348.3 ps over the eight tiles) and the top's own clk
+registers at 345.9 ps, and at FF at 198.0 and 200.9 ps. The SRAM clock pins
+run 80.4 to 99.1 ps early at SS and 45.6 to 57.7 ps at FF (top flow, final
 stage, run R10).
 
 The SRAM clock pins alone are clocked early by a fixed 80 to 100 ps at SS. The

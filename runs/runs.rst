@@ -28,6 +28,8 @@ from placement, so these figures are estimates of the routed result.
    "R09", "07f8385", "both levels, make signoff from a clean clone (PASS)", "as R06, R08", "+40.0, +25.6", "0.0", "+10.1, +7.5", "none", "0", "`r09_clean_signoff.rst`_"
    "R10", "eb1db93", "top, hold repair at its causes, sign-off of both levels (PASS)", "23,289 own", "+40.0, +23.0", "0.0", "+10.1, +3.1 (FF)", "none", "0", "`r10_top_hold.rst`_"
    "R11", "eb1db93", "top, views read back against flat timing (PASS)", "", "", "", "", "", "", "`r11_top_views.rst`_"
+   "R12", "46d6d54", "top, DRC under further seeds", "", "", "", "", "", "0", "`r12_top_drc_seeds.rst`_"
+   "R13", "46d6d54", "release 1.0: make signoff, make handoff, release runs of both levels from a clean clone (PASS)", "as R10", "+40.0, +23.0", "0.0", "+10.1, +3.1 (FF)", "none", "0", "`r13_release.rst`_"
 
 Area: the placed tile covers 2,766 um\ :sup:`2` of core (67.608 x 42.120 um
 die, after R02's 67.554 um) at 72.6% utilization after scan swap and port buffers (R03). The top's
@@ -42,3 +44,5 @@ die is 121.392 x 402.570 um (R04).
 .. _r09_clean_signoff.rst: r09_clean_signoff.rst
 .. _r10_top_hold.rst: r10_top_hold.rst
 .. _r11_top_views.rst: r11_top_views.rst
+.. _r12_top_drc_seeds.rst: r12_top_drc_seeds.rst
+.. _r13_release.rst: r13_release.rst

@@ -1,0 +1,157 @@
+==================================
+Ventotene-GPE Release 1.0
+==================================
+
+Ventotene-GPE is a permutation grand-product engine over the BabyBear field
+(p = 15 x 2^27 + 1) for a zero-knowledge prover accelerator, hardened in
+ASAP7 at 1.06 GHz. The block ``gpe_top`` takes one (n, d) pair per tile and
+beat on a 512-bit AXI4-Stream, computes the running product of n/d over
+batches of 2,048 rows on eight hardened ``gpe_tile`` partitions with 16
+SRAMs, and returns eight fully reduced results per beat on a 256-bit
+AXI4-Stream. An AHB-Lite register block on the fabric clock holds the seed,
+the batch count and the sticky flags. Its function and ports are specified
+in the Ventotene-GPE Specification and the Ventotene-GPE Interface
+Specification, and its use on the die in the Ventotene-GPE Integration
+Notes.
+
+1. Release
+==========
+
+Release 1.0 is commit 46d6d54. Run R13 built it from a clean clone
+with an empty build folder and the installed tools, and ran the following
+steps, each of which passed:
+
+================================================  ==========================================
+Step                                              Result
+================================================  ==========================================
+``make signoff SIGNOFF_FLAGS=--record``           Both levels from RTL to GDS, the whole
+                                                  sign-off run of each, and the project's own
+                                                  checks, all passing
+``make handoff``                                  Every view of section 3 and its manifest
+``signoff run signoff/gpe_tile.toml --release``   SIGNOFF PASS, 28 checks passed
+``signoff run signoff/gpe_top.toml --release``    SIGNOFF PASS, 30 checks passed
+================================================  ==========================================
+
+Nothing is listed in ``signoff/pending``.
+
+2. Figures Against the Targets
+==============================
+
+The targets of the statement of work are given in the table below with the
+figures of run R13. Slack is sign-off's, at SS (0.63 V, 100 C) for setup and
+FF for hold, with 5% OCV, 28 ps setup and 8 ps hold uncertainty.
+
+=========================================  ==========================  ==========================================
+Target                                     Limit                       Release 1.0 (run R13)
+=========================================  ==========================  ==========================================
+Core clock, setup, tile / top              >= 0 at 943 ps              +40.0 / +23.0 ps
+Hold at FF, tile / top                     >= 0                        +10.1 / +3.1 ps
+Flat timing across the hierarchy           >= 0                        Setup +29.8 ps at SS, hold +1.1 ps (func)
+                                                                       and +3.8 ps (shift) at FF
+Top views against flat timing              Within 2 ps at every port   +0.6 to -2.1 ps, the resets not judged
+Fabric clock                               2.0 ns                      Met in the same runs
+Batch time                                 <= 900 cycles               818 cycles
+Inversion after its operand                <= 230 cycles               223 cycles (the tile's assertion)
+SLVT cells, tile / top                     <= 28%                      0.20% / 0.00% (synthesized)
+Tile outline                               <= 2,848 um²                67.608 x 42.120 um, 2,847.65 um²
+Top outline                                <= 48,869 um²               121.392 x 402.570 um, 48,868.8 um²
+Tile starting utilization                  62%                         62.0%
+Channels between tiles                     <= 10 um                    6.024 um
+Routing layers, tile / top                 M1 to M6 / M1 to M7, M8     M2 to M6 / M2 to M7 for signals
+                                           and M9 for power
+Slice registers within 2 um of their       >= 95%                      99.9% (1,123 of 1,124)
+sites after routing
+Static IR drop, tile / top                 <= 0.5% / <= 2.5% a rail    0.467% / 1.721%
+Power on the workload at TT                Estimate 120 to 180 mW      174.5 mW, 169.1 mW in the macros
+Cells, tile / top own / all levels         Tile at most 28,000, top    16,338 / 23,289 / 153,993 placed
+                                           at most 32,000
+DRC, LVS and routing                       None beyond a stock block   0 at both levels
+Mutants caught, top / tile                 85% of 30, 70% of 20        28 of 30, 18 of 20 / 27 of 30, 20 of 20
+=========================================  ==========================  ==========================================
+
+The SRAM models are typical only and are derated by 10%, so the power, the
+IR drop and every figure that rests on the SRAM timing are estimates.
+
+3. Hand-off Contents
+====================
+
+``make handoff`` writes the views listed in the table below into
+``build/handoff``, with ``MANIFEST.txt``, which gives every file's SHA-256
+checksum and size and the commit that it was built from.
+
+==============================  ==========================================  ==========================================
+View                            gpe_tile                                    gpe_top
+==============================  ==========================================  ==========================================
+Database of the final stage     ``gpe_tile/final.odb``                      ``gpe_top/final.odb``
+GDS                             ``gpe_tile/final.gds``                      ``gpe_top/final.gds``, with the tiles
+DEF                             ``gpe_tile/final.def``                      ``gpe_top/final.def``
+LEF                             ``gpe_tile/gpe_tile.lef``                   ``gpe_top/gpe_top.lef``
+Liberty at SS and FF            ``gpe_tile/gpe_tile_SS.lib``,               ``gpe_top/gpe_top_SS.lib``,
+                                ``gpe_tile/gpe_tile_FF.lib``                ``gpe_top/gpe_top_FF.lib``
+Netlist                         ``gpe_tile/final.v``                        ``gpe_top/final.v``
+SPEF at SS and FF               ``gpe_tile/final_SS.spef``,                 ``gpe_top/final_SS.spef``,
+                                ``gpe_tile/final_FF.spef``                  ``gpe_top/final_FF.spef``
+SDC by mode                     ``gpe_tile_func.sdc``,                      ``gpe_top_func.sdc``,
+                                ``gpe_tile_shift.sdc``                      ``gpe_top_shift.sdc``
+Slice-placement script and map  ``slices/4_slices.tcl``,                    Not applicable
+                                ``slices/make_slice_map.py``,
+                                ``slices/slice_map.csv``
+Run records                     ``runs/``                                   ``runs/``
+==============================  ==========================================  ==========================================
+
+The SDC files source the sign-off command's helper ``/opt/signoff/sdc.tcl``
+for the mean clock arrival, from which the port budgets count.
+
+4. Known Limitations and Open Items
+===================================
+
+The limitations that stand in this release are listed in the table below,
+each with its reason.
+
+======================================  ==============================================================
+Item                                    State and reason
+======================================  ==============================================================
+Size                                    About 127,000 synthesized and 154,000 placed cells against the
+                                        statement's 224,000. The tile synthesizes to about 14,000
+                                        cells at every accepted multiplier depth, because the form of
+                                        p makes the reduction cheap. The plan's size was corrected,
+                                        and nothing was added to reach it.
+SRAM models                             Typical only and derated by 10%. Power, IR drop and the SRAM
+                                        clock offsets and port budgets are estimates.
+SRAM layout                             The kit has none. The SRAMs are black boxes in DRC and LVS,
+                                        checked at their LEF pins, and the die must merge their
+                                        layouts.
+LVS                                     The kit has no LVS deck. Metal and vias are traced to every
+                                        pin and no device is extracted.
+DRC at the top                          A sign-off run draws a fifth of the top's 533 windows. Sixteen
+                                        draws on the release layout covered 346 of them (299 of the
+                                        383 with the top's own cells), all without violation (run
+                                        R12); the others were not checked at the top. Markers in the
+                                        14 rules that the kit's own blocks break are not judged.
+IR drop                                 Static only, with ideal supplies at the assumed bump feed
+                                        points. The block takes the whole 3% per rail (2.5% top, 0.5%
+                                        tile), so the drop ahead of the bumps must come from the
+                                        die's own budget.
+Timing views                            The reset arcs cannot hold the block's bound without clock
+                                        latency, and the ``scan_out`` arcs stand whatever ``scan_en``
+                                        is. The die bounds the resets itself and does not time
+                                        ``scan_out`` in the functional mode.
+Constraints                             The SDC files source ``/opt/signoff/sdc.tcl``, which a
+                                        session that reads them must provide.
+Scan                                    Only shifting is simulated. No test patterns or fault
+                                        coverage are given. The functional-mode ``scan_in``
+                                        multicycles rest on the bench run ``scan_noise``, a test over
+                                        drawn stimuli, and on equivalence with ``scan_en`` at 0.
+Mutants                                 Mutants 7, 27, 93 and 106 of the top's run and 13, 17 and 26
+                                        of the tile's survive the bench, each analysed in the design
+                                        review. None changes a result that the specification
+                                        defines.
+Four-state check                        Every clock gate is on ``clk``, so the check's ``fclk`` side
+                                        has no gate to check.
+Hold at the top                         416 hold buffers remain, 378 of them on the stream inputs,
+                                        which are held for no time after the mean clock arrival.
+                                        Flat timing leaves +1.1 ps of hold at FF.
+Antenna rules                           The kit has none, so they are not checked.
+Glitch power                            Not counted. The workload's activity comes from a run
+                                        without cell delays.
+======================================  ==============================================================
