@@ -7,6 +7,18 @@ ROOT   := $(CURDIR)
 BUILD  := build
 THREADS ?= 8
 
+# Speed grade: 1060 (clk 943 ps, release 1.0) or 1250 (clk 800 ps). Each
+# grade has its own constraints, sign-off configurations and build folders,
+# so both can be built side by side from one RTL.
+GRADE ?= 1060
+ifeq ($(GRADE),1060)
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),1250)
+GRADE_SUFFIX := _1250
+else
+$(error GRADE is 1060 or 1250)
+endif
+
 .PHONY: all ci signoff clean
 all: ci
 
@@ -21,11 +33,11 @@ include scripts/checks.mk
 # Landing checks
 # ----------------------------------------------------------------------------
 
-CI_BUILD := $(BUILD)/ci
+CI_BUILD := $(BUILD)/ci$(GRADE_SUFFIX)
 
-.PHONY: ci-model ci-function ci-early ci-checks
+.PHONY: ci-model ci-function ci-early ci-checks ci-grade ci-grade-function
 
-ci: ci-model ci-function tile-gpl tile-equivalence ci-early ci-checks
+ci: ci-model ci-function tile-gpl tile-equivalence ci-early ci-checks ci-grade
 	@echo "ci: every landing check passed"
 
 # Reference model against a direct product
@@ -39,8 +51,8 @@ ci-function:
 
 # Constraints and taps of the placed tile and the placed top
 ci-early: tile-place tile-views top-gpl
-	signoff run signoff/gpe_tile.toml --early $(TILE_BUILD)/7_detail_place.def --out $(CI_BUILD)/early_tile
-	signoff run signoff/gpe_top.toml --early $(TOP_BUILD)/5_global_place.def --out $(CI_BUILD)/early_top
+	signoff run signoff/gpe_tile$(GRADE_SUFFIX).toml --early $(TILE_BUILD)/7_detail_place.def --out $(CI_BUILD)/early_tile
+	signoff run signoff/gpe_top$(GRADE_SUFFIX).toml --early $(TOP_BUILD)/5_global_place.def --out $(CI_BUILD)/early_top
 
 # Floorplan, scan, SLVT and reset checks, each with its self-test
 ci-checks: tile-place tile-views top-gpl
@@ -50,14 +62,25 @@ ci-checks: tile-place tile-views top-gpl
 	$(MAKE) --no-print-directory fourstate fourstate-selftest fourstate-gate-selftest
 	$(MAKE) --no-print-directory handoff-manifest-selftest
 
+# The 1,250 MHz grade: its lock and batch goal on the bench, its placed
+# levels with the floorplan and SLVT checks, and early sign-off of both
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1250 ci-grade-function ci-early
+	$(MAKE) --no-print-directory GRADE=1250 fpcheck-tile fpcheck-top check-slvt
+
+ci-grade-function:
+	signoff run signoff/gpe_top$(GRADE_SUFFIX).toml --only lock,design,bench --out $(CI_BUILD)/function_top
+
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 
-# Rebuilds both levels to GDS, then runs the sign-off command on the tile and
-# the top, one whole run at a time, and the project's own checks on the
-# layouts. Every step runs; the target fails if any of them failed.
-SIGNOFF_CHECKS := check-slvt fpcheck-tile fpcheck-top scan-tile scan-top \
+# Rebuilds both levels of one grade (GRADE, 1060 by default) to GDS, then
+# runs the sign-off command on the tile and the top, one whole run at a time,
+# and the project's own checks on the layouts. Every step runs; the target
+# fails if any of them failed. make signoff-1250 does the same for the
+# 1,250 MHz grade.
+SIGNOFF_CHECKS := check-slvt-final fpcheck-tile fpcheck-top scan-tile scan-top \
                   fourstate fourstate-gate-selftest top-flat-timing top-flat-timing-selftest \
                   slice-figure-routed top-view-check top-view-check-selftest top-hold-classes
 
@@ -66,12 +89,16 @@ SIGNOFF_FLAGS ?=
 
 signoff: tile-final tile-views top-final top-views
 	@status=0; \
-	signoff run signoff/gpe_tile.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/gpe_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/gpe_tile$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/gpe_top$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
+
+.PHONY: signoff-1250
+signoff-1250:
+	$(MAKE) --no-print-directory GRADE=1250 signoff
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -3,9 +3,9 @@
 # ============================================================================
 
 PYTHON          ?= python3
-SLVT_NETLISTS   ?= $(BUILD)/tile/synth.v $(BUILD)/top/synth.v
+SLVT_NETLISTS   ?= $(TILE_BUILD)/synth.v $(TOP_BUILD)/synth.v
 
-.PHONY: check-slvt check-slvt-selftest
+.PHONY: check-slvt check-slvt-final check-slvt-selftest
 
 # SLVT share at each level
 check-slvt:
@@ -14,6 +14,10 @@ check-slvt:
 	  $(PYTHON) scripts/slvt_share.py $$netlist || status=1; \
 	done; \
 	exit $$status
+
+# The same on the routed netlists, after the layout's threshold swaps
+check-slvt-final:
+	@$(MAKE) --no-print-directory check-slvt SLVT_NETLISTS='$(TILE_BUILD)/final.v $(TOP_BUILD)/final.v'
 
 # The script must fail on a netlist over the limit
 check-slvt-selftest:
@@ -30,7 +34,7 @@ check-slvt-selftest:
 # Floorplan check and four-state simulation
 # ============================================================================
 
-CHECKS_BUILD      := $(BUILD)/checks
+CHECKS_BUILD      := $(BUILD)/checks$(GRADE_SUFFIX)
 FPCHECK_KIT_LEFS   = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 FPCHECK_TILE_PLAN ?= $(TILE_BUILD)/1_floorplan.def
 FPCHECK_TILE_DEF  ?= $(TILE_BUILD)/7_detail_place.def
@@ -104,7 +108,7 @@ fourstate-gate-selftest:
 # Scan shift simulation
 # ============================================================================
 
-SCAN_BUILD         ?= $(BUILD)/scan
+SCAN_BUILD         ?= $(BUILD)/scan$(GRADE_SUFFIX)
 SCAN_TILE_NETLIST  ?= $(TILE_BUILD)/6_scan_stitch.v
 SCAN_TOP_NETLIST   ?= $(TOP_BUILD)/6_scan_stitch.v
 SCAN_SRAM_MODELS   := sim/fakeram_256x64.v sim/fakeram7_256x32.v

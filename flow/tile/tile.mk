@@ -3,7 +3,7 @@
 # ============================================================================
 
 TILE_TOP   := gpe_tile
-TILE_BUILD := $(BUILD)/tile
+TILE_BUILD := $(BUILD)/tile$(GRADE_SUFFIX)
 TILE_FLOW  := flow/tile
 
 TILE_RTL ?= rtl/gpe_pkg.sv rtl/gpe_clock_gate.sv rtl/gpe_modmul.sv \
@@ -12,7 +12,7 @@ TILE_RTL ?= rtl/gpe_pkg.sv rtl/gpe_clock_gate.sv rtl/gpe_modmul.sv \
 # Synthesis and layout read the flow constraints, which leave scan_en free so
 # that the shift paths get hold repair. The views read them without the
 # input driver (GPE_TIMING_VIEWS).
-TILE_SDC ?= constraints/gpe_tile_flow.sdc
+TILE_SDC ?= constraints/gpe_tile$(GRADE_SUFFIX)_flow.sdc
 
 TILE_SLICE_MAP := $(TILE_FLOW)/slice_map.csv
 TILE_STAMPS    := $(TILE_BUILD)/stamps
@@ -152,7 +152,7 @@ $(TILE_BUILD)/11_final_TT.spef $(TILE_BUILD)/11_final_FF.spef: $(TILE_BUILD)/11_
 # Repairs what the whole sign-off run left, judged with that run's parasitics.
 # It is built only on request (make tile-eco, or TILE_LAST=12_eco for the
 # hand-off files).
-TILE_ECO_PARASITICS ?= $(BUILD)/signoff_tile/parasitics
+TILE_ECO_PARASITICS ?= $(BUILD)/signoff_tile$(GRADE_SUFFIX)/parasitics
 
 $(eval $(call stamp_rule,$(TILE_STAMPS)/12_eco.sha,$(TILE_FLOW)/eco.tcl $(TILE_FLOW)/corners.tcl $(TILE_FLOW)/handoff.tcl $(TILE_STAGE_COMMON) $(TILE_STAMPS)/11_final.sha $(TILE_ECO_PARASITICS)/SS.spef $(TILE_ECO_PARASITICS)/FF.spef,$(TILE_STAGE_TEXT)))
 
@@ -252,4 +252,4 @@ tile-picture: $(TILE_BUILD)/tile_final.png
 
 # One whole sign-off run at a time on this machine
 tile-signoff: tile-final
-	signoff run signoff/gpe_tile.toml --out $(BUILD)/signoff_tile
+	signoff run signoff/gpe_tile$(GRADE_SUFFIX).toml --out $(BUILD)/signoff_tile$(GRADE_SUFFIX)

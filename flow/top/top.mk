@@ -3,18 +3,18 @@
 # ============================================================================
 
 TOP_TOP   := gpe_top
-TOP_BUILD := $(BUILD)/top
+TOP_BUILD := $(BUILD)/top$(GRADE_SUFFIX)
 TOP_FLOW  := flow/top
 
 # Every RTL file, package first: the tile's files declare its ports, and its
 # body stays a black box.
 TOP_RTL ?= rtl/gpe_pkg.sv $(filter-out rtl/gpe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-TOP_SDC ?= constraints/gpe_top_flow.sdc
+TOP_SDC ?= constraints/gpe_top$(GRADE_SUFFIX)_flow.sdc
 
 # The tile's abstract and timing views from the tile flow
-TOP_TILE_LEF    ?= $(BUILD)/tile/views/gpe_tile.lef
-TOP_TILE_LIB    ?= $(BUILD)/tile/views/gpe_tile_SS.lib
-TOP_TILE_LIB_FF ?= $(BUILD)/tile/views/gpe_tile_FF.lib
+TOP_TILE_LEF    ?= $(TILE_BUILD)/views/gpe_tile.lef
+TOP_TILE_LIB    ?= $(TILE_BUILD)/views/gpe_tile_SS.lib
+TOP_TILE_LIB_FF ?= $(TILE_BUILD)/views/gpe_tile_FF.lib
 
 TOP_STAMPS  := $(TOP_BUILD)/stamps
 TOP_LOGS    := $(TOP_BUILD)/logs
@@ -149,7 +149,7 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb ;
 # Streamed by KLayout from the DEF with the platform's layer map. The cell
 # and tile layouts are read where they lie. The kit has no layout of the
 # SRAMs, so they stay empty cells, as the sign-off decks take them.
-TOP_TILE_GDS ?= $(BUILD)/tile/views/gpe_tile.gds
+TOP_TILE_GDS ?= $(TILE_BUILD)/views/gpe_tile.gds
 TOP_CELL_GDS := $(addprefix $(ASAP7_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
 KLAYOUT      ?= klayout
 
@@ -188,8 +188,8 @@ $(TOP_BUILD)/top_final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
 # negative slack fails. The timer is sta: the layout tool reads a block's
 # parasitics under its instance only in a linked hierarchy, and then finds
 # no such instance.
-TILE_FINAL_NETLIST ?= $(BUILD)/tile/final.v
-TILE_FINAL_SPEF    ?= $(BUILD)/tile/final
+TILE_FINAL_NETLIST ?= $(TILE_BUILD)/final.v
+TILE_FINAL_SPEF    ?= $(TILE_BUILD)/final
 FLAT_MODES         := func shift
 FLAT_CORNERS       := SS FF
 STA                ?= sta
@@ -204,7 +204,7 @@ top-flat-timing: $(TOP_BUILD)/final.odb
 	@mkdir -p $(TOP_LOGS); status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    env $(FLAT_VARS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/gpe_top_$$mode.sdc \
+	    env $(FLAT_VARS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/gpe_top$(GRADE_SUFFIX)_$$mode.sdc \
 	      $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit $(TOP_FLOW)/flat_timing.tcl \
 	      > $(TOP_LOGS)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^flat |^Error|^\[ERROR' $(TOP_LOGS)/flat_timing_$${mode}_$$corner.log; \
@@ -277,7 +277,7 @@ $(TOP_BUILD)/views/gpe_top_%.lib: $(TOP_BUILD)/final.odb $(TOP_FLOW)/views.tcl $
 # 80b9e59 this gave at most 0.7 ps at SS and FF. 2 ps leaves room for that
 # and stays under a tenth of the 28 ps setup uncertainty.
 VIEW_CHECK_TOLERANCE ?= 2
-VIEW_CHECK_SDC       := constraints/gpe_top_func.sdc
+VIEW_CHECK_SDC       := constraints/gpe_top$(GRADE_SUFFIX)_func.sdc
 VIEW_CHECK_VARS       = STAGE_REPORTS='$(TOP_REPORTS)' VIEW_CHECK_SDC='$(VIEW_CHECK_SDC)'
 
 # $(call view_check_view,CORNER,LIBERTY VIEW,REPORTS,LOG)

@@ -1,0 +1,104 @@
+# ============================================================================
+# gpe_tile_1250_shift.sdc : 1,250 MHz tile constraints, scan shift
+# ============================================================================
+
+# Units are ps and fF.
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clock clk
+# ----------------------------------------------------------------------------
+
+# The tester shifts at 200 MHz.
+create_clock -name clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode holds scan_en high, which also opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Lane and channel ports
+# ----------------------------------------------------------------------------
+
+# The functional budgets stay as they are in absolute time, because the
+# route and the SRAM clock offset do not scale with the shift period.
+# Every one of these ports meets a top register in the lane or a channel,
+# and the top's tree clocks those registers at the tile's register arrival.
+# Period 800 less 28 uncertainty leaves 772. The top keeps 540 for its
+# clock-to-Q (95 at SS) and up to 445 of repeated route across two lanes,
+# so the tile keeps 232 between its port register and the pin.
+# Minimum 0: the top register's clock-to-Q at FF (22) covers the error of
+# balancing the top tree to this tile's insertion delay. The tile_id
+# straps are tied at the top and are timed like these ports.
+set outside [at_mean_arrival clk]
+
+set lane_inputs [get_ports {tile_id* in_valid in_pair* out_stall exch_in_l1* exch_in_l2* exch_in_l3*}]
+set_input_delay {*}$outside -max 540  $lane_inputs
+set_input_delay {*}$outside -min 0    $lane_inputs
+
+# rst_n fans out to the synchronous reset of every flop without a port
+# register. The top's reset pipeline ends in a register beside each tile
+# (clock-to-Q 95 and up to 155 of route), so the tile keeps 522 for its
+# reset tree.
+set_input_delay {*}$outside -max 250  [get_ports rst_n]
+set_input_delay {*}$outside -min 0    [get_ports rst_n]
+
+set lane_outputs [get_ports {out_valid out_result* exch_out*}]
+set_output_delay {*}$outside -max 540  $lane_outputs
+set_output_delay {*}$outside -min 0    $lane_outputs
+
+# ----------------------------------------------------------------------------
+# SRAM ports
+# ----------------------------------------------------------------------------
+
+# The SRAMs abut the west and east edges, and their clock pins run early by
+# 80 to 100 at SS and by at least 40 at FF. Their view is typical only:
+# clock-to-Q 218, setup and hold 50, all taken 10% worse. Pin to pin wire 5.
+
+# Read data: 218 x 1.1 - 40 + 5 = 205 (early offset least at FF),
+# at least 218 x 0.9 - 100 = 96 (early offset largest at SS).
+set sram_reads [get_ports {pair_rdata* prefix_rdata*}]
+set_input_delay {*}$outside -max 205  $sram_reads
+set_input_delay {*}$outside -min 96   $sram_reads
+
+# Address, control and write data: setup 55 + 100 + 5 = 160,
+# hold 40 - 55 = -15, so the data must reach the pin 15 after the edge.
+set sram_writes [get_ports {pair_ce pair_we pair_addr* pair_wdata* prefix_ce prefix_we prefix_addr* prefix_wdata*}]
+set_output_delay {*}$outside -max 160  $sram_writes
+set_output_delay {*}$outside -min -15  $sram_writes
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# A chain enters from a top flop or from the top's scan_in port, whose
+# budget is 2000, plus up to 600 of route across the die. The tile keeps
+# 5000 - 28 - 2600 = 2372 between the pin and its first or last flop.
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$outside -max 2600 $scan_inputs
+set_input_delay {*}$outside -min 0    $scan_inputs
+
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$outside -max 2600 $scan_outputs
+set_output_delay {*}$outside -min 0    $scan_outputs
