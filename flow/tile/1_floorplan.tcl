@@ -15,7 +15,9 @@ set dbu   [$block getDefUnits]
 
 # The die is as tall as the SRAM macros beside it in the top (42 um): 156
 # rows, of which the outer two are left as margin for the rails. The width
-# follows from the starting utilization.
+# was set by the first synthesis at 62% starting utilization (1,232 sites)
+# and is frozen since, because the top's floorplan and both speed grades
+# share this outline.
 set site ""
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite asap7sc7p5t]
@@ -27,7 +29,7 @@ set site_width    [expr {[$site getWidth] / double($dbu)}]
 set row_height    [expr {[$site getHeight] / double($dbu)}]
 set die_rows      156
 set core_rows     [expr {$die_rows - 2}]
-set utilization   0.62
+set core_sites    1232
 set side_margin   [expr {10 * $site_width}]
 
 set cell_area 0.0
@@ -37,7 +39,6 @@ foreach inst [$block getInsts] {
 }
 
 set core_height [expr {$core_rows * $row_height}]
-set core_sites  [expr {int(ceil($cell_area / $utilization / $core_height / $site_width))}]
 set core_width  [expr {$core_sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $side_margin}]
 set die_height  [expr {$die_rows * $row_height}]
@@ -47,8 +48,8 @@ initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $side_margin $row_height [expr {$side_margin + $core_width}] [expr {$row_height + $core_height}]]
 
-puts [format "floorplan: cell area %.1f um2, die %.3f x %.3f um, core %d rows of %d sites" \
-  $cell_area $die_width $die_height $core_rows $core_sites]
+puts [format "floorplan: cell area %.1f um2, die %.3f x %.3f um, core %d rows of %d sites, starting utilization %.1f%%" \
+  $cell_area $die_width $die_height $core_rows $core_sites [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 # ----------------------------------------------------------------------------
 # Tracks and layers
