@@ -36,6 +36,16 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SLVT on critical register paths
+# ----------------------------------------------------------------------------
+
+# The margin leaves room for the skew and wires to come, and the share
+# leaves room for the later stages within the 28% limit.
+source [file join [file dirname [info script]] vt_swap.tcl]
+swap_critical_to_slvt detail_place 20 24
+
 report_stage_timing detail_place
 report_design_area
 

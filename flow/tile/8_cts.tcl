@@ -60,6 +60,13 @@ report_corner_timing cts_built
 # of the top reads hold inside the tile 4 to 6 ps worse than the tile alone.
 repair_design
 repair_timing -setup -setup_margin 10
+
+# SLVT on the register paths that setup repair left within a margin above
+# its own, which the later stages keep because they only repair what misses.
+# It runs ahead of hold repair, so that hold is repaired on the final cells.
+source [file join [file dirname [info script]] vt_swap.tcl]
+swap_critical_to_slvt cts 20 26
+
 repair_timing -hold -hold_margin 10
 
 detailed_placement

@@ -36,6 +36,13 @@ report_corner_timing global_route_built
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+
+# SLVT on the register paths that setup repair left within a margin above
+# its own, which the later stages keep because they only repair what misses.
+# It runs ahead of hold repair, so that hold is repaired on the final cells.
+source [file join [file dirname [info script]] vt_swap.tcl]
+swap_critical_to_slvt global_route 15 27
+
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -95,7 +95,7 @@ $(eval $(call tile_stage,3_scan_swap,2_power_grid))
 $(eval $(call tile_stage,4_slices,3_scan_swap,$(TILE_SLICE_MAP),SLICE_MAP='$(TILE_SLICE_MAP)'))
 $(eval $(call tile_stage,5_global_place,4_slices))
 $(eval $(call tile_stage,6_scan_stitch,5_global_place))
-$(eval $(call tile_stage,7_detail_place,6_scan_stitch))
+$(eval $(call tile_stage,7_detail_place,6_scan_stitch,$(TILE_FLOW)/vt_swap.tcl))
 
 # The checks that gate a landing, on the stitched global placement
 $(TILE_REPORTS)/gpl_checks.ok: $(TILE_BUILD)/6_scan_stitch.odb $(TILE_FLOW)/gpl_checks.tcl flow/common/stage.tcl
@@ -137,8 +137,8 @@ $(TILE_BUILD)/$(1).odb: $(TILE_STAMPS)/$(1).sha | $(TILE_BUILD)/$(2).odb
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(TILE_LOGS)/$(1).runtime
 endef
 
-$(eval $(call tile_corner_stage,8_cts,7_detail_place,,$(TILE_CORNER_VARS)))
-$(eval $(call tile_corner_stage,9_global_route,8_cts,,$(TILE_ROUTED_VARS)))
+$(eval $(call tile_corner_stage,8_cts,7_detail_place,$(TILE_FLOW)/vt_swap.tcl,$(TILE_CORNER_VARS)))
+$(eval $(call tile_corner_stage,9_global_route,8_cts,$(TILE_FLOW)/vt_swap.tcl,$(TILE_ROUTED_VARS)))
 $(eval $(call tile_corner_stage,10_detail_route,9_global_route,,$(TILE_ROUTED_VARS)))
 $(eval $(call tile_corner_stage,11_final,10_detail_route,$(TILE_FLOW)/handoff.tcl,$(TILE_ROUTED_VARS) KIT_RC_RULES='$(ASAP7_RC_RULES)'))
 
