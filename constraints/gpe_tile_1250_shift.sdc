@@ -45,16 +45,20 @@ set_load 5 [all_outputs]
 # route and the SRAM clock offset do not scale with the shift period.
 # Every one of these ports meets a top register in the lane or a channel,
 # and the top's tree clocks those registers at the tile's register arrival.
-# Period 800 less 28 uncertainty leaves 772. The top keeps 540 for its
-# clock-to-Q (95 at SS) and up to 445 of repeated route across two lanes,
-# so the tile keeps 232 between its port register and the pin.
+# Period 800 less 28 uncertainty leaves 772. The routed 1,060 MHz layouts
+# show the top using up to 336 of it on an input (out_stall to tile 7) and
+# the tile needing up to 253 (in_valid into its clock gate). The top keeps
+# 460 and the tile 312, which leaves both sides room for their own repair.
+# Two top paths take longer after a tile output (exch_out of tile 7 to the
+# carry register, out_valid of tile 0 to the control block); the top's own
+# timing, which reads the tile's view, and flat timing hold them.
 # Minimum 0: the top register's clock-to-Q at FF (22) covers the error of
 # balancing the top tree to this tile's insertion delay. The tile_id
 # straps are tied at the top and are timed like these ports.
 set outside [at_mean_arrival clk]
 
 set lane_inputs [get_ports {tile_id* in_valid in_pair* out_stall exch_in_l1* exch_in_l2* exch_in_l3*}]
-set_input_delay {*}$outside -max 540  $lane_inputs
+set_input_delay {*}$outside -max 460  $lane_inputs
 set_input_delay {*}$outside -min 0    $lane_inputs
 
 # rst_n fans out to the synchronous reset of every flop without a port
@@ -65,7 +69,7 @@ set_input_delay {*}$outside -max 250  [get_ports rst_n]
 set_input_delay {*}$outside -min 0    [get_ports rst_n]
 
 set lane_outputs [get_ports {out_valid out_result* exch_out*}]
-set_output_delay {*}$outside -max 540  $lane_outputs
+set_output_delay {*}$outside -max 460  $lane_outputs
 set_output_delay {*}$outside -min 0    $lane_outputs
 
 # ----------------------------------------------------------------------------

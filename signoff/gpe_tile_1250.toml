@@ -60,21 +60,21 @@ load_ff   = 5.0
 # Top registers in the lane and the channels
 [[timing.port]]
 name      = "in_*"
-input_ns  = [0.0, 0.540]
+input_ns  = [0.0, 0.460]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "out_*"
-input_ns  = [0.0, 0.540]
-output_ns = [0.0, 0.540]
+input_ns  = [0.0, 0.460]
+output_ns = [0.0, 0.460]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "exch_*"
-input_ns  = [0.0, 0.540]
-output_ns = [0.0, 0.540]
+input_ns  = [0.0, 0.460]
+output_ns = [0.0, 0.460]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
@@ -86,7 +86,7 @@ load_ff   = 5.0
 
 [[timing.port]]
 name      = "tile_id"
-input_ns  = [0.0, 0.540]
+input_ns  = [0.0, 0.460]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
@@ -94,7 +94,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.540]
+output_ns = [0.0, 0.460]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
