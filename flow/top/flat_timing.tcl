@@ -39,11 +39,6 @@ read_verilog [stage_env TILE_NETLIST]
 read_verilog [stage_env TOP_NETLIST]
 link_design gpe_top
 
-# The routed layouts' clock trees are timed as built.
-set ::clock_tree_built 1
-read_sdc [stage_env FLAT_SDC]
-set_propagated_clock [all_clocks]
-
 # ----------------------------------------------------------------------------
 # Parasitics, each tile's under its instance
 # ----------------------------------------------------------------------------
@@ -68,6 +63,13 @@ read_spef [stage_env TOP_SPEF_$corner]
 foreach tile $tiles {
   read_spef -path $tile [stage_env TILE_SPEF_$corner]
 }
+
+# The constraints come after the parasitics, as in sign-off, because the
+# port budgets take their reference register from the extracted clock
+# arrivals. The routed layouts' clock trees are timed as built.
+set ::clock_tree_built 1
+read_sdc [stage_env FLAT_SDC]
+set_propagated_clock [all_clocks]
 report_parasitic_annotation > [report_file flat_${mode}_${corner}_annotation.rpt]
 
 # ----------------------------------------------------------------------------

@@ -92,16 +92,6 @@ if {$step eq "flat"} {
   read_verilog [stage_env TOP_NETLIST]
   link_design gpe_top
 
-  read_sdc [stage_env VIEW_CHECK_SDC]
-  set_propagated_clock [all_clocks]
-
-  # The register that the sign-off budgets start from, chosen by the same
-  # rule as in the flat timing check, before the parasitics are read
-  set references {}
-  foreach clock {clk fclk} {
-    lappend references $clock [lindex [at_mean_arrival $clock] end]
-  }
-
   # Each tile's parasitics under its instance
   set tiles {}
   foreach {match name} [regexp -all -inline -line {^\s*gpe_tile\s+\\(\S+)} [file_text [stage_env TOP_NETLIST]]] {
@@ -113,6 +103,16 @@ if {$step eq "flat"} {
   read_spef [stage_env TOP_SPEF_$corner]
   foreach tile $tiles {
     read_spef -path $tile [stage_env TILE_SPEF_$corner]
+  }
+
+  # The constraints after the parasitics, as in sign-off and the flat timing
+  # check, so that the budgets' reference register is chosen on the
+  # extracted clock arrivals
+  read_sdc [stage_env VIEW_CHECK_SDC]
+  set_propagated_clock [all_clocks]
+  set references {}
+  foreach clock {clk fclk} {
+    lappend references $clock [lindex [at_mean_arrival $clock] end]
   }
 
   set lines {}
