@@ -303,3 +303,57 @@ top-view-check:
 	@env $(VIEW_CHECK_VARS) VIEW_CHECK_STEP=compare VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) \
 	  $(STA) -no_init -no_splash -exit $(TOP_FLOW)/view_check.tcl > $(TOP_LOGS)/view_check.log 2>&1; \
 	status=$$?; cat $(TOP_LOGS)/view_check.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Endpoint list and port shares for a change of period
+# ----------------------------------------------------------------------------
+
+# Every func setup endpoint at SS under ENDPOINT_THRESHOLD ps, for the tile
+# alone, the top with the tile's view and flat timing, sorted into classes
+# with the slack they would have ENDPOINT_PERIOD_CHANGE ps later. It reads
+# the routed layouts of the grade and builds nothing. The port shares split
+# each tile port path at the tile's edge, at SS for setup and FF for hold.
+ENDPOINT_THRESHOLD     ?= 173
+ENDPOINT_PERIOD_CHANGE ?= 143
+ENDPOINT_REPORTS       := $(TOP_REPORTS)/endpoints
+ENDPOINT_LIBS_SS        = $(LIBS_SS) $(SRAM_LIBS)
+ENDPOINT_LIBS_FF        = $(LIBS_FF) $(SRAM_LIBS)
+ENDPOINT_RUN            = $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+.PHONY: endpoint-list port-shares
+endpoint-list:
+	@mkdir -p $(ENDPOINT_REPORTS)
+	env ENDPOINT_LEVEL=tile ENDPOINT_CORNER=SS ENDPOINT_SDC=constraints/gpe_tile$(GRADE_SUFFIX)_func.sdc \
+	  ENDPOINT_LIBS='$(ENDPOINT_LIBS_SS)' ENDPOINT_NETLIST=$(TILE_FINAL_NETLIST) ENDPOINT_SPEF=$(TILE_FINAL_SPEF)_SS.spef \
+	  ENDPOINT_THRESHOLD=$(ENDPOINT_THRESHOLD) ENDPOINT_CSV=$(ENDPOINT_REPORTS)/tile_func_SS.csv \
+	  $(ENDPOINT_RUN) flow/common/endpoint_list.tcl > $(ENDPOINT_REPORTS)/tile.log 2>&1
+	env ENDPOINT_LEVEL=top ENDPOINT_CORNER=SS ENDPOINT_SDC=constraints/gpe_top$(GRADE_SUFFIX)_func.sdc \
+	  ENDPOINT_LIBS='$(ENDPOINT_LIBS_SS) $(TOP_TILE_LIB)' ENDPOINT_NETLIST=$(TOP_BUILD)/final.v ENDPOINT_SPEF=$(TOP_BUILD)/final_SS.spef \
+	  ENDPOINT_THRESHOLD=$(ENDPOINT_THRESHOLD) ENDPOINT_CSV=$(ENDPOINT_REPORTS)/top_func_SS.csv \
+	  $(ENDPOINT_RUN) flow/common/endpoint_list.tcl > $(ENDPOINT_REPORTS)/top.log 2>&1
+	env ENDPOINT_LEVEL=flat ENDPOINT_CORNER=SS ENDPOINT_SDC=constraints/gpe_top$(GRADE_SUFFIX)_func.sdc \
+	  ENDPOINT_LIBS='$(ENDPOINT_LIBS_SS)' ENDPOINT_NETLIST=$(TOP_BUILD)/final.v ENDPOINT_SPEF=$(TOP_BUILD)/final_SS.spef \
+	  ENDPOINT_TILE_NETLIST=$(TILE_FINAL_NETLIST) ENDPOINT_TILE_SPEF=$(TILE_FINAL_SPEF)_SS.spef \
+	  ENDPOINT_THRESHOLD=$(ENDPOINT_THRESHOLD) ENDPOINT_CSV=$(ENDPOINT_REPORTS)/flat_func_SS.csv \
+	  $(ENDPOINT_RUN) flow/common/endpoint_list.tcl > $(ENDPOINT_REPORTS)/flat.log 2>&1
+	$(PYTHON) scripts/endpoint_classes.py --period-change $(ENDPOINT_PERIOD_CHANGE) \
+	  --members $(ENDPOINT_REPORTS)/members.csv \
+	  $(ENDPOINT_REPORTS)/tile_func_SS.csv $(ENDPOINT_REPORTS)/top_func_SS.csv $(ENDPOINT_REPORTS)/flat_func_SS.csv \
+	  | tee $(ENDPOINT_REPORTS)/classes.txt
+
+port-shares:
+	@mkdir -p $(ENDPOINT_REPORTS)
+	@for corner in SS FF; do \
+	  env SHARES_LEVEL=tile SHARES_CORNER=$$corner SHARES_SDC=constraints/gpe_tile$(GRADE_SUFFIX)_func.sdc \
+	    SHARES_LIBS="$$( [ $$corner = SS ] && echo '$(ENDPOINT_LIBS_SS)' || echo '$(ENDPOINT_LIBS_FF)' )" \
+	    SHARES_NETLIST=$(TILE_FINAL_NETLIST) SHARES_SPEF=$(TILE_FINAL_SPEF)_$$corner.spef \
+	    SHARES_CSV=$(ENDPOINT_REPORTS)/shares_tile_$$corner.csv \
+	    $(ENDPOINT_RUN) flow/top/port_shares.tcl > $(ENDPOINT_REPORTS)/shares_tile_$$corner.log 2>&1 || exit 1; \
+	  env SHARES_LEVEL=flat SHARES_CORNER=$$corner SHARES_SDC=constraints/gpe_top$(GRADE_SUFFIX)_func.sdc \
+	    SHARES_LIBS="$$( [ $$corner = SS ] && echo '$(ENDPOINT_LIBS_SS)' || echo '$(ENDPOINT_LIBS_FF)' )" \
+	    SHARES_NETLIST=$(TOP_BUILD)/final.v SHARES_SPEF=$(TOP_BUILD)/final_$$corner.spef \
+	    SHARES_TILE_NETLIST=$(TILE_FINAL_NETLIST) SHARES_TILE_SPEF=$(TILE_FINAL_SPEF)_$$corner.spef \
+	    SHARES_CSV=$(ENDPOINT_REPORTS)/shares_flat_$$corner.csv \
+	    $(ENDPOINT_RUN) flow/top/port_shares.tcl > $(ENDPOINT_REPORTS)/shares_flat_$$corner.log 2>&1 || exit 1; \
+	done
+	@echo "port shares: $(ENDPOINT_REPORTS)/shares_*.csv"
