@@ -12,24 +12,27 @@ Ventotene-GPE run table
 Every run that decided something is listed below, with the commit it ran on
 and its record. Slack is at the SS corner with 5% OCV and 28 ps setup
 uncertainty. Before the clock tree, clocks are ideal and wires are estimated
-from placement, so these figures are estimates of the routed result.
+from placement, so these figures are estimates of the routed result. Area
+is the standard-cell area of the level (the top's own cells, without tiles
+and SRAMs), as sign-off gave it (runs/signoff.csv). Runs that did not keep
+it say so.
 
 .. csv-table::
-   :header: "Run", "Commit", "Level, stage", "Cells", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Record"
+   :header: "Run", "Commit", "Level, stage", "Cells", "Area (um²)", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Record"
 
-   "R01", "4ac0acc", "tile, synthesis", "12,636 to 13,241", "", "", "", "", "", "`r01_tile_depth.rst`_"
-   "R02", "4ac0acc", "tile, placement", "15,248", "-19.3", "-160.0", "not run", "0.099", "not run", "`r02_tile_strap.rst`_"
-   "R03", "e16439e", "tile, placement", "15,350", "+35.9", "0.0", "not run", "0.099", "not run", "`r02_tile_strap.rst`_"
-   "R04", "4663c1d", "top, global placement", "14,567 own", "+41.2", "0.0", "not run", "0.099", "not run", "`r04_top_handshake_pins.rst`_"
-   "R05", "96a3299", "sign-off bench, mutants", "", "", "", "", "", "", "`r05_bench.rst`_"
-   "R06", "0db3dfb", "tile, sign-off (PASS)", "16,338", "+40.0", "0.0", "+10.1 (FF)", "none", "0", "`r06_tile_signoff.rst`_"
-   "R07", "514a7a6", "top, sign-off (4 items open)", "26,919 own", "+48.5", "0.0", "+9.4 (FF)", "none", "0", "`r07_top_signoff.rst`_"
-   "R08", "a039e69", "top, sign-off (PASS)", "28,793 own", "+25.6", "0.0", "+7.5 (FF)", "none", "0", "`r07_top_signoff.rst`_"
-   "R09", "07f8385", "both levels, make signoff from a clean clone (PASS)", "as R06, R08", "+40.0, +25.6", "0.0", "+10.1, +7.5", "none", "0", "`r09_clean_signoff.rst`_"
-   "R10", "eb1db93", "top, hold repair at its causes, sign-off of both levels (PASS)", "23,289 own", "+40.0, +23.0", "0.0", "+10.1, +3.1 (FF)", "none", "0", "`r10_top_hold.rst`_"
-   "R11", "eb1db93", "top, views read back against flat timing (PASS)", "", "", "", "", "", "", "`r11_top_views.rst`_"
-   "R12", "46d6d54", "top, DRC under further seeds", "", "", "", "", "", "0", "`r12_top_drc_seeds.rst`_"
-   "R13", "46d6d54", "release 1.0: make signoff, make handoff, release runs of both levels from a clean clone (PASS)", "as R10", "+40.0, +23.0", "0.0", "+10.1, +3.1 (FF)", "none", "0", "`r13_release.rst`_"
+   "R01", "4ac0acc", "tile, synthesis", "12,636 to 13,241", "not recorded", "", "", "", "", "", "`r01_tile_depth.rst`_"
+   "R02", "4ac0acc", "tile, placement", "15,248", "not recorded", "-19.3", "-160.0", "not run", "0.099", "not run", "`r02_tile_strap.rst`_"
+   "R03", "e16439e", "tile, placement", "15,350", "not recorded", "+35.9", "0.0", "not run", "0.099", "not run", "`r02_tile_strap.rst`_"
+   "R04", "4663c1d", "top, global placement", "14,567 own", "not recorded", "+41.2", "0.0", "not run", "0.099", "not run", "`r04_top_handshake_pins.rst`_"
+   "R05", "96a3299", "sign-off bench, mutants", "", "", "", "", "", "", "", "`r05_bench.rst`_"
+   "R06", "0db3dfb", "tile, sign-off (PASS)", "16,338", "2,089.4", "+40.0", "0.0", "+10.1 (FF)", "none", "0", "`r06_tile_signoff.rst`_"
+   "R07", "514a7a6", "top, sign-off (4 items open)", "26,919 own", "not recorded", "+48.5", "0.0", "+9.4 (FF)", "none", "0", "`r07_top_signoff.rst`_"
+   "R08", "a039e69", "top, sign-off (PASS)", "28,793 own", "3,719.1", "+25.6", "0.0", "+7.5 (FF)", "none", "0", "`r07_top_signoff.rst`_"
+   "R09", "07f8385", "both levels, make signoff from a clean clone (PASS)", "as R06, R08", "2,089.4; 3,719.1", "+40.0, +25.6", "0.0", "+10.1, +7.5", "none", "0", "`r09_clean_signoff.rst`_"
+   "R10", "eb1db93", "top, hold repair at its causes, sign-off of both levels (PASS)", "23,289 own", "2,089.4; 3,370.3", "+40.0, +23.0", "0.0", "+10.1, +3.1 (FF)", "none", "0", "`r10_top_hold.rst`_"
+   "R11", "eb1db93", "top, views read back against flat timing (PASS)", "", "", "", "", "", "", "", "`r11_top_views.rst`_"
+   "R12", "46d6d54", "top, DRC under further seeds", "", "", "", "", "", "", "0", "`r12_top_drc_seeds.rst`_"
+   "R13", "46d6d54", "release 1.0: make signoff, make handoff, release runs of both levels from a clean clone (PASS)", "as R10", "2,089.4; 3,370.3", "+40.0, +23.0", "0.0", "+10.1, +3.1 (FF)", "none", "0", "`r13_release.rst`_"
 
 Area: the placed tile covers 2,766 um\ :sup:`2` of core (67.608 x 42.120 um
 die, after R02's 67.554 um) at 72.6% utilization after scan swap and port buffers (R03). The top's
