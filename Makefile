@@ -28,6 +28,7 @@ include flow/common/common.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include flow/common/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -106,25 +107,39 @@ signoff-1250:
 
 HANDOFF := $(BUILD)/handoff
 
-# The databases are those of the last stage of each level (final.odb), from
-# which the DEF, netlist and parasitics are written. The manifest lists every
-# file with its checksum and the commit, and fails on a missing or empty view.
-.PHONY: handoff
-handoff: tile-final tile-views top-final top-views
+# Both grades, each in its own folders (gpe_tile, gpe_top for 1,060 MHz and
+# gpe_tile_1250, gpe_top_1250), with one manifest. The databases are those
+# of the last stage of each level (final.odb), from which the DEF, netlist
+# and parasitics are written. The constraints are written from the final
+# layouts with every budget a number, one file for each mode and corner,
+# and each is checked against the sign-off constraints before it is copied.
+# The manifest lists every file with its checksum and the commit, and fails
+# on a missing or empty view.
+.PHONY: handoff handoff-grade
+handoff:
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/gpe_tile $(HANDOFF)/gpe_top $(HANDOFF)/slices
-	cp $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(HANDOFF)/gpe_tile/
-	cp $(TILE_BUILD)/final_SS.spef $(TILE_BUILD)/final_FF.spef $(HANDOFF)/gpe_tile/
-	cp $(TILE_BUILD)/views/gpe_tile.lef $(TILE_BUILD)/views/gpe_tile_SS.lib $(TILE_BUILD)/views/gpe_tile_FF.lib $(HANDOFF)/gpe_tile/
-	cp constraints/gpe_tile_func.sdc constraints/gpe_tile_shift.sdc $(HANDOFF)/gpe_tile/
-	cp $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(HANDOFF)/gpe_top/
-	cp $(TOP_BUILD)/final_SS.spef $(TOP_BUILD)/final_FF.spef $(HANDOFF)/gpe_top/
-	cp $(TOP_BUILD)/views/gpe_top.lef $(TOP_BUILD)/views/gpe_top_SS.lib $(TOP_BUILD)/views/gpe_top_FF.lib $(HANDOFF)/gpe_top/
-	cp constraints/gpe_top_func.sdc constraints/gpe_top_shift.sdc $(HANDOFF)/gpe_top/
+	$(MAKE) --no-print-directory GRADE=1060 handoff-grade
+	$(MAKE) --no-print-directory GRADE=1250 handoff-grade
+	@mkdir -p $(HANDOFF)/slices
 	cp flow/tile/4_slices.tcl flow/tile/make_slice_map.py flow/tile/slice_map.csv $(HANDOFF)/slices/
 	cp -r runs $(HANDOFF)/runs
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
 	@echo "handoff: views in $(HANDOFF)"
+
+HANDOFF_TILE := $(HANDOFF)/gpe_tile$(GRADE_SUFFIX)
+HANDOFF_TOP  := $(HANDOFF)/gpe_top$(GRADE_SUFFIX)
+
+handoff-grade: tile-final tile-views top-final top-views
+	$(MAKE) --no-print-directory handoff-sdc-check
+	@mkdir -p $(HANDOFF_TILE) $(HANDOFF_TOP)
+	cp $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(HANDOFF_TILE)/
+	cp $(TILE_BUILD)/final_SS.spef $(TILE_BUILD)/final_FF.spef $(HANDOFF_TILE)/
+	cp $(TILE_BUILD)/views/gpe_tile.lef $(TILE_BUILD)/views/gpe_tile_SS.lib $(TILE_BUILD)/views/gpe_tile_FF.lib $(HANDOFF_TILE)/
+	cp $(TILE_HANDOFF_SDCS) $(HANDOFF_TILE)/
+	cp $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(HANDOFF_TOP)/
+	cp $(TOP_BUILD)/final_SS.spef $(TOP_BUILD)/final_FF.spef $(HANDOFF_TOP)/
+	cp $(TOP_BUILD)/views/gpe_top.lef $(TOP_BUILD)/views/gpe_top_SS.lib $(TOP_BUILD)/views/gpe_top_FF.lib $(HANDOFF_TOP)/
+	cp $(TOP_HANDOFF_SDCS) $(HANDOFF_TOP)/
 
 # The manifest must be refused for a hand-off with a view removed or empty
 .PHONY: handoff-manifest-selftest
