@@ -321,6 +321,81 @@ where a budget or structure was unsound without a functional fault.
        own cells and 47 of the 150 wholly over a tile or an SRAM (R12).
        Full coverage was not reached and stays open.
 
+1.1 Speed grade at 1,250 MHz
+----------------------------
+
+The plan's speed grade at 1,250 MHz (``clk`` at 800 ps) was reviewed in the
+same way, against the grade's limits and the figures of the release 1.0
+layouts, taking the slack at 800 ps as the slack at 943 ps less 143 ps. The
+findings are listed in the table below. R14 holds the endpoint list and the
+fix of each class, and R15 the grade's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 28 7 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and status
+   * - SG-1
+     - ``m_axis_tready`` reaches the collector's ``read_index`` and output
+       clock gate enables with +42.6 ps at 943 ps, so -100 ps at 800 ps.
+       The plan listed only ``s_axis_tvalid``, and an enable from a
+       register cannot work, because the output register must load in the
+       cycle in which ``m_axis_tready`` is seen.
+     - high
+     - ``m_axis_tready`` is the last select of the collector's load, which
+       is formed for both of its values from registered state. The output
+       clock gates and the FIFO stay as they are. Hold multiplexers in
+       place of the gates were built and missed by 164 ps at the clock
+       tree stage (R14).
+     - The grade's top in ``func`` at SS: the path is +28.1 ps in the
+       routed top's flow timing, and sign-off's slack check passes (R15).
+       The bench runs ``backpressure`` and ``stalls`` pass on the locked
+       testbench.
+   * - SG-2
+     - The plan's table of binding paths was incomplete: ``noncanon_event``
+       (+37.8 ps), the feeder reduction into the lane registers (+62.4 ps)
+       and tile stages 2 and 6 (+37 and +36 ps) all fail at 800 ps. Stage 1
+       takes 816 ps with clock-to-Q, and skewing its capture clock by 38 ps
+       moves the miss into stage 2.
+     - high
+     - Every SS endpoint under 173 ps at 943 ps is listed first, by class,
+       for the tile, the top and flat timing (``make endpoint-list``), and
+       each class gets its fix. Synthesis for 800 ps closed all but four
+       classes. The multiplier's stages stay as built, and a layout step
+       moves the slowest cells of the register paths under a margin to
+       SLVT (2.1% of the tile's cells).
+     - The endpoint list and the fix of each class in R14. The tile at
+       +20.0 ps placed and +24.3 ps at sign-off, and sign-off of both
+       levels of the grade (R15).
+   * - SG-3
+     - No locked check held the 230-cycle inversion bound: a register in
+       the tile's operand multiplexers makes the inversion 260 cycles and
+       the batch about 860, which pass the 900-cycle bound, and the RTL
+       constant of the bound could move with the change.
+     - medium
+     - The grade's locked limits bound the batch at 665 ns (831 cycles),
+       which leaves no room for a register in the result-to-operand loop.
+       The loop gets none, and the batch stays at 818 cycles (654.4 ns).
+     - The ``batch_ns`` goal of both levels of the grade, and the tile's
+       inversion assertion in every run of the locked testbench (R15).
+   * - SG-4
+     - The tile and top port split used the top's fixed 600 ps share
+       (250 ps for ``rst_n``), which leaves the tile 172 ps at 800 ps,
+       while the released tile needs 190 to 230 ps at ``in_valid``,
+       ``exch_in_l1``, ``out_result`` and ``scan_out`` (576 ps at
+       ``rst_n``).
+     - medium
+     - The split is derived from the route delays measured on the release
+       1.0 layouts (``make port-shares``): top 460 ps and tile 312 ps for
+       every lane group, and ``rst_n`` kept at 250 ps, whose share the top
+       uses 157 ps of. Every exchange leg fits with its one hop register.
+     - Flat timing of the grade at SS and FF in both modes, and the views'
+       read-back check of the grade (R15).
+
 2. Checks That Held
 ===================
 

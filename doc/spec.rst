@@ -19,6 +19,7 @@ measured results, with their commits.
 Item                           Value                           Kind
 =============================  ==============================  ==========================================
 Core clock ``clk``             1.06 GHz (943 ps)               target
+Core clock, second grade       1.25 GHz (800 ps)               target, section 11
 Fabric clock ``fclk``          500 MHz, asynchronous           target
 Batch                          2,048 rows                      fixed
 Batch time, tile schedule      814 cycles (bound 900)          derived, section 2.1
@@ -757,12 +758,14 @@ measured by a project script. LVT cells are unrestricted.
 9. RTL Freeze
 =============
 
-The RTL and the simulation models are frozen at commit e16439e. The first
+The RTL and the simulation models were frozen at commit e16439e. The first
 full pass of both levels to GDS and sign-off called for no further RTL
 change: the inputs without a reader (bit 31 of canonical words, the n half
 of the pair word read back, htrans[0]) are listed in the sign-off
 configurations with their reasons. A later RTL change must cite the report,
-review finding or failing test that calls for it.
+review finding or failing test that calls for it. The only one since is the
+pair of changes of section 11.6 (commit 22e1182), which timing at 800 ps
+called for (run R14).
 
 10. Estimates and Measured Figures
 ==================================
@@ -775,3 +778,169 @@ those of the flow's synthesis and floorplan. The batch cycle counts and the
 inversion latency are derived from the sequencer and measured by the runs
 named in section 2. The verification status, with the tests that were run
 and those not run yet, is kept in the Ventotene-GPE Design Review, section 3.
+
+11. Speed Grades
+================
+
+11.1 Grades
+-----------
+
+The engine is built in two speed grades from one RTL at ``MUL_STAGES`` = 6.
+They differ only in the period of ``clk`` and in the budgets derived from it,
+and share the outline, floorplan, slice map, SRAMs, ``fclk``, the shift mode
+and every port budget in ns. The grades are listed in the table below.
+
+==========================  ==============================  ==============================
+Item                        1,060 MHz grade                 1,250 MHz grade
+==========================  ==============================  ==============================
+``clk`` period              943 ps                          800 ps
+Batch, goal                 900 cycles                      665 ns (831 cycles)
+Crossings and reset wires   943 ps                          800 ps
+SRAM power in sign-off      6 and 4 mW a macro              7.08 and 4.72 mW a macro
+IR-drop share, tile / top   0.5% / 2.5%                     0.7% / 2.3%
+Constraints                 ``gpe_tile_*.sdc``,             ``gpe_tile_1250_*.sdc``,
+                            ``gpe_top_*.sdc``               ``gpe_top_1250_*.sdc``
+Sign-off configurations     ``gpe_tile.toml``,              ``gpe_tile_1250.toml``,
+                            ``gpe_top.toml``                ``gpe_top_1250.toml``
+Build folders               ``build/tile``, ``build/top``   ``build/tile_1250``,
+                                                            ``build/top_1250``
+==========================  ==============================  ==============================
+
+``make signoff`` builds and signs off the 1,060 MHz grade and
+``make signoff-1250`` the 1,250 MHz grade. Any flow target takes
+``GRADE=1250`` to build the second grade.
+
+The batch goal of the 1,250 MHz grade leaves room for a few register stages
+at the ports and flags (13 cycles over 818), and none for a register in the
+multiplier's result-to-operand loop, which would add 37 cycles to every
+inversion and break the bound of section 2.2 as well.
+
+11.2 Stage budget at 800 ps
+---------------------------
+
+The logic of one register-to-register stage at SS is derived in the table
+below, as in section 8.1.
+
+=====================================================  ===========
+Item                                                   ps
+=====================================================  ===========
+Period                                                 800
+Setup uncertainty                                      -28
+Setup of the capturing flop                            -25
+Derate on the unshared clock, 5% of about 100 ps       -5
+Left for clock-to-Q and logic, before data derate      742
+Divided by 1.05 for the data derate                    707
+SDFHx1 clock-to-Q                                      -88
+Logic, the synchronous reset gate included             about 620
+=====================================================  ===========
+
+Every path of the 1,060 MHz layouts with less than 143 ps of slack at 943 ps
+fails at 800 ps unless it changes. Synthesis for the shorter clock and the
+layout's threshold step (section 11.5) change most of them. The paths that
+need a change of structure are given with their fixes in section 11.6.
+
+11.3 Tile ports
+---------------
+
+The tile's port delays at 800 ps are derived from the route delays measured
+on the routed 1,060 MHz layouts (``make port-shares``), not scaled from the
+943 ps allowances. Period 800 less 28 ps of uncertainty leaves 772 ps between
+a top register and a tile register. The measured shares are given in the
+table below (ps, SS). For an input the top share is the arrival at the tile
+pin from the mean register clock arrival, and the tile need is what the tile
+alone needs after the pin, its setup and clock skew included.
+
+==========================  ==========  =========  ==========================
+Group                       Top share   Tile need  Worst case
+==========================  ==========  =========  ==========================
+``in_valid``                167         253        Into a clock gate enable
+``in_pair``                 224         208
+``out_stall``               336         147        Tile 7, from the control band
+``exch_in_l1``              175         245
+``exch_in_l2``              262         238        Hop 5 to 7
+``exch_in_l3``              251         241        Hop 3 to 7
+``rst_n``                   157         600
+``out_result``              244         232
+``exch_out``                590         205        Tile 7 to the carry register
+``out_valid``               664         156        Tile 0 to the control block
+``scan_out`` (``func``)     199         205
+==========================  ==========  =========  ==========================
+
+The grade's split is given in the table below. Each lane group leaves the top
+at least 124 ps over its largest share and the tile 59 ps over its need. The
+two long outputs (``exch_out`` of tile 7 into the carry register and
+``out_valid`` of tile 0 into the control block) take more than the top's
+share. They are timed as they are by the top's sign-off, which reads the
+tile's timing view, and by flat timing, and need no allowance in the tile.
+Every exchange leg fits with its one hop register, so no leg gets a second
+one.
+
+==========================================  ========  ========  ================================
+Tile ports                                  Max, ps   Min, ps   Split of 772 ps
+==========================================  ========  ========  ================================
+``in_valid``, ``in_pair``, ``out_stall``,   460       0         Top 460, tile 312
+``exch_in_l*``, ``tile_id``
+``out_valid``, ``out_result``,              460       0         Top 460, tile 312
+``exch_out``, and ``scan_out`` in
+``func``
+``rst_n``                                   250       0         Top 250, tile 522
+``pair_rdata``, ``prefix_rdata``            205       96        As section 8.2
+``pair_*`` and ``prefix_*`` outputs         160       -15       As section 8.2
+``scan_in``, ``scan_out`` in ``shift``      2600      0         As section 8.2
+==========================================  ========  ========  ================================
+
+``rst_n`` keeps the split of section 8.2, because the reset tree of the tile
+synthesized for 800 ps fits 522 ps and the top's measured share is 157 ps.
+
+11.4 SRAM clock offset, crossings and scan
+------------------------------------------
+
+The SRAM clock pins stay early by 80 to 100 ps at SS. The window's lower bound
+is the SRAM input hold at FF and its upper bound the hold of the read data
+into the tile, and neither changes with the period. A read needs about 386 ps
+of the 772 ps, and a write 160 ps at the SRAM pins plus the tile's own path,
+so the window needs no change. The top's tree balances its own registers to
+the tile register arrival as in section 6.4, with the insertion delay read
+from the timing views of the grade's tile.
+
+Each crossing between ``clk`` and ``fclk`` and each reset wire is bounded by
+one ``clk`` period, 800 ps. In the ``func`` mode the multicycle paths of the
+``clk`` scan inputs and of ``scan_en`` are six ``clk`` periods (4.8 ns, inside
+the 5.0 ns shift period) for setup and five for hold. The ``fclk`` chain keeps
+two ``fclk`` periods.
+
+11.5 Threshold voltage
+----------------------
+
+Synthesis and the repair steps use LVT and RVT. After placement, after the
+clock tree's setup repair and after global route's setup repair, a layout
+step moves the slowest cells of every register path under a margin (20, 20
+and 15 ps) to their SLVT twins, worst path first, and stops at 24, 26 and
+27% of the logic cells. The twins have the footprint of their masters, so
+placement and routes stay as they are. Flops, clock gates and clock buffers
+keep their threshold. The step runs in both grades and finds nothing to do
+where the paths have the margin.
+
+11.6 Changes of structure for 800 ps
+------------------------------------
+
+Two paths of the top needed a change of structure at 800 ps, because each
+ran from a stream port through logic into a clock gate's enable. A gate's
+clock pin is reached about 200 ps before the registers that it clocks, and
+the enable must also meet the gate's setup of about 63 ps, so the few
+hundred ps that the port budgets leave were not enough (run R14). Both
+changes apply to both grades and change no cycle at any port.
+
+- The feeder's port clock gate is enabled by the registered ``tready``
+  alone. The port register loads in every cycle in which ``tready`` is 1,
+  whether or not the cycle carries a beat, and ``port_valid``, which the
+  lanes, the beat count and the flag checks already qualify by, marks the
+  cycles that do.
+- The collector's load, which enables the eight output clock gates, is a
+  select by ``m_axis_tready`` between two terms formed from registered
+  state: the FIFO holds a word, and the FIFO holds a word while
+  ``m_axis_tvalid`` is 0. ``m_axis_tready`` is the last select, so its
+  path to the gates is a buffer and a multiplexer.
+
+The batch stays at 818 cycles (654.4 ns at 800 ps) and the inversion at 223
+cycles, so the multiplier's result-to-operand loop keeps its single stage.
