@@ -83,7 +83,8 @@ ci-grade-function:
 # 1,250 MHz grade.
 SIGNOFF_CHECKS := check-slvt-final fpcheck-tile fpcheck-top scan-tile scan-top \
                   fourstate fourstate-gate-selftest top-flat-timing top-flat-timing-selftest \
-                  slice-figure-routed top-view-check top-view-check-selftest top-hold-classes
+                  slice-figure-routed top-view-check top-view-check-selftest top-hold-classes \
+                  clock-slew clock-slew-selftest
 
 # SIGNOFF_FLAGS passes options to both runs, --record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=

@@ -576,6 +576,12 @@ their SRAM port delays (section 8.2). The SRAM models are typical only and are
 derated by 10%. The window and all figures that rest on the SRAM timing are
 therefore estimates.
 
+The slew at every flop clock pin of both levels must be at most 60 ps at SS
+and at FF in both modes, the kit's bar for register clock pins taken at
+every corner that the trees are built for (``make clock-slew``). The SRAM
+clock pins, driven by their own early buffers over the SRAM's pin edge, and
+the pins inside the trees are reported by the same check and not judged.
+
 6.5 Floorplan tolerances
 ------------------------
 

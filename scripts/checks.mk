@@ -258,3 +258,61 @@ top-view-check-selftest:
 	  echo "top-view-check-selftest FAIL: exit status $$status, expected 1 with m_axis_tvalid and s_axis_tvalid named"; \
 	  exit 1; \
 	fi
+
+# ============================================================================
+# Clock slew on the final layouts
+# ============================================================================
+
+# Every pin of the clock trees of both levels, at SS and FF in both modes,
+# one session each. A flop clock pin over CLOCK_SLEW_LIMIT ps fails; the
+# SRAM clock pins and the pins inside the trees are reported.
+CLOCK_SLEW_LIMIT ?= 60
+CLOCK_SLEW_DIR   := $(CHECKS_BUILD)/clock_slew
+CLOCK_SLEW_MODES := func shift
+CLOCK_SLEW_LIBS_tile_SS = $(LIBS_SS)
+CLOCK_SLEW_LIBS_tile_FF = $(LIBS_FF)
+CLOCK_SLEW_LIBS_top_SS  = $(TOP_LIBS)
+CLOCK_SLEW_LIBS_top_FF  = $(TOP_VIEW_LIBS_FF)
+CLOCK_SLEW_DB_tile      = $(TILE_BUILD)/final.odb
+CLOCK_SLEW_DB_top       = $(TOP_BUILD)/final.odb
+CLOCK_SLEW_SPEF_tile    = $(TILE_BUILD)/final
+CLOCK_SLEW_SPEF_top     = $(TOP_BUILD)/final
+
+# $(call clock_slew_run,LEVEL,CORNER,MODE,LIMIT,REPORT,LOG)
+clock_slew_run = $(call stage_run,flow/common/clock_slew.tcl,$(6), \
+  $(call kit_vars,$(CLOCK_SLEW_LIBS_$(1)_$(2)),) STAGE_IN='$(CLOCK_SLEW_DB_$(1))' \
+  STAGE_SDC='constraints/gpe_$(1)$(GRADE_SUFFIX)_$(3).sdc' SLEW_SPEF='$(CLOCK_SLEW_SPEF_$(1))_$(2).spef' \
+  SLEW_LABEL='gpe_$(1)$(GRADE_SUFFIX) $(2) $(3)' SLEW_LIMIT=$(4) SLEW_REPORT='$(5)')
+
+.PHONY: clock-slew clock-slew-selftest
+clock-slew:
+	@mkdir -p $(CLOCK_SLEW_DIR); status=0; \
+	for level in tile top; do \
+	  for corner in SS FF; do \
+	    for mode in $(CLOCK_SLEW_MODES); do \
+	      $(MAKE) --no-print-directory clock-slew-one LEVEL=$$level CORNER=$$corner MODE=$$mode || status=1; \
+	    done; \
+	  done; \
+	done; \
+	cat $(CLOCK_SLEW_DIR)/*.txt > $(CLOCK_SLEW_DIR)/summary.rpt; \
+	if [ $$status -ne 0 ]; then echo "clock-slew: FAIL"; exit 1; fi; \
+	echo "clock-slew: PASS, flop clock pins within $(CLOCK_SLEW_LIMIT) ps"
+
+.PHONY: clock-slew-one
+clock-slew-one:
+	@$(call clock_slew_run,$(LEVEL),$(CORNER),$(MODE),$(CLOCK_SLEW_LIMIT),$(CLOCK_SLEW_DIR)/$(LEVEL)_$(CORNER)_$(MODE).txt,$(CLOCK_SLEW_DIR)/$(LEVEL)_$(CORNER)_$(MODE).log) \
+	  || { cat $(CLOCK_SLEW_DIR)/$(LEVEL)_$(CORNER)_$(MODE).txt 2>/dev/null; exit 1; }
+	@cat $(CLOCK_SLEW_DIR)/$(LEVEL)_$(CORNER)_$(MODE).txt
+
+# The check must fail on the tile at SS with a limit of 20 ps, under the
+# slew of any flop clock pin of the kit's tree
+clock-slew-selftest:
+	@mkdir -p $(CLOCK_SLEW_DIR)/selftest
+	@( $(call clock_slew_run,tile,SS,func,20,$(CLOCK_SLEW_DIR)/selftest/tile_SS_func.txt,$(CLOCK_SLEW_DIR)/selftest/tile_SS_func.log) ) > /dev/null; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'register .* FAIL' $(CLOCK_SLEW_DIR)/selftest/tile_SS_func.txt; then \
+	  echo "clock-slew-selftest PASS: a 20 ps limit fails"; \
+	else \
+	  echo "clock-slew-selftest FAIL: exit status $$status, expected a failing flop clock pin"; \
+	  exit 1; \
+	fi
