@@ -13,6 +13,21 @@ gpe_tile,setup_slack_ns,0.040046
 gpe_tile,synth_cells,14032
 gpe_tile,timed_endpoints,9588
 gpe_tile,wire_length_um,91777.1
+gpe_tile_1250,batch_ns,654.4
+gpe_tile_1250,bench_batch_cycles,818
+gpe_tile_1250,cell_area_um2,2148
+gpe_tile_1250,core_area_um2,2766.23
+gpe_tile_1250,die_area_um2,2847.65
+gpe_tile_1250,excepted_endpoints,8
+gpe_tile_1250,exceptions,4
+gpe_tile_1250,hold_slack_ns,0.010919
+gpe_tile_1250,multicycles,11
+gpe_tile_1250,period_ns,0.8
+gpe_tile_1250,power_mw,6.29582
+gpe_tile_1250,setup_slack_ns,0.024305
+gpe_tile_1250,synth_cells,14330
+gpe_tile_1250,timed_endpoints,9588
+gpe_tile_1250,wire_length_um,95594.1
 gpe_top,bench_batch_cycles,818
 gpe_top,cell_area_um2,3370.3
 gpe_top,core_area_um2,47741.7
@@ -28,3 +43,19 @@ gpe_top,setup_slack_ns,0.02299
 gpe_top,synth_cells,14543
 gpe_top,timed_endpoints,26857
 gpe_top,wire_length_um,217702
+gpe_top_1250,batch_ns,654.4
+gpe_top_1250,bench_batch_cycles,818
+gpe_top_1250,cell_area_um2,3470.32
+gpe_top_1250,core_area_um2,47741.7
+gpe_top_1250,die_area_um2,48868.8
+gpe_top_1250,excepted_endpoints,758
+gpe_top_1250,exceptions,18
+gpe_top_1250,hold_slack_ns,0.000171
+gpe_top_1250,max_delays_ns,0.8
+gpe_top_1250,multicycles,14
+gpe_top_1250,period_ns,0.8
+gpe_top_1250,power_mw,207.914
+gpe_top_1250,setup_slack_ns,0.022549
+gpe_top_1250,synth_cells,14641
+gpe_top_1250,timed_endpoints,26857
+gpe_top_1250,wire_length_um,227866
