@@ -128,10 +128,11 @@ handoff:
 	@echo "handoff: views in $(HANDOFF)"
 
 HANDOFF_TILE := $(HANDOFF)/gpe_tile$(GRADE_SUFFIX)
+HANDOFF_JOBS ?= 4
 HANDOFF_TOP  := $(HANDOFF)/gpe_top$(GRADE_SUFFIX)
 
 handoff-grade: tile-final tile-views top-final top-views
-	$(MAKE) --no-print-directory handoff-sdc-check
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-sdc-check
 	@mkdir -p $(HANDOFF_TILE) $(HANDOFF_TOP)
 	cp $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(HANDOFF_TILE)/
 	cp $(TILE_BUILD)/final_SS.spef $(TILE_BUILD)/final_FF.spef $(HANDOFF_TILE)/

@@ -31,7 +31,9 @@ Liberty                     tile, top        Timing models at SS (0.63 V, 100 C)
                                              (0.77 V, 0 C)
 Netlist                     tile, top        Verilog after routing, with scan chains
 SPEF                        tile, top        Extracted parasitics at SS and FF
-SDC                         tile, top        One file a mode, ``func`` and ``shift``
+SDC                         tile, top        One file a mode and corner (``func`` and
+                                             ``shift``, SS and FF), every port budget a
+                                             number, sourcing nothing
 DEF                         tile, top        Routed layout with its supply wiring
 Database                    tile, top        The final stage's layout database (.odb)
 Slice-placement script      tile             The script and its committed map of register sites
@@ -41,27 +43,44 @@ Manifest                    both             Every delivered file with its SHA-2
                                              size, and the commit it was built from
 ==========================  ===============  ==================================================
 
+The views of the 1,060 MHz grade are in the folders ``gpe_tile`` and
+``gpe_top``, and those of the 1,250 MHz grade in ``gpe_tile_1250`` and
+``gpe_top_1250``, with one manifest for both. The two grades share the
+outline, pins, floorplan and supply grid, so sections 3, 4.1, 4.2, 7 and 8
+hold for both. Section 10 gives the figures in which the second grade
+differs.
+
 The die must merge the SRAM layouts into the empty ``fakeram_256x64`` and
-``fakeram7_256x32`` cells of the GDS.
+``fakeram7_256x32`` cells of the GDS. The databases (.odb) are written by
+the layout tool of ``tools/README.rst``, whose schema the installed OpenROAD
+cannot read; the DEF files carry the same layouts.
 
 2. Views and Constraints
 ========================
 
 The constraints that go with each set of views are given in the table below.
-The ``func`` and ``shift`` files are the ones that sign-off reads. Both source
-the sign-off command's helper, ``/opt/signoff/sdc.tcl``, which defines
-``at_mean_arrival``, so a session that reads them must provide it.
+The sources in ``constraints/``, which sign-off reads, count the port budgets
+from the mean register clock arrival through the sign-off command's helper
+(``at_mean_arrival``). The hand-off files are those constraints written out
+by the timer from the final layout, after the parasitics, with every budget
+resolved to a plain number, so they need no helper. The numbers hold the
+clock latencies of one corner, so each mode has an SS and an FF file (for
+example ``gpe_top_func_SS.sdc``): an SS file timed at FF was 34 to 158 ps
+optimistic on input hold and output setup. Timed alone at its corner, each
+file gives every clock's, port's and port group's setup and hold slack
+within 0.5 ps of the sign-off constraints (``make handoff-sdc-check``, run
+in ``make handoff``).
 
 =====================================  ==================================  ===========================================
 Views                                  Constraints                         Use
 =====================================  ==================================  ===========================================
-Top netlist and SPEF, with the tile's  ``gpe_top_func.sdc``,               Timing of the block in each mode, as
-Liberty views                          ``gpe_top_shift.sdc``               in sign-off, one corner a session with
+Top netlist and SPEF, with the tile's  ``gpe_top_func_SS.sdc`` and the     Timing of the block in each mode, as
+Liberty views                          other three of the mode and corner  in sign-off, one corner a session with
                                                                            that corner's SPEF
-Top netlist and SPEF, with the tile's  ``gpe_top_func.sdc``,               Flat timing across the hierarchy, one
-netlist and SPEF under each tile       ``gpe_top_shift.sdc``               corner a session
-Tile netlist and SPEF                  ``gpe_tile_func.sdc``,              Timing of the tile alone
-                                       ``gpe_tile_shift.sdc``
+Top netlist and SPEF, with the tile's  The same files                      Flat timing across the hierarchy, one
+netlist and SPEF under each tile                                           corner a session
+Tile netlist and SPEF                  ``gpe_tile_func_SS.sdc`` and the    Timing of the tile alone
+                                       other three
 Top LEF and Liberty views              The die's own constraints           Chip-level timing and placement
 =====================================  ==================================  ===========================================
 
@@ -445,3 +464,76 @@ Reset arcs of the views                 The views time ``rst_n`` and ``frst_n`` 
 IR drop                                 Static only, with ideal supplies at the assumed
                                         feed points of section 4.2
 ======================================  ==================================================
+
+10. The 1,250 MHz Grade
+=======================
+
+The second speed grade runs ``clk`` at 800 ps and is otherwise the same
+block: the same RTL, outline, pins, floorplan, supply grid, ``fclk``, shift
+mode and port budgets in ns. Its views are in the folders ``gpe_tile_1250``
+and ``gpe_top_1250``. The figures in which it differs are given below, from
+its sign-off run R15 (sign-off reports of ``gpe_tile_1250`` and
+``gpe_top_1250``, and the project's own checks).
+
+10.1 Clocks and insertion delay
+-------------------------------
+
+``clk`` runs at 0.8 ns in the ``func`` mode, and the resets and every
+crossing between ``clk`` and ``fclk`` are bounded by 800 ps. The mean clock
+arrival at the block's port registers, from which the port budgets of
+section 6 count, is given in the table below (sign-off report, clocks check,
+``func`` mode; the shift mode has the same trees).
+
+=====  ======  =======================  ============================  ==============
+Clock  Corner  Mean arrival at port     Largest deviation from the    Port registers
+               registers (ps)           mean (ps)
+=====  ======  =======================  ============================  ==============
+clk    SS      335.8                    21.6                          901
+clk    TT      245.9                    15.0                          901
+clk    FF      196.1                    11.3                          901
+fclk   SS      88.7                     0.9                           176
+fclk   TT      65.2                     0.9                           176
+fclk   FF      51.9                     0.9                           176
+=====  ======  =======================  ============================  ==============
+
+The die's tree should reach the block's ``clk`` pin earlier than its own
+stream flops by the mean arrival above, as in section 5.2.
+
+10.2 Timing
+-----------
+
+The block meets the port budgets of section 6 at 800 ps, with a setup
+slack of +22.5 ps at SS and a hold slack of +0.2 ps at FF in sign-off. Flat
+timing through the tiles' netlists gives +17.6 ps of setup at SS and +0.2 ps
+of hold at FF in the ``func`` mode, and +5.9 ps of hold at FF in the shift
+mode. The top's views read back within 2 ps of flat timing at every port at
+SS and FF, with the resets reported and not judged, as in section 2 (view
+check of R15). The tile's lane ports are split 460 ps for the top and
+312 ps for the tile (Ventotene-GPE Specification, section 11.3), which
+concerns the block's inside only.
+
+10.3 Power and IR drop
+----------------------
+
+On the workload at TT the block draws 207.9 mW, with the SRAMs counted at
+7.08 and 4.72 mW a macro (their 6 and 4 mW scaled with the clock) and each
+tile at 6.296 mW from its own run. The IR-drop limit of 3% per rail is
+shared as 2.3% in the top grid and 0.7% in the tile grid in this grade. The
+measured drops are given in the table below, with the bumps of section 4.2.
+
+======  ======  ==================  ======  ==================  ===========  ===============
+Rail    Share   Top grid            Share   Tile grid           Both         Left of 3%
+        top                         tile
+======  ======  ==================  ======  ==================  ===========  ===============
+VDD     2.3%    0.826% (5.78 mV)    0.7%    0.458% (3.20 mV)    1.284%       1.716%
+VSS     2.3%    1.788% (12.5 mV)    0.7%    0.462% (3.23 mV)    2.250%       0.750%
+======  ======  ==================  ======  ==================  ===========  ===============
+
+10.4 Clock slew
+---------------
+
+The flop clock pins reach at most 49.0 ps of slew at SS in the top and
+43.8 ps in the tile (``make clock-slew``, limit 60 ps at SS and FF). The SRAM
+clock pins, driven by their own early buffers, reach 117.8 ps at SS and
+54.9 ps at FF. Sign-off times the SRAMs with these slews through their
+typical-only views, so the SRAM clock timing is an estimate.

@@ -68,21 +68,24 @@ handoff_sdc_check = \
 
 # Each written file, timed alone at its corner, must give the slacks of the
 # sign-off constraints within HANDOFF_SDC_TOLERANCE ps at every clock, port
-# and port group, and hold every constraint of the source.
-handoff-sdc-check: $(TILE_HANDOFF_SDCS) $(TOP_HANDOFF_SDCS)
-	@status=0; \
-	for mode in $(HANDOFF_SDC_MODES); do \
-	  for corner in $(HANDOFF_SDC_CORNERS); do \
-	    ( $(call handoff_sdc_check,gpe_tile,$(TILE_HANDOFF_SDC_VARS),$(TILE_LOGS),$(TILE_REPORTS),$${mode},$${corner},$(TILE_HANDOFF_SDC_DIR)/gpe_tile$(GRADE_SUFFIX)_$${mode}_$${corner}.sdc,handoff) ) \
-	      > $(TILE_LOGS)/handoff_sdc_check_$${mode}_$${corner}.log 2>&1 || status=1; \
-	    tail -1 $(TILE_LOGS)/handoff_sdc_check_$${mode}_$${corner}.log; \
-	    ( $(call handoff_sdc_check,gpe_top,$(TOP_HANDOFF_SDC_VARS),$(TOP_LOGS),$(TOP_REPORTS),$${mode},$${corner},$(TOP_HANDOFF_SDC_DIR)/gpe_top$(GRADE_SUFFIX)_$${mode}_$${corner}.sdc,handoff) ) \
-	      > $(TOP_LOGS)/handoff_sdc_check_$${mode}_$${corner}.log 2>&1 || status=1; \
-	    tail -1 $(TOP_LOGS)/handoff_sdc_check_$${mode}_$${corner}.log; \
-	  done; \
-	done; \
-	if [ $$status -ne 0 ]; then echo "handoff-sdc-check: FAIL"; exit 1; fi; \
-	echo "handoff-sdc-check: PASS"
+# and port group, and hold every constraint of the source. One target a
+# level, mode and corner, so that make -j runs them side by side.
+HANDOFF_SDC_CHECKS := $(foreach level,tile top,$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),handoff-sdc-check-$(level)-$(mode)-$(corner))))
+
+.PHONY: $(HANDOFF_SDC_CHECKS)
+handoff-sdc-check: $(HANDOFF_SDC_CHECKS)
+	@echo "handoff-sdc-check: PASS"
+
+# $(call handoff_sdc_check_rule,LEVEL,MODE,CORNER)
+define handoff_sdc_check_rule
+handoff-sdc-check-$(1)-$(2)-$(3): $$($(if $(filter tile,$(1)),TILE,TOP)_HANDOFF_SDC_DIR)/gpe_$(1)$(GRADE_SUFFIX)_$(2)_$(3).sdc
+	@( $$(call handoff_sdc_check,gpe_$(1),$$($(if $(filter tile,$(1)),TILE,TOP)_HANDOFF_SDC_VARS),$$($(if $(filter tile,$(1)),TILE,TOP)_LOGS),$$($(if $(filter tile,$(1)),TILE,TOP)_REPORTS),$(2),$(3),$$<,handoff) ) \
+	  > $$($(if $(filter tile,$(1)),TILE,TOP)_LOGS)/handoff_sdc_check_$(2)_$(3).log 2>&1 \
+	  || { tail -30 $$($(if $(filter tile,$(1)),TILE,TOP)_LOGS)/handoff_sdc_check_$(2)_$(3).log; exit 1; }
+	@tail -1 $$($(if $(filter tile,$(1)),TILE,TOP)_LOGS)/handoff_sdc_check_$(2)_$(3).log
+endef
+
+$(foreach level,tile top,$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc_check_rule,$(level),$(mode),$(corner))))))
 
 # The check must fail on the tile's func file at SS with the -max input
 # delay of in_valid raised by 1 ps and the scan_in hold multicycle left out.
