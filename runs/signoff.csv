@@ -29,20 +29,20 @@ gpe_tile_1250,synth_cells,14330
 gpe_tile_1250,timed_endpoints,9588
 gpe_tile_1250,wire_length_um,95594.1
 gpe_top,bench_batch_cycles,818
-gpe_top,cell_area_um2,3370.3
+gpe_top,cell_area_um2,3400.92
 gpe_top,core_area_um2,47741.7
 gpe_top,die_area_um2,48868.8
 gpe_top,excepted_endpoints,758
 gpe_top,exceptions,18
-gpe_top,hold_slack_ns,0.003067
+gpe_top,hold_slack_ns,0.001821
 gpe_top,max_delays_ns,0.943
 gpe_top,multicycles,12
 gpe_top,period_ns,0.943
-gpe_top,power_mw,174.453
-gpe_top,setup_slack_ns,0.02299
-gpe_top,synth_cells,14543
+gpe_top,power_mw,174.678
+gpe_top,setup_slack_ns,0.050613
+gpe_top,synth_cells,14617
 gpe_top,timed_endpoints,26857
-gpe_top,wire_length_um,217702
+gpe_top,wire_length_um,222130
 gpe_top_1250,batch_ns,654.4
 gpe_top_1250,bench_batch_cycles,818
 gpe_top_1250,cell_area_um2,3470.32
