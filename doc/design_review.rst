@@ -445,7 +445,8 @@ given in the table.
 
 The tests and runs made on the design as built are listed in the table
 below. The bench, mutant and coverage figures come from the whole sign-off
-run of the top in run R10.
+runs of the top in run R15, which gave the same figures in both speed
+grades.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +463,7 @@ run of the top in run R10.
    * - Mutants, control
      - Top 18 of 20, tile 20 of 20 caught (bar 70%)
    * - Coverage
-     - 99.9% of lines (805 of 806) and 99.7% of branches (341 of 342). The
+     - 99.9% of lines (806 of 807) and 99.7% of branches (343 of 344). The
        line missed is the default arm of the exchange operand select in
        ``gpe_tile``.
    * - Tile test and multiplier test at depths 4, 5 and 6 (tests/tile)
@@ -489,25 +490,37 @@ run of the top in run R10.
      - Equivalent
    * - Sign-off runs of both levels: testbench on the netlists, equivalence,
        crossings, routed timing in both modes, DRC, LVS, IR drop
-     - SIGNOFF PASS at both levels (R10), and from a clean clone of the
-       release commit (R13)
+     - SIGNOFF PASS at both levels (R10), from a clean clone of the
+       release 1.0 commit (R13), and at both levels of both speed grades
+       (R15)
    * - Flat timing across the hierarchy (DR-03), one mode and one corner a
        session, and its self-test
-     - Passes in both modes at SS and FF (R10)
+     - Passes in both modes at SS and FF (R10, and both grades in R15)
    * - Scan shift simulation of the top's 33 chains on the stitched netlist
      - Passes, chains of 714 or 715 flops on ``clk`` and 388 on ``fclk``,
        through the chain end gates
    * - The top's views against flat timing (DR-25), and its self-test
-     - Passes at SS and FF (R11)
+     - Passes at SS and FF (R11, and both grades in R15)
+   * - Endpoint list by class at 943 ps for the 1,250 MHz grade (SG-2)
+     - Every endpoint under 173 ps in one named class, none in "other" (R14)
+   * - Clock slew at every clock tree pin, at SS and FF in both modes, and
+       its self-test
+     - Flop clock pins within 60 ps at both levels of both grades (R15).
+       The SRAM clock pins reach 117.8 ps at SS and are reported
+   * - Hand-off constraints timed alone against the sign-off constraints,
+       each mode and corner, and the check's self-test
+     - Within 0.5 ps at every clock, port and port group
    * - DRC of the top under further seeds (DR-26)
      - Every draw passes, 346 of 533 windows covered (R12)
 
 3.2 Surviving mutants
 ---------------------
 
-Four mutants survived the testbench in the top's mutant run of R10: 7, 27,
-93 and 106, numbered as that run numbers them. Each was analysed, and none changes
-a result that the specification defines. They are weaknesses of the
+Four mutants survived the testbench in the top's mutant runs of R15, the
+same in both grades: 7, 27, 94 and 107, numbered as those runs number them.
+They are the same changes as mutants 7, 27, 93 and 106 of R10, drawn under
+new numbers after the RTL change of R14. Each was analysed, and none changes a
+result that the specification defines. They are weaknesses of the
 testbench, listed in the table below.
 
 .. list-table::
@@ -528,16 +541,17 @@ testbench, listed in the table below.
        missed reset is never seen by the bench. The four-state simulation
        checks this class of fault (DR-17), but sign-off's mutant run uses
        the bench alone.
-   * - 93
+   * - 94
      - The configuration handshake's destination valid stuck at 1 in reset
      - The core re-holds its last word, which equals the fabric side's
        latest while CONFIG_PENDING is 0.
-   * - 106
+   * - 107
      - ``seed_valid`` in ``gpe_exchange`` stuck at 1
      - Tile 0's level-1 input register follows (SEED mod p, 1) while no job
        runs, so tile 0 captures the same seed either way.
 
-The tile's own mutant run in R10 draws from the tile's modules alone. Three
+The tile's own mutant runs in R10 and R15 draw from the tile's modules
+alone and find the same survivors. Three
 of its 30 mutants survived (27 of 30 caught, and 20 of 20 in control logic),
 listed in the table below with the reading of the RTL that explains each.
 

@@ -9,9 +9,11 @@ registers are specified in the Ventotene-GPE Interface Specification, and the
 function, floorplan and budgets in the Ventotene-GPE Specification.
 
 Every measured figure below names the run that produced it and the report
-it was read from. Runs R06 (tile) and R10 (top) are described in the run
-records. Release 1.0 is commit 46d6d54, whose release run R13 rebuilt both
-levels from a clean clone to the same layouts and figures.
+it was read from. The figures of the 1,060 MHz grade come from run R15,
+which signed off both grades on the layouts of commit 22e1182; the tile is
+that of release 1.0 (runs R06 and R13), and the top differs from it by two
+RTL changes for the second grade. The release runs are described in the run
+records.
 
 1. Hand-off Views
 =================
@@ -94,12 +96,13 @@ shift clocks, the asynchronous resets and the asynchronous ``clk`` and
 
 Read back under a wrapper with the ``func`` constraints, the top's views give
 every port's setup and hold slack within 2 ps of flat timing of the same
-layout at SS and FF (run R11, ``make top-view-check``). The two resets are
+layout at SS and FF (runs R11 and R15, ``make top-view-check``). The two resets are
 the exception. The block bounds ``rst_n`` and ``frst_n`` to their
 synchronizers by 943 ps without clock latency, which a Liberty view cannot
 hold. The view times them by a setup arc to the clock pin with the clock
-insertion taken off, so it reads them 313 ps (``rst_n``) and 67 ps
-(``frst_n``) better than the block's own bound at SS. The die must therefore
+insertion taken off, so it reads them 292 ps (``rst_n``) and 69 ps
+(``frst_n``) better than the block's own bound at SS (284 and 74 ps in the
+1,250 MHz grade, which bounds them by 800 ps). The die must therefore
 bound the wire from its reset sources to these pins itself, and must not rely
 on the views' reset arcs. The views also carry arcs from ``clk`` to
 ``scan_out`` whatever ``scan_en`` is, while the block holds ``scan_out`` at 0
@@ -111,8 +114,8 @@ free, so that the layout times it and repairs hold on the shift paths.
 
 With the tile's netlist and SPEF under each tile instance, the flat timing
 check (``make top-flat-timing``, one mode and one corner a session) gives a
-func setup slack of +29.8 ps at SS and a hold slack of +1.1 ps at FF, and in
-the shift mode a hold slack of +3.8 ps at FF (run R10, flat timing logs of
+func setup slack of +29.8 ps at SS and a hold slack of +2.1 ps at FF, and in
+the shift mode a hold slack of +5.4 ps at FF (run R15, flat timing logs of
 the top).
 
 3. Outline, Pins and Layers
@@ -242,11 +245,11 @@ the worst static drops measured on the workload at TT are given in the table
 below (sign-off reports, ir check).
 
 ======  ======  ==================  ======  ==================  ===========  ===============
-Rail    Share   Top grid (R10)      Share   Tile grid (R06)     Both         Left of 3%
+Rail    Share   Top grid (R15)      Share   Tile grid (R15)     Both         Left of 3%
         top                         tile
 ======  ======  ==================  ======  ==================  ===========  ===============
-VDD     2.5%    1.318% (9.23 mV)    0.5%    0.368% (2.58 mV)    1.686%       1.314%
-VSS     2.5%    1.721% (12.0 mV)    0.5%    0.467% (3.27 mV)    2.188%       0.812%
+VDD     2.5%    0.841% (5.89 mV)    0.5%    0.368% (2.58 mV)    1.209%       1.791%
+VSS     2.5%    1.399% (9.79 mV)    0.5%    0.467% (3.27 mV)    1.866%       1.134%
 ======  ======  ==================  ======  ==================  ===========  ===============
 
 The sum is taken over the worst point of each level, which need not lie in
@@ -255,8 +258,8 @@ the same place, so it bounds the drop from above.
 4.4 Power
 ---------
 
-On the workload at TT the block draws 174.5 mW, of which 169.1 mW is in the
-macros (run R10, sign-off power check). The eight tiles count with 5.147 mW
+On the workload at TT the block draws 174.7 mW, of which 169.1 mW is in the
+macros (run R15, sign-off power check). The eight tiles count with 5.147 mW
 each from their own run. The SRAMs count with their Liberty power and a
 stated 6 mW for each 256x64 macro and 4 mW for each 256x32 macro, so the
 total is an estimate.
@@ -286,7 +289,7 @@ fclk   shift   5.0 ns      Scan shift, ``scan_en`` = 1
 The port budgets of section 6 count from the mean clock arrival at the
 block's port registers, the registers that a port drives or that drive a
 port. That arrival from the clock pin, and the largest deviation of a port
-register from it, are given in the table below for each corner (run R10,
+register from it, are given in the table below for each corner (run R15,
 sign-off report, clocks check, ``func`` mode). The shift mode has the same trees and the
 same figures.
 
@@ -294,12 +297,12 @@ same figures.
 Clock  Corner  Mean arrival at port     Largest deviation from the    Port registers
                registers (ps)           mean (ps)
 =====  ======  =======================  ============================  ==============
-clk    SS      349.3                    21.1                          901
-clk    TT      255.7                    18.9                          901
-clk    FF      204.0                    19.1                          901
-fclk   SS      88.1                     1.7                           176
-fclk   TT      63.1                     1.4                           176
-fclk   FF      49.3                     1.4                           176
+clk    SS      339.7                    19.9                          901
+clk    TT      252.8                    15.1                          901
+clk    FF      204.6                    15.0                          901
+fclk   SS      84.7                     1.2                           176
+fclk   TT      61.4                     1.3                           176
+fclk   FF      48.3                     1.3                           176
 =====  ======  =======================  ============================  ==============
 
 The deviation of each port register from the mean is timed inside the block.
@@ -337,7 +340,8 @@ The stream outputs, ``s_axis_tready`` among them, come from registers.
 the register file through the read multiplexer, within the 1.0 ns output
 budget. ``hreadyout`` and ``hresp`` come from the two registers of the ERROR
 response. The resets are asynchronous and enter their own synchronizers,
-which the block times from the pin within 943 ps.
+which the block times from the pin within one ``clk`` period (943 ps, and
+800 ps in the 1,250 MHz grade).
 
 7. Reset and Configuration
 ==========================
@@ -369,8 +373,9 @@ offered (Interface Specification, section 8). After a core reset alone,
 ``s_axis_tready`` stays 0 until the core holds its configuration again, and
 software waits for CONFIG_PENDING to read 0 before it offers a beat.
 
-At full rate a batch takes 818 ``clk`` cycles (run R10, workload run of the
-sign-off bench). The carry is read as CARRY_NUM and then CARRY_DEN
+At full rate a batch takes 818 ``clk`` cycles in both grades (run R15,
+workload run of the sign-off bench), 771 ns at 1,060 MHz and 654 ns at
+1,250 MHz. The carry is read as CARRY_NUM and then CARRY_DEN
 (Interface Specification, section 3.4), and the sticky flags are cleared by
 writing 1 to their bits (section 3.3).
 
@@ -497,7 +502,9 @@ fclk   FF      51.9                     0.9                           176
 =====  ======  =======================  ============================  ==============
 
 The die's tree should reach the block's ``clk`` pin earlier than its own
-stream flops by the mean arrival above, as in section 5.2.
+stream flops by the mean arrival above, as in section 5.2. The layout lets
+``scan_en`` settle for six ``clk`` periods (4.8 ns) at the ``clk`` flops, so
+the shift protocol of section 8.2 holds unchanged.
 
 10.2 Timing
 -----------
