@@ -1,10 +1,10 @@
 ==================================
-Ventotene-GPE Release 1.0
+Ventotene-GPE Release Notes
 ==================================
 
 Ventotene-GPE is a permutation grand-product engine over the BabyBear field
 (p = 15 x 2^27 + 1) for a zero-knowledge prover accelerator, hardened in
-ASAP7 at 1.06 GHz. The block ``gpe_top`` takes one (n, d) pair per tile and
+ASAP7 in two speed grades, 1.06 GHz and 1.25 GHz. The block ``gpe_top`` takes one (n, d) pair per tile and
 beat on a 512-bit AXI4-Stream, computes the running product of n/d over
 batches of 2,048 rows on eight hardened ``gpe_tile`` partitions with 16
 SRAMs, and returns eight fully reduced results per beat on a 256-bit
@@ -14,8 +14,136 @@ in the Ventotene-GPE Specification and the Ventotene-GPE Interface
 Specification, and its use on the die in the Ventotene-GPE Integration
 Notes.
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+Release 1.1 adds a 1,250 MHz speed grade (``clk`` at 800 ps, a batch in
+654 ns) beside the 1,060 MHz grade of release 1.0. Both grades are built
+from one RTL at ``MUL_STAGES`` = 6 and share the outline, floorplan, pins,
+SRAMs, ``fclk``, shift mode and port budgets in ns. The grade's derivation
+is in the Ventotene-GPE Specification, section 11, and its integration in
+the Ventotene-GPE Integration Notes, section 10.
+
+1.1 Release
+-----------
+
+Release 1.1 is commit d521c0f. Run R16 built it from a clean clone with an
+empty build folder and the installed tools, and ran the steps listed in the
+table below.
+
+===================================================  ==========================================
+Step                                                 Result
+===================================================  ==========================================
+``make signoff SIGNOFF_FLAGS=--release``             RESULT_1060
+``make signoff-1250 SIGNOFF_FLAGS=--release``        RESULT_1250
+``make handoff``                                     RESULT_HANDOFF
+===================================================  ==========================================
+
+The figures were recorded by run R15 (``--record``) on the layouts of commit
+22e1182, and the release runs compare them with that record. Nothing is
+listed in ``signoff/pending``.
+
+1.2 Changes from release 1.0
+----------------------------
+
+The changes are listed in the table below, each with the run that
+decided it.
+
+================================================  ==============================================
+Change                                            Reason and run
+================================================  ==============================================
+Constraints, sign-off configurations, designs     The 1,250 MHz grade: ``clk`` at 800 ps,
+and build folders of the second grade             crossings at 800 ps, scan multicycles of six
+(``GRADE=1250``)                                  periods, the tile's port split derived from
+                                                  measured route delays (R14)
+Feeder port clock gate enabled by the registered  ``s_axis_tvalid`` into the gate's enable failed
+``tready``                                        by 127 ps at 800 ps (R14)
+Collector load with ``m_axis_tready`` as its      ``m_axis_tready`` into the output gates failed
+last select                                       by 73 ps at the clock tree stage (R14)
+SLVT on the slowest cells of register paths       The multiplier's first stage was 14 to 30 ps
+under a margin, a tile layout step                short at placement (R14); 2.1% SLVT closes it
+Tile outline frozen at 1,232 sites                The width followed each synthesis; both grades
+                                                  share one outline
+Flat timing and the views' check read the         Read first, the constraints chose a port
+constraints after the parasitics                  budget's reference register off the extracted
+                                                  mean: flat port slacks read 9 ps optimistic
+Stand-alone hand-off constraints for each mode    The 1.0 files sourced the sign-off helper; an
+and corner, checked against sign-off's            SS file timed at FF was up to 158 ps optimistic
+Clock slew at every clock tree pin at SS and FF   A project check beside sign-off's check at TT
+Endpoint list by class and port shares            Before any fix of the grade (R14)
+================================================  ==============================================
+
+At 1,060 MHz the tile is the release 1.0 tile bit for bit, and the top
+gains 27.6 ps of setup slack (+23.0 to +50.6 ps) from the feeder change.
+
+1.3 Figures of both grades
+--------------------------
+
+The figures of both grades are given in the table below, from run R15 and
+reproduced by R16. Slack is sign-off's, at SS for setup and FF for hold.
+
+=========================================  ======================  ======================  ======================
+Figure                                     Limit                   1,060 MHz               1,250 MHz
+=========================================  ======================  ======================  ======================
+Tile setup / hold                          >= 0                    +40.0 / +10.1 ps        +24.3 / +10.9 ps
+Top setup / hold                           >= 0                    +50.6 / +1.8 ps         +22.5 / +0.2 ps
+Flat timing, func setup SS / hold FF       >= 0                    +29.8 / +2.1 ps         +17.6 / +0.2 ps
+Batch                                      900 cycles; 665 ns at   818 cycles (771 ns)     818 cycles (654.4 ns)
+                                           1,250 MHz
+SLVT share, tile / top                     <= 28%                  0.06% / 0.00%           2.11% / 0.00%
+Static IR drop, tile / top                 0.5% / 2.5%;            0.467% / 1.399%         0.462% / 1.788%
+                                           0.7% / 2.3% at
+                                           1,250 MHz
+Power on the workload at TT                (estimate)              174.7 mW                207.9 mW
+Cell area, tile / top own                  (none)                  2,089.4 / 3,400.9 um²   2,148.0 / 3,470.3 um²
+Placed cells, tile / top own               28,000 / 32,000         16,338 / 23,183         16,601 / 23,901
+Hold buffers at the top                    (none)                  210                     234
+Slice registers within 2 um                >= 95%                  99.9%                   99.0%
+=========================================  ======================  ======================  ======================
+
+1.4 Hand-off
+------------
+
+``make handoff`` writes both grades into ``build/handoff``: the folders
+``gpe_tile`` and ``gpe_top`` (1,060 MHz) and ``gpe_tile_1250`` and
+``gpe_top_1250`` (1,250 MHz), each with the views of section 2.3, the slice
+script and map, the run records and one ``MANIFEST.txt``. The constraints
+are now written from the final layouts, one file for each mode and corner
+(``gpe_top_1250_func_SS.sdc`` and so on), with every port budget a plain
+number, and need no file outside the hand-off. Each was timed alone against
+the sign-off constraints at its corner, within 0.5 ps at every clock, port
+and port group.
+
+1.5 Known limitations and open items
+------------------------------------
+
+The limitations of release 1.0 (section 2.4) stand, with the changes below.
+
+======================================  ==============================================================
+Item                                    State and reason
+======================================  ==============================================================
+Hold at the top                         +1.8 ps (1,060 MHz) and +0.2 ps (1,250 MHz) at FF in sign-off,
+                                        +2.1 and +0.2 ps in flat timing. The layout repairs hold to
+                                        exactly its constraint. 210 and 234 hold buffers remain.
+SRAM clock slew                         The SRAM clock pins reach 117.8 ps at SS in the 1,250 MHz top
+                                        (reported by ``make clock-slew``, not judged), through the
+                                        typical-only SRAM views.
+DRC at the top                          Each release 1.1 top ran on sign-off's draw of 107 of the 533
+                                        windows; the further seeds of R12 were run on release 1.0 only.
+Tile starting utilization               The 1,250 MHz netlist fills the shared outline at 63.2%
+                                        against 62% (within the floorplan check's 1.5 points).
+Mutants                                 The top's survivors are numbered 7, 27, 94 and 107 in both
+                                        grades' runs, the same changes as 7, 27, 93 and 106 of 1.0.
+Databases                               The .odb files are the layout tool's; the installed OpenROAD
+                                        cannot read them, and the DEF carries the same layout.
+Constraints                             Solved: the hand-off constraints source nothing.
+======================================  ==============================================================
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 is commit 46d6d54. Run R13 built it from a clean clone
 with an empty build folder and the installed tools, and ran the following
@@ -27,15 +155,15 @@ Step                                              Result
 ``make signoff SIGNOFF_FLAGS=--record``           Both levels from RTL to GDS, the whole
                                                   sign-off run of each, and the project's own
                                                   checks, all passing
-``make handoff``                                  Every view of section 3 and its manifest
+``make handoff``                                  Every view of section 2.3 and its manifest
 ``signoff run signoff/gpe_tile.toml --release``   SIGNOFF PASS, 28 checks passed
 ``signoff run signoff/gpe_top.toml --release``    SIGNOFF PASS, 30 checks passed
 ================================================  ==========================================
 
 Nothing is listed in ``signoff/pending``.
 
-2. Figures Against the Targets
-==============================
+2.2 Figures Against the Targets
+-------------------------------
 
 The targets of the statement of work are given in the table below with the
 figures of run R13. Slack is sign-off's, at SS (0.63 V, 100 C) for setup and
@@ -72,8 +200,8 @@ Mutants caught, top / tile                 85% of 30, 70% of 20        28 of 30,
 The SRAM models are typical only and are derated by 10%, so the power, the
 IR drop and every figure that rests on the SRAM timing are estimates.
 
-3. Hand-off Contents
-====================
+2.3 Hand-off Contents
+---------------------
 
 ``make handoff`` writes the views listed in the table below into
 ``build/handoff``, with ``MANIFEST.txt``, which gives every file's SHA-256
@@ -102,8 +230,8 @@ Run records                     ``runs/``                                   ``ru
 The SDC files source the sign-off command's helper ``/opt/signoff/sdc.tcl``
 for the mean clock arrival, from which the port budgets count.
 
-4. Known Limitations and Open Items
-===================================
+2.4 Known Limitations and Open Items
+------------------------------------
 
 The limitations that stand in this release are listed in the table below,
 each with its reason.

@@ -25,8 +25,10 @@ Batch                          2,048 rows                      fixed
 Batch time, tile schedule      814 cycles (bound 900)          derived, section 2.1
 Batch time, whole engine       818 cycles (bound 900)          workload run of the sign-off bench
 Inversion                      223 cycles (bound 230)          derived, section 2.2
-Tile size                      14,032 cells, 2,266 registers   tile flow, synthesis
-Top level, own logic           14,567 cells                    top flow, synthesis
+Tile size                      14,032 cells, 2,266 registers   tile flow, synthesis at 943 ps
+                               (14,330 at 800 ps)
+Top level, own logic           14,617 cells (14,641 at 800     top flow, synthesis
+                               ps)
 Tile outline                   67.608 x 42.120 um              tile flow, floorplan
 Die                            121.392 x 402.570 um            top flow, floorplan
 Power                          120 to 180 mW                   estimate
@@ -756,8 +758,8 @@ uncertainty, the register's hold time and 5% late on a clock path of about
 8.4 Area and threshold voltage
 ------------------------------
 
-The engine holds 8 x 14,032 + 14,567 = 126,823 cells by synthesis and 16
-SRAM macros. The plan's 224,000 rested on 26,000 cells a tile and 16,000 for
+The engine holds 8 x 14,032 + 14,617 = 126,873 cells by synthesis at
+943 ps (129,281 at 800 ps) and 16 SRAM macros. The plan's 224,000 rested on 26,000 cells a tile and 16,000 for
 the top's own logic. SLVT cells are at most 28% of the cells at each level,
 measured by a project script. LVT cells are unrestricted.
 

@@ -1,98 +1,112 @@
 # Ventotene-GPE
 
-**Release 1.0 is commit 46d6d54.** Run R13 rebuilt it from a clean clone and
-passed `make signoff` (SIGNOFF PASS at both levels, every own check passing),
-`make handoff` and `signoff run --release` at both levels; `signoff/pending`
-is empty. Every figure below comes from that run unless another is named,
-and the commits after the release change documents only. The release notes
-are in `doc/release.rst`.
+**Release 1.1 is commit d521c0f.** It adds a 1,250 MHz speed grade of the
+engine beside the released 1,060 MHz one, both built from one RTL. Run R16
+rebuilt both grades from a clean clone and passed `make signoff` (1,060 MHz),
+`make signoff-1250`, each with SIGNOFF PASS at both levels and every own check
+passing, `signoff run --release` on all four configurations, and
+`make handoff` for both grades; `signoff/pending` is empty. The figures below
+come from run R15 on the layouts of commit 22e1182, which R16 rebuilt to the
+same figures, unless another run is named. The commits after the release
+change documents only. The release notes are in `doc/release.rst`; release
+1.0 is commit 46d6d54 and stays reproducible from it.
 
 Ventotene-GPE is a permutation grand-product engine over the BabyBear field
-(p = 15·2^27 + 1) for a zero-knowledge prover, in ASAP7 at 1.06 GHz. For every
-row of a job it returns the running product of n/d over all earlier rows,
-fully reduced and bit-exact against the reference model. `gpe_top` takes one
-(n, d) pair per tile per beat on a 512-bit AXI4-Stream, runs batches of 2,048
-rows on eight identical hardened `gpe_tile` partitions with 16 SRAMs, and
-returns eight results per beat on a 256-bit AXI4-Stream. An AHB-Lite register
-block on the fabric clock holds the seed, the batch count and the sticky flags.
+(p = 15·2^27 + 1) for a zero-knowledge prover. For every row of a job it
+returns the running product of n/d over all earlier rows, fully reduced and
+bit-exact against the reference model. `gpe_top` takes one (n, d) pair per
+tile per beat on a 512-bit AXI4-Stream, runs batches of 2,048 rows on eight
+identical hardened `gpe_tile` partitions with 16 SRAMs, and returns eight
+results per beat on a 256-bit AXI4-Stream. An AHB-Lite register block on the
+fabric clock holds the seed, the batch count and the sticky flags. It comes in
+two speed grades of ASAP7: `clk` at 943 ps (1,060 MHz) and at 800 ps
+(1,250 MHz), a batch in 771 ns or 654 ns.
 
-<img src="doc/images/gpe_top_routed.png" width="120" alt="routed gpe_top: eight lanes, tile 0 north">
+<img src="doc/images/gpe_top_1250_routed.png" width="120" alt="routed gpe_top of the 1,250 MHz grade: eight lanes, tile 0 north">
 
-The picture is the routed top of the release, drawn by `make top-final`:
-eight lanes, each with its pair SRAM west and prefix SRAM east of the tile,
-and the control band along the north edge.
+The picture is the routed top of the 1,250 MHz grade, drawn by
+`make top-final GRADE=1250`: eight lanes, each with its pair SRAM west and
+prefix SRAM east of the tile, and the control band along the north edge.
 
 ## Status
 
 Closed:
-- Specification, interface, integration notes, release notes and the design
-  review table with its findings DR-01 to DR-26 (`doc/`). The RTL is frozen
-  at commit e16439e.
-- RTL at full size, MUL_STAGES = 6; twelve bench runs (thirteen tests),
-  mutants and coverage pass.
-- Both levels to GDS and SIGNOFF PASS on the locked limits with the outline
-  goals; flat timing, scan shift through all chains with the `scan_en`
-  protocol asserted, slice figure, SLVT share, floorplan, four-state (every
-  clock gate) and the views' read-back checks pass.
-- Every multicycle inside one clock has its check or is gone (DR-18 to
-  DR-20). The top's hold repair was fixed at its causes, from 4,828 hold
-  buffers to 416 (R10).
-- Hand-off views with databases and a checksum manifest (`make handoff`).
+- Specification (with the speed grades in its section 11), interface,
+  integration notes, release notes and the design review table with its
+  findings DR-01 to DR-26 and SG-1 to SG-4 (`doc/`).
+- RTL at full size, MUL_STAGES = 6, one RTL for both grades. The only change
+  since the freeze is the pair of fixes that timing at 800 ps called for
+  (R14): the feeder's port clock gate enabled by the registered ready, and the
+  collector's load with `m_axis_tready` as its last select. Twelve bench runs
+  on the locked testbench, mutants and coverage pass.
+- All four levels to GDS and SIGNOFF PASS on their locked limits; flat
+  timing, scan shift through all chains, slice figure, SLVT share,
+  floorplan, four-state, clock slew and the views' read-back pass in both
+  grades (R15, R16).
+- The grade's endpoint list by class and the fix of each class (R14); the
+  tile's port split derived from measured route delays.
+- Hand-off of both grades with stand-alone constraints for each mode and
+  corner, each checked against the sign-off constraints (`make handoff`).
 
 Open, each with its reason in `doc/release.rst`:
 - DRC at the top runs on a draw of its windows: sixteen draws on the release
-  layout covered 346 of the 533 windows, all without violation (R12).
-- 378 of the 416 hold buffers serve the stream inputs, which are held for no
-  time after the mean clock arrival.
-- Figures that rest on the SRAM models (typical only, derated 10%) are
-  estimates; the SRAMs have no layout, and the kit has no LVS deck.
-- Mutants survive the bench: 7, 27, 93 and 106 at the top and 13, 17 and 26
+  1.0 layout covered 346 of the 533 windows, all without violation (R12);
+  the release 1.1 layouts ran on sign-off's draw of 107 windows.
+- Hold at the top is thin: +1.8 ps (1,060 MHz) and +0.2 ps (1,250 MHz) at FF
+  in sign-off, repaired to exactly its constraint.
+- The SRAM clock pins reach 117.8 ps of slew at SS in the 1,250 MHz top;
+  the SRAM figures rest on typical-only models (estimates), the SRAMs have no
+  layout, and the kit has no LVS deck.
+- Mutants survive the bench: 7, 27, 94 and 107 at the top and 13, 17 and 26
   in the tile, each analysed in the design review. The `scan_noise` run is a
   test over drawn stimuli, not a proof.
 
 ## Targets and measured results
 
-Figures are from run R13 on commit 46d6d54 (the same layouts and figures as
-R10); slack is sign-off's, at SS for setup and FF for hold, with 5% OCV and
-28 ps setup uncertainty.
+Slack is sign-off's, at SS for setup and FF for hold, with 5% OCV and 28 ps
+setup uncertainty. Every figure is from run R15 (commit 22e1182 layouts,
+reproduced by the release run R16 on commit d521c0f) unless named otherwise.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, tile setup | ≥ 0 at 943 ps | +40.0 ps | R13, 46d6d54 |
-| Core clock, top setup | ≥ 0 at 943 ps | +23.0 ps | R13, 46d6d54 |
-| Hold, tile / top | ≥ 0 | +10.1 / +3.1 ps | R13, 46d6d54 |
-| Flat timing across the hierarchy | ≥ 0 | setup +29.8 ps SS, hold +1.1 ps FF (func), +3.8 ps FF (shift) | R13, 46d6d54, `make top-flat-timing` |
-| Top views against flat timing | within 2 ps at every port | +0.6 to -2.1 ps (resets not judged) | R13, 46d6d54, `make top-view-check` |
-| Clock skew, tile / top registers | (sign-off's clocks check) | 13.0 / 52.7 ps | R13, 46d6d54 |
-| Clock insertion from the port, tile / top | (sign-off's clocks check) | 195 / 349 ps at SS | R13, 46d6d54 |
-| Clock slew at register pins, TT | ≤ 60 ps (ASAP7) | 30.6 / 38.0 ps | R13, 46d6d54 |
-| Batch time (FIGURE batch_cycles) | ≤ 900 cycles | 818 | R13, 46d6d54 |
-| Inversion after its operand | ≤ 230 cycles | 223 (assertion in the tile) | tile test, e16439e |
-| SLVT share, tile / top | ≤ 28% | 0.20% / 0.00% (synthesized, `make check-slvt`) | R13, 46d6d54 |
-| Tile outline (die area goal) | ≤ 2,848 um² | 2,847.65 um² | R13, 46d6d54 |
-| Top outline (die area goal) | ≤ 48,869 um² | 48,868.8 um² | R13, 46d6d54 |
-| Tile starting utilization | 62% | 62.0% | R13, 46d6d54 |
-| Channels between tiles | ≤ 10 um | 6.024 um | R13, 46d6d54 |
-| Routing layers, tile / top | M1–M6 / M1–M7, M8–M9 power | M2–M6 / M2–M7 signals | R13, 46d6d54 |
-| Slice registers within 2 um | ≥ 95% after routing | 99.9% (1,123 of 1,124) | R13, 46d6d54 |
-| Static IR drop, tile / top share | ≤ 0.5% / ≤ 2.5% per rail | 0.467% / 1.721% | R13, 46d6d54 |
-| Mutants caught, top / tile | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 / 27 of 30, 20 of 20 | R13, 46d6d54 |
-| Coverage, top | 90% lines and branches | 99.9% lines, 99.7% branches | R13, 46d6d54 |
-| DRC, LVS, routing violations | none beyond a stock block | 0 | R13, 46d6d54; top DRC seeds in R12 |
+| Target | 1,060 MHz limit | 1,060 MHz | 1,250 MHz limit | 1,250 MHz | Run |
+|---|---|---|---|---|---|
+| Core clock, tile setup | ≥ 0 at 943 ps | +40.0 ps | ≥ 0 at 800 ps | +24.3 ps | R15 |
+| Core clock, top setup | ≥ 0 at 943 ps | +50.6 ps | ≥ 0 at 800 ps | +22.5 ps | R15 |
+| Hold at FF, tile / top | ≥ 0 | +10.1 / +1.8 ps | ≥ 0 | +10.9 / +0.2 ps | R15 |
+| Flat timing, func setup SS / hold FF | ≥ 0 | +29.8 / +2.1 ps | ≥ 0 | +17.6 / +0.2 ps | R15, `make top-flat-timing` |
+| Flat timing, shift hold FF | ≥ 0 | +5.4 ps | ≥ 0 | +5.9 ps | R15 |
+| Top views against flat timing | within 2 ps at every port | pass, 934 ports (resets not judged) | same | pass, 934 ports | R15, `make top-view-check` |
+| Clock slew at flop clock pins, TT (sign-off), tile / top | ≤ 60 ps | 30.6 / 33.2 ps | ≤ 60 ps | 32.2 / 34.7 ps | R15 |
+| Clock slew at flop clock pins, SS (own check), tile / top | ≤ 60 ps | 41.1 / 46.0 ps | ≤ 60 ps | 43.8 / 49.0 ps | R15, `make clock-slew` |
+| Batch time (FIGURE batch_cycles) | ≤ 900 cycles | 818 | ≤ 900 cycles and ≤ 665 ns | 818, 654.4 ns | R15 |
+| Inversion after its operand | ≤ 230 cycles | 223 (assertion in the tile) | ≤ 230 cycles | 223 | tile test, e16439e; every bench run |
+| SLVT share of the routed netlist, tile / top | ≤ 28% | 0.06% / 0.00% | ≤ 28% | 2.11% / 0.00% | R15, `make check-slvt-final` |
+| Tile outline (die area goal) | ≤ 2,848 um² | 2,847.65 um² | ≤ 2,848 um² | 2,847.65 um² | R15 |
+| Top outline (die area goal) | ≤ 48,869 um² | 48,868.8 um² | ≤ 48,869 um² | 48,868.8 um² | R15 |
+| Tile starting utilization | 62% | 62.0% | 62% (same outline) | 63.2% | R15, floorplan check |
+| Channels between tiles | ≤ 10 um | 6.024 um | ≤ 10 um | 6.024 um | R15 |
+| Routing layers, tile / top | M1–M6 / M1–M7, M8–M9 power | M2–M6 / M2–M7 signals | same | same | R15 |
+| Slice registers within 2 um after routing | ≥ 95% | 99.9% (1,123 of 1,124) | ≥ 95% | 99.0% (1,113 of 1,124) | R15 |
+| Static IR drop, tile / top, worse rail | ≤ 0.5% / ≤ 2.5% | 0.467% / 1.399% | ≤ 0.7% / ≤ 2.3% | 0.462% / 1.788% | R15 |
+| Power on the workload at TT | estimate 120 to 180 mW | 174.7 mW | (SRAMs at 7.08 and 4.72 mW) | 207.9 mW | R15 |
+| Mutants in the top's sign-off run: all logic / control logic | ≥ 85% (26 of 30) / ≥ 70% (14 of 20) | 28 of 30, survivors 7 and 27 / 18 of 20, survivors 94 and 107 | same | same mutants and survivors | R15 |
+| Mutants in the tile's sign-off run: all logic / control logic | ≥ 85% (26 of 30) / ≥ 70% (14 of 20) | 27 of 30, survivors 13, 17 and 26 / 20 of 20 | same | same mutants and survivors | R15 |
+| Coverage, top | 90% lines and branches | 99.9% lines, 99.7% branches | same | same | R15 |
+| DRC, LVS, routing violations | none beyond a stock block | 0 | same | 0 | R15 |
 
-Size and outline, from the frozen RTL. MUL_STAGES is 6, the depth nearest
+Size and outline, from the final layouts. MUL_STAGES is 6, the depth nearest
 the planned 26,000 cells a tile (R01); the plan's size is corrected, not
 padded.
 
-| Level | Die (um) | Die area (um²) | Core (um) | Core area (um²) | Synthesized cells | Placed cells | Run |
-|---|---|---|---|---|---|---|---|
-| `gpe_tile` | 67.608 x 42.120 | 2,848 | 66.528 x 41.580 | 2,766 | 14,032 | 16,338 | R13 |
-| `gpe_top` (own logic) | 121.392 x 402.570 | 48,869 | 119.232 x 400.410 | 47,742 | 14,543 | 23,289 | R13 |
-| All levels | | | | | 126,756 | 153,993 | R13 |
+| Level | Die (um) | Synthesized cells, 1,060 / 1,250 MHz | Placed cells, 1,060 / 1,250 MHz | Cell area (um²), 1,060 / 1,250 MHz | Run |
+|---|---|---|---|---|---|
+| `gpe_tile` | 67.608 x 42.120 | 14,032 / 14,330 | 16,338 / 16,601 | 2,089.4 / 2,148.0 | R15 |
+| `gpe_top` (own logic) | 121.392 x 402.570 | 14,617 / 14,641 | 23,183 / 23,901 | 3,400.9 / 3,470.3 | R15 |
+| All levels | | 126,873 / 129,281 | 153,887 / 156,709 | | R15 |
 
-Power on the workload at TT is 174.5 mW, of which 169.1 mW is in the macros:
-41.2 mW for the eight tiles (each tile's own run) and the rest for the 16
-SRAMs, whose stated 6 and 4 mW each come on top of their Liberty power (R13).
+Power counts each tile from its own run (5.147 and 6.296 mW) and the 16
+SRAMs with their Liberty power and stated figures (6 and 4 mW a macro,
+scaled with the clock to 7.08 and 4.72 mW at 1,250 MHz); the SRAM part is an
+estimate.
 
 ## Use
 
@@ -105,11 +119,14 @@ Test command (what CI runs): `make ci`
 
 | Command | What it does |
 |---|---|
-| `make ci` | model self-test; sign-off lock, design, bench, mutants and coverage; tile flow with landing checks and equivalence; early sign-off of both levels; floorplan, SLVT, slice, scan, scan-noise, four-state and hand-off manifest checks with their self-tests |
-| `make signoff` | both levels from RTL to GDS, the whole sign-off run of each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), and the own checks on the layouts: SLVT, floorplan, scan, four-state, flat timing, slice figure, the views' read-back and the hold buffer classes |
-| `make handoff` | databases, GDS, LEF, Liberty (SS, FF), netlists, SPEF, SDC, the slice script and map, the run records and `MANIFEST.txt` in `build/handoff/` |
-| `make tile`, `make top-final` | one level's flow |
+| `make ci` | model self-test; sign-off lock, design, bench, mutants and coverage; tile flow with landing checks and equivalence; early sign-off of both levels of both grades and the 1,250 MHz grade's bench and batch goal; floorplan, SLVT, slice, scan, scan-noise, four-state and hand-off manifest checks with their self-tests |
+| `make signoff` | both levels of the 1,060 MHz grade from RTL to GDS, the whole sign-off run of each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), and the own checks on the layouts: SLVT, floorplan, scan, four-state, flat timing, slice figure, the views' read-back, the hold buffer classes and clock slew |
+| `make signoff-1250` | the same for the 1,250 MHz grade |
+| `make handoff` | both grades: databases, GDS, LEF, Liberty (SS, FF), netlists, SPEF, stand-alone SDC for each mode and corner (checked against the sign-off constraints), the slice script and map, the run records and `MANIFEST.txt` in `build/handoff/` |
+| `make endpoint-list`, `make port-shares` | setup endpoints under a threshold by class, and the tile port shares, on a grade's routed layouts |
+| `make tile`, `make top-final` | one level's flow; add `GRADE=1250` for the second grade |
 
 Layout: `rtl/` (one module per file), `sim/` (SRAM and clock-gate simulation
-models), `tb/`, `model/`, `constraints/`, `flow/`, `tools/`, `scripts/`,
-`signoff/`, `designs/`, `doc/`, `runs/`, `tests/`. `build/` is never committed.
+models), `tb/`, `model/`, `constraints/` (one set per grade and mode),
+`flow/`, `tools/`, `scripts/`, `signoff/` (one configuration per grade and
+level), `designs/`, `doc/`, `runs/`, `tests/`. `build/` is never committed.
