@@ -327,8 +327,9 @@ where a budget or structure was unsound without a functional fault.
 The plan's speed grade at 1,250 MHz (``clk`` at 800 ps) was reviewed in the
 same way, against the grade's limits and the figures of the release 1.0
 layouts, taking the slack at 800 ps as the slack at 943 ps less 143 ps. The
-findings are listed in the table below. R14 holds the endpoint list and the
-fix of each class, and R15 the grade's sign-off.
+findings are listed in the table below, with DR-27, which the grade's
+first build found (R14). R14 holds the endpoint list and the fix of each
+class, and R15 the grade's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +396,22 @@ fix of each class, and R15 the grade's sign-off.
        uses 157 ps of. Every exchange leg fits with its one hop register.
      - Flat timing of the grade at SS and FF in both modes, and the views'
        read-back check of the grade (R15).
+   * - DR-27
+     - ``s_axis_tvalid`` reached the feeder's port clock gate enable through
+       logic (+25.1 ps at 943 ps). At 800 ps the gate's clock pin, about
+       200 ps ahead of the registers, and its 63 ps of setup left the path
+       -126.8 ps at the clock tree stage of the grade's first build (R14),
+       one of the two top paths that synthesis and repair could not close
+       (the other is SG-1).
+     - high
+     - The gate's enable is the registered ``tready`` alone. The port
+       register loads in every ready cycle, and ``port_valid``, which
+       every reader already qualifies by, marks the beats. No cycle changes
+       at the port (commit 22e1182).
+     - The gate's enable now starts at a register, and the top's setup
+       slack at 1,060 MHz rose from +23.0 to +50.6 ps (R15). The bench runs
+       ``backpressure``, ``workload`` and ``random`` on the locked
+       testbench, and the mutant runs, pass.
 
 2. Checks That Held
 ===================

@@ -33,7 +33,7 @@ prefix SRAM east of the tile, and the control band along the north edge.
 Closed:
 - Specification (with the speed grades in its section 11), interface,
   integration notes, release notes and the design review table with its
-  findings DR-01 to DR-26 and SG-1 to SG-4 (`doc/`).
+  findings DR-01 to DR-27 and SG-1 to SG-4 (`doc/`).
 - RTL at full size, MUL_STAGES = 6, one RTL for both grades. The only change
   since the freeze is the pair of fixes that timing at 800 ps called for
   (R14): the feeder's port clock gate enabled by the registered ready, and the
