@@ -67,41 +67,41 @@ Slack is sign-off's, at SS for setup and FF for hold, with 5% OCV and 28 ps
 setup uncertainty. Every figure is from run R15 (commit 22e1182 layouts,
 reproduced by the release run R16 on commit d521c0f) unless named otherwise.
 
-| Target | 1,060 MHz limit | 1,060 MHz | 1,250 MHz limit | 1,250 MHz | Run |
+| Target | 1,060 MHz limit | 1,060 MHz | 1,250 MHz limit | 1,250 MHz | Run, commit |
 |---|---|---|---|---|---|
-| Core clock, tile setup | ≥ 0 at 943 ps | +40.0 ps | ≥ 0 at 800 ps | +24.3 ps | R15 |
-| Core clock, top setup | ≥ 0 at 943 ps | +50.6 ps | ≥ 0 at 800 ps | +22.5 ps | R15 |
-| Hold at FF, tile / top | ≥ 0 | +10.1 / +1.8 ps | ≥ 0 | +10.9 / +0.2 ps | R15 |
-| Flat timing, func setup SS / hold FF | ≥ 0 | +29.8 / +2.1 ps | ≥ 0 | +17.6 / +0.2 ps | R15, `make top-flat-timing` |
-| Flat timing, shift hold FF | ≥ 0 | +5.4 ps | ≥ 0 | +5.9 ps | R15 |
-| Top views against flat timing | within 2 ps at every port | pass, 934 ports (resets not judged) | same | pass, 934 ports | R15, `make top-view-check` |
-| Clock slew at flop clock pins, TT (sign-off), tile / top | ≤ 60 ps | 30.6 / 33.2 ps | ≤ 60 ps | 32.2 / 34.7 ps | R15 |
-| Clock slew at flop clock pins, SS (own check), tile / top | ≤ 60 ps | 41.1 / 46.0 ps | ≤ 60 ps | 43.8 / 49.0 ps | R15, `make clock-slew` |
-| Batch time (FIGURE batch_cycles) | ≤ 900 cycles | 818 | ≤ 900 cycles and ≤ 665 ns | 818, 654.4 ns | R15 |
-| Inversion after its operand | ≤ 230 cycles | 223 (assertion in the tile) | ≤ 230 cycles | 223 | tile test, e16439e; every bench run |
-| SLVT share of the routed netlist, tile / top | ≤ 28% | 0.06% / 0.00% | ≤ 28% | 2.11% / 0.00% | R15, `make check-slvt-final` |
-| Tile outline (die area goal) | ≤ 2,848 um² | 2,847.65 um² | ≤ 2,848 um² | 2,847.65 um² | R15 |
-| Top outline (die area goal) | ≤ 48,869 um² | 48,868.8 um² | ≤ 48,869 um² | 48,868.8 um² | R15 |
-| Tile starting utilization | 62% | 62.0% | 62% (same outline) | 63.2% | R15, floorplan check |
-| Channels between tiles | ≤ 10 um | 6.024 um | ≤ 10 um | 6.024 um | R15 |
-| Routing layers, tile / top | M1–M6 / M1–M7, M8–M9 power | M2–M6 / M2–M7 signals | same | same | R15 |
-| Slice registers within 2 um after routing | ≥ 95% | 99.9% (1,123 of 1,124) | ≥ 95% | 99.0% (1,113 of 1,124) | R15 |
-| Static IR drop, tile / top, worse rail | ≤ 0.5% / ≤ 2.5% | 0.467% / 1.399% | ≤ 0.7% / ≤ 2.3% | 0.462% / 1.788% | R15 |
-| Power on the workload at TT | estimate 120 to 180 mW | 174.7 mW | (SRAMs at 7.08 and 4.72 mW) | 207.9 mW | R15 |
-| Mutants in the top's sign-off run: all logic / control logic | ≥ 85% (26 of 30) / ≥ 70% (14 of 20) | 28 of 30, survivors 7 and 27 / 18 of 20, survivors 94 and 107 | same | same mutants and survivors | R15 |
-| Mutants in the tile's sign-off run: all logic / control logic | ≥ 85% (26 of 30) / ≥ 70% (14 of 20) | 27 of 30, survivors 13, 17 and 26 / 20 of 20 | same | same mutants and survivors | R15 |
-| Coverage, top | 90% lines and branches | 99.9% lines, 99.7% branches | same | same | R15 |
-| DRC, LVS, routing violations | none beyond a stock block | 0 | same | 0 | R15 |
+| Core clock, tile setup | ≥ 0 at 943 ps | +40.0 ps | ≥ 0 at 800 ps | +24.3 ps | R15, 22e1182 |
+| Core clock, top setup | ≥ 0 at 943 ps | +50.6 ps | ≥ 0 at 800 ps | +22.5 ps | R15, 22e1182 |
+| Hold at FF, tile / top | ≥ 0 | +10.1 / +1.8 ps | ≥ 0 | +10.9 / +0.2 ps | R15, 22e1182 |
+| Flat timing, func setup SS / hold FF | ≥ 0 | +29.8 / +2.1 ps | ≥ 0 | +17.6 / +0.2 ps | R15, 22e1182, `make top-flat-timing` |
+| Flat timing, shift hold FF | ≥ 0 | +5.4 ps | ≥ 0 | +5.9 ps | R15, 22e1182 |
+| Top views against flat timing | within 2 ps at every port | pass, 934 ports (resets not judged) | same | pass, 934 ports | R15, 22e1182, `make top-view-check` |
+| Clock slew at flop clock pins, TT (sign-off), tile / top | ≤ 60 ps | 30.6 / 33.2 ps | ≤ 60 ps | 32.2 / 34.7 ps | R15, 22e1182 |
+| Clock slew at flop clock pins, SS (own check), tile / top | ≤ 60 ps | 41.1 / 46.0 ps | ≤ 60 ps | 43.8 / 49.0 ps | R15, 22e1182, `make clock-slew` |
+| Batch time (FIGURE batch_cycles) | ≤ 900 cycles | 818 | ≤ 900 cycles and ≤ 665 ns | 818, 654.4 ns | R15, 22e1182 |
+| Inversion after its operand | ≤ 230 cycles | 223 (assertion in the tile) | ≤ 230 cycles | 223 | tile test, e16439e; R15, 22e1182 |
+| SLVT share of the routed netlist, tile / top | ≤ 28% | 0.06% / 0.00% | ≤ 28% | 2.11% / 0.00% | R15, 22e1182, `make check-slvt-final` |
+| Tile outline (die area goal) | ≤ 2,848 um² | 2,847.65 um² | ≤ 2,848 um² | 2,847.65 um² | R15, 22e1182 |
+| Top outline (die area goal) | ≤ 48,869 um² | 48,868.8 um² | ≤ 48,869 um² | 48,868.8 um² | R15, 22e1182 |
+| Tile starting utilization | 62% | 62.0% | 62% (same outline) | 63.2% | R15, 22e1182, floorplan check |
+| Channels between tiles | ≤ 10 um | 6.024 um | ≤ 10 um | 6.024 um | R15, 22e1182 |
+| Routing layers, tile / top | M1–M6 / M1–M7, M8–M9 power | M2–M6 / M2–M7 signals | same | same | R15, 22e1182 |
+| Slice registers within 2 um after routing | ≥ 95% | 99.9% (1,123 of 1,124) | ≥ 95% | 99.0% (1,113 of 1,124) | R15, 22e1182 |
+| Static IR drop, tile / top, worse rail | ≤ 0.5% / ≤ 2.5% | 0.467% / 1.399% | ≤ 0.7% / ≤ 2.3% | 0.462% / 1.788% | R15, 22e1182 |
+| Power on the workload at TT | estimate 120 to 180 mW | 174.7 mW | (SRAMs at 7.08 and 4.72 mW) | 207.9 mW | R15, 22e1182 |
+| Mutants in the top's sign-off run: all logic / control logic | ≥ 85% (26 of 30) / ≥ 70% (14 of 20) | 28 of 30, survivors 7 and 27 / 18 of 20, survivors 94 and 107 | same | same mutants and survivors | R15, 22e1182 |
+| Mutants in the tile's sign-off run: all logic / control logic | ≥ 85% (26 of 30) / ≥ 70% (14 of 20) | 27 of 30, survivors 13, 17 and 26 / 20 of 20 | same | same mutants and survivors | R15, 22e1182 |
+| Coverage, top | 90% lines and branches | 99.9% lines, 99.7% branches | same | same | R15, 22e1182 |
+| DRC, LVS, routing violations | none beyond a stock block | 0 | same | 0 | R15, 22e1182 |
 
 Size and outline, from the final layouts. MUL_STAGES is 6, the depth nearest
 the planned 26,000 cells a tile (R01); the plan's size is corrected, not
 padded.
 
-| Level | Die (um) | Synthesized cells, 1,060 / 1,250 MHz | Placed cells, 1,060 / 1,250 MHz | Cell area (um²), 1,060 / 1,250 MHz | Run |
+| Level | Die (um) | Synthesized cells, 1,060 / 1,250 MHz | Placed cells, 1,060 / 1,250 MHz | Cell area (um²), 1,060 / 1,250 MHz | Run, commit |
 |---|---|---|---|---|---|
-| `gpe_tile` | 67.608 x 42.120 | 14,032 / 14,330 | 16,338 / 16,601 | 2,089.4 / 2,148.0 | R15 |
-| `gpe_top` (own logic) | 121.392 x 402.570 | 14,617 / 14,641 | 23,183 / 23,901 | 3,400.9 / 3,470.3 | R15 |
-| All levels | | 126,873 / 129,281 | 153,887 / 156,709 | | R15 |
+| `gpe_tile` | 67.608 x 42.120 | 14,032 / 14,330 | 16,338 / 16,601 | 2,089.4 / 2,148.0 | R15, 22e1182 |
+| `gpe_top` (own logic) | 121.392 x 402.570 | 14,617 / 14,641 | 23,183 / 23,901 | 3,400.9 / 3,470.3 | R15, 22e1182 |
+| All levels | | 126,873 / 129,281 | 153,887 / 156,709 | | R15, 22e1182 |
 
 Power counts each tile from its own run (5.147 and 6.296 mW) and the 16
 SRAMs with their Liberty power and stated figures (6 and 4 mW a macro,
