@@ -34,13 +34,20 @@ table below.
 ===================================================  ==========================================
 Step                                                 Result
 ===================================================  ==========================================
-``make signoff SIGNOFF_FLAGS=--release``             RESULT_1060
-``make signoff-1250 SIGNOFF_FLAGS=--release``        RESULT_1250
-``make handoff``                                     RESULT_HANDOFF
+``make signoff SIGNOFF_FLAGS=--release``             SIGNOFF PASS for ``gpe_tile`` (28 checks)
+                                                     and ``gpe_top`` (30 checks), every own
+                                                     check passing
+``make signoff-1250 SIGNOFF_FLAGS=--release``        SIGNOFF PASS for ``gpe_tile_1250`` (28
+                                                     checks) and ``gpe_top_1250`` (30
+                                                     checks), every own check passing
+``make handoff``                                     Both grades, 70 files and the manifest;
+                                                     all 16 constraint files within 0.5 ps of
+                                                     the sign-off constraints
 ===================================================  ==========================================
 
 The figures were recorded by run R15 (``--record``) on the layouts of commit
-22e1182, and the release runs compare them with that record. Nothing is
+22e1182, and the release runs compared them with that record: the four
+final layouts were the same files, and every figure the same. Nothing is
 listed in ``signoff/pending``.
 
 1.2 Changes from release 1.0
