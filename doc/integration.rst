@@ -446,12 +446,15 @@ SRAM power                              Liberty power plus the stated 6 and 4 mW
 Glitch power                            Not counted. The activity comes from a run
                                         without cell delays.
 DRC at the top                          The deck runs on a drawn sample of the top's
-                                        windows. Sixteen draws on the release layout
-                                        covered 346 of its 533 windows, with no violation
-                                        (R12). The rest were not checked at the top.
+                                        windows. Sixteen draws on the release 1.0 layout
+                                        covered 346 of its 533 windows (R12), and eight on
+                                        the 1,250 MHz top 285 (R17), with no violation.
+                                        The 1,060 MHz top of release 1.1 ran on one draw
+                                        of 107 windows. The rest were not checked at the
+                                        top.
 DRC markers of stock rules              Markers in rules that the kit's own blocks also
-                                        break are not judged (172,793 markers in 14 rules
-                                        at the top, R10)
+                                        break are not judged (161,268 to 179,560 markers
+                                        in 14 rules at the top a draw, R17)
 LVS                                     The kit has no LVS deck. Metal and vias were traced
                                         to the cells' pins and no device was extracted.
                                         At the top the tiles were traced to their pins and

@@ -136,7 +136,9 @@ SRAM clock slew                         The SRAM clock pins reach 117.8 ps at SS
                                         (reported by ``make clock-slew``, not judged), through the
                                         typical-only SRAM views.
 DRC at the top                          Each release 1.1 top ran on sign-off's draw of 107 of the 533
-                                        windows; the further seeds of R12 were run on release 1.0 only.
+                                        windows. Eight draws on the 1,250 MHz top covered 285 windows
+                                        without violation (R17); the 1,060 MHz top had no further
+                                        draws.
 Tile starting utilization               The 1,250 MHz netlist fills the shared outline at 63.2%
                                         against 62% (within the floorplan check's 1.5 points).
 Mutants                                 The top's survivors are numbered 7, 27, 94 and 107 in both

@@ -85,7 +85,7 @@ Floorplan check, both levels                 Pass                            Pas
 ==============
 
 The DRC deck ran on sign-off's draw of 107 of the top's 533 windows in each
-grade; the further seeds of R12 were not repeated. The SRAM clock pins reach
+grade; further seeds ran on the 1,250 MHz top afterwards (R17). The SRAM clock pins reach
 117.8 ps of slew at SS in the 1,250 MHz top and are reported, not judged.
 The hold margins at the top are thin in both grades (+1.8 and +0.2 ps at FF
 in sign-off, +2.1 and +0.2 ps in flat timing).

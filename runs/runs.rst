@@ -36,6 +36,7 @@ it say so.
    "R14", "fe759b3, 22e1182", "both levels, endpoint list at 943 ps, first build and fixes at 800 ps", "", "", "-13.8 tile placed, -126.8 top at the clock tree (800 ps, before the fixes)", "", "", "", "", "`r14_grade_endpoints.rst`_"
    "R15", "22e1182", "both grades, both levels, sign-off with --record (PASS)", "16,338 / 23,183 own; 16,601 / 23,901 own", "2,089.4; 3,400.9 / 2,148.0; 3,470.3", "+40.0, +50.6 / +24.3, +22.5", "0.0", "+10.1, +1.8 / +10.9, +0.2 (FF)", "none", "0", "`r15_grade_signoff.rst`_"
    "R16", "d521c0f", "release 1.1: make signoff, make signoff-1250, make handoff from a clean clone, release bars on all four configurations (PASS)", "as R15", "as R15", "as R15", "0.0", "as R15", "none", "0", "`r16_release.rst`_"
+   "R17", "d521c0f", "top of the 1,250 MHz grade, DRC under further seeds", "", "", "", "", "", "", "0", "`r17_top_1250_drc_seeds.rst`_"
 
 Area: the placed tile covers 2,766 um\ :sup:`2` of core (67.608 x 42.120 um
 die, after R02's 67.554 um) at 72.6% utilization after scan swap and port buffers (R03). The top's
@@ -55,3 +56,4 @@ die is 121.392 x 402.570 um (R04).
 .. _r14_grade_endpoints.rst: r14_grade_endpoints.rst
 .. _r15_grade_signoff.rst: r15_grade_signoff.rst
 .. _r16_release.rst: r16_release.rst
+.. _r17_top_1250_drc_seeds.rst: r17_top_1250_drc_seeds.rst

@@ -50,8 +50,9 @@ Closed:
 
 Open, each with its reason in `doc/release.rst`:
 - DRC at the top runs on a draw of its windows: sixteen draws on the release
-  1.0 layout covered 346 of the 533 windows, all without violation (R12);
-  the release 1.1 layouts ran on sign-off's draw of 107 windows.
+  1.0 layout covered 346 of the 533 windows (R12), and eight on the
+  1,250 MHz top 285 of them (R17), all without violation; the 1,060 MHz top
+  of release 1.1 ran on sign-off's draw of 107 windows.
 - Hold at the top is thin: +1.8 ps (1,060 MHz) and +0.2 ps (1,250 MHz) at FF
   in sign-off, repaired to exactly its constraint.
 - The SRAM clock pins reach 117.8 ps of slew at SS in the 1,250 MHz top;
