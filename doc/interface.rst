@@ -41,6 +41,8 @@ Port               Dir  Width  Clock  Description
 ``hreadyout``      out  1      fclk
 ``hresp``          out  1      fclk   0 OKAY, 1 ERROR
 ``hrdata``         out  32     fclk
+``irq``            out  1      fclk   Interrupt, registered (section 3.5). Added in
+                                      release 1.2
 ``scan_en``        in   1      both   Scan shift enable, test enable of the ICGs
 ``scan_in``        in   33     both   Chains 0 to 31 on ``clk``, 32 on ``fclk``
 ``scan_out``       out  33     both   As ``scan_in``
@@ -135,8 +137,9 @@ is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1. A valid transfer
 completes with zero wait states and OKAY. A transfer with ``hsize`` other
 than 2 or with ``haddr[1:0]`` not 0 gets the two-cycle ERROR response
 (``hreadyout`` 0 with ``hresp`` 1, then ``hreadyout`` 1 with ``hresp`` 1) and
-has no effect. Addresses from 0x18 to 0xFC read 0 and ignore writes, with
-OKAY. A read right after a write to the same register returns the new value.
+has no effect. Addresses from 0x20 to 0xFC read 0 and ignore writes, with
+OKAY (from 0x18 up before release 1.2). A read right after a write to the same
+register returns the new value.
 
 ``hrdata`` is not registered. In the data phase of a read it is driven from
 the address-phase registers and the register file through the read
@@ -160,6 +163,8 @@ Address  Name              Access  Reset       Description
 0x10     CARRY_NUM         RO      0x00000000  C_N after the last completed batch. A read
                                                loads the CARRY_DEN shadow.
 0x14     CARRY_DEN         RO      0x00000000  The C_D that belongs to the last CARRY_NUM read
+0x18     INT_ENABLE        RW      0x00000000  Interrupt enables (section 3.5), release 1.2
+0x1C     INT_STATUS        W1C     0x00000000  Interrupt status (section 3.5), release 1.2
 =======  ================  ======  ==========  ===============================================
 
 3.3 STATUS
@@ -195,6 +200,65 @@ The carry is in normal form, as in the Specification, section 1.2. To read a
 consistent carry, CARRY_NUM is read first and CARRY_DEN second. A CARRY_DEN
 read returns the denominator captured by the last CARRY_NUM read, whatever
 updates came between the two reads.
+
+3.5 Interrupt
+-------------
+
+The interrupt registers and the ``irq`` output were added in release 1.2.
+Firmware can wait on ``irq`` instead of polling STATUS. The fields of
+INT_ENABLE are listed in the table below. Bits 31 to 4 read 0 and ignore
+writes.
+
+===  ==================  ======  =====  ================================================
+Bit  Field               Access  Reset  Description
+===  ==================  ======  =====  ================================================
+0    ZERO_DEN_ENABLE     RW      0      STATUS bit 0 (ZERO_DEN) drives ``irq``
+1    NONCANON_ENABLE     RW      0      STATUS bit 1 (NONCANON) drives ``irq``
+2    FRAMING_ENABLE      RW      0      STATUS bit 2 (FRAMING) drives ``irq``
+3    BATCH_DONE_ENABLE   RW      0      INT_STATUS bit 0 (BATCH_DONE) drives ``irq``
+===  ==================  ======  =====  ================================================
+
+INT_STATUS has one field, which is given in the table below. Bits 31 to 1
+read 0 and ignore writes.
+
+===  ==============  ======  =====  ======================================================
+Bit  Field           Access  Reset  Description
+===  ==============  ======  =====  ======================================================
+0    BATCH_DONE      W1C     0      Sticky. Set in the ``fclk`` cycle in which the report
+                                    registers (section 3.4) take an update, once for
+                                    every completed batch
+===  ==============  ======  =====  ======================================================
+
+BATCH_DONE is cleared only by a write of 1 to bit 0 of INT_STATUS or by the
+fabric reset. A set and a clear in the same ``fclk`` cycle leave it set, as
+for the STATUS flags.
+
+``irq`` is the output of a register on ``fclk``. At every rising edge it
+loads the OR, over the four sources, of the source AND its enable bit, so it
+follows a change of a flag, of BATCH_DONE or of INT_ENABLE one ``fclk`` cycle
+later. After a write of 1 that clears the only active source, ``irq`` falls
+one cycle after the source does. The latency bounds are given in the table
+below, counted in ``fclk`` cycles.
+
+==================================================  ==============================
+From                                                ``irq`` is 1 within
+==================================================  ==============================
+The accepted input beat that sets an enabled flag   17 cycles (16 to STATUS, plus 1)
+The accepted last output beat of a batch, with      17 cycles (16 to BATCH_DONE,
+BATCH_DONE_ENABLE set                               plus 1)
+==================================================  ==============================
+
+A write to INT_ENABLE or INT_STATUS takes effect at the ``fclk`` rising edge
+that ends its data phase, and ``irq`` follows at the next rising edge.
+
+A core reset from two ``clk`` cycles before the last output beat of a batch is
+accepted until that batch's report transfer completes can lose the report.
+BATCHES_DONE, the carry and BATCH_DONE of that batch are then never updated,
+although all 256 output beats were taken. Release 1.1 behaves the same way.
+Firmware must treat a core reset as the end of the job and must not wait for
+BATCH_DONE of a batch that was in flight at the core reset. Outside that
+window each batch's report and its BATCH_DONE arrive whole, or, for a batch
+that the core reset abandoned, not at all.
 
 4. Resets
 =========
@@ -234,8 +298,9 @@ Core alone       The batch in progress is abandoned. ``s_axis_tready`` and
                  dropped. The core's configuration copy is cleared and the core
                  asks the fabric side for it again, which sets CONFIG_PENDING. The
                  next accepted beat is beat 0 of a new job. The fabric side keeps
-                 its registers.
-Fabric alone     The registers return to their reset values. CONFIG_PENDING is
+                 its registers, INT_ENABLE, BATCH_DONE and ``irq`` included.
+Fabric alone     The registers return to their reset values, INT_ENABLE,
+                 BATCH_DONE and ``irq`` included. CONFIG_PENDING is
                  1 and the configuration SEED = 1, JOB_BATCHES = 0 is sent to the
                  core. A running job continues with its latched values and its
                  output. No new job starts until the core holds the reset
@@ -245,6 +310,10 @@ Both             Both of the above. The first job can start only after the core
                  other values, software writes SEED and JOB_BATCHES after the
                  resets and waits until CONFIG_PENDING reads 0 (section 5.1).
 ===============  ===================================================================
+
+Like every fabric register, ``irq`` is cleared through the reset
+synchronizer. It is 0 from the third ``fclk`` rising edge after ``frst_n``
+falls until the reset is released, and it can stay 1 at the first two edges.
 
 4.3 AHB-Lite around a fabric reset
 ----------------------------------
@@ -473,5 +542,15 @@ must accept either.
    * - ``m_axis_tready`` low on the beat that carries ``m_axis_tlast``
      - The beat and tlast are held. The report update waits for the
        acceptance of that beat.
+   * - A report update and a write of 1 to INT_STATUS bit 0 in the same
+       ``fclk`` cycle
+     - Set wins. BATCH_DONE reads 1 afterwards and ``irq`` stays 1 if
+       enabled.
+   * - A write to INT_ENABLE followed at once by a read of it
+     - The read returns the new value (bits 3 to 0).
+   * - A core reset in the window of section 3.5 around a batch's last output
+       beat
+     - Order free. The report and BATCH_DONE of that batch both arrive or
+       neither does.
    * - A pair or prefix SRAM address written and read in the same cycle
      - Does not occur (section 7.3). The macro would return the old word.
