@@ -166,3 +166,33 @@ reason = "AHB-Lite sideband that the register block ignores, since every registe
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "the register block treats SEQ and NONSEQ alike, so only htrans[1] (a transfer, not IDLE or BUSY) is read"
+
+# ----------------------------------------------------------------------------
+# Interrupt ECO
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/top_1250/final.def"
+keep   = ["ports", "placement", "outline", "pins", "pin_order", "clock_tree"]
+except = [
+  "irq",                                     # the new output: port, pin and its place in the pin order
+  "u_ahb_regs.int_enable[0]$_SDFFE_PP0P_",   # new fclk flops, each a new sink of an fclk leaf
+  "u_ahb_regs.int_enable[1]$_SDFFE_PP0P_",
+  "u_ahb_regs.int_enable[2]$_SDFFE_PP0P_",
+  "u_ahb_regs.int_enable[3]$_SDFFE_PP0P_",
+  "u_ahb_regs.batch_done$_SDFF_PP0_",
+  "u_ahb_regs.irq$_SDFF_PP0_",
+]
+reason = "release 1.2 adds the irq output and six fclk flops (four enables, BATCH_DONE and irq) to the routed top of release 1.1; the check counts no filler, so the fillers removed under new cells need no entry"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 200
