@@ -952,3 +952,85 @@ changes apply to both grades and change no cycle at any port.
 
 The batch stays at 818 cycles (654.4 ns at 800 ps) and the inversion at 223
 cycles, so the multiplier's result-to-operand loop keeps its single stage.
+
+12. Interrupt ECO
+=================
+
+12.1 Function and pin
+---------------------
+
+Release 1.2 adds an interrupt to the register block, so that firmware can
+wait for the engine instead of polling STATUS. INT_ENABLE (0x18), INT_STATUS
+(0x1C, BATCH_DONE) and the registered output ``irq`` are specified in the
+Ventotene-GPE Interface Specification, section 3.5. All new logic is on
+``fclk`` in ``gpe_ahb_regs``: six flops (four enables, BATCH_DONE and
+``irq``) and about 35 gates. It adds no crossing, because BATCH_DONE is set
+from the report word that the existing handshake has already delivered on
+``fclk``.
+
+``irq`` is placed on the north edge one pitch (0.096 um) east of the last
+AHB-Lite pin (``hwrite``), on M5 with the shape of the AHB-Lite pins
+(0.024 x 0.084 um). It has the AHB-Lite output budget of 1.0 ns against
+``fclk`` in both modes. No other pin moves.
+
+12.2 Method
+-----------
+
+The four copies of the released top on the prover die fix its layout, so
+the change is made as a functional ECO on the routed top of each grade.
+The frozen design (the RTL, constraints and scripts of release 1.1) stays
+as it is and rebuilds to the same final DEF, byte for byte, which
+``make eco-frozen-check`` compares with the checksum of release 1.1's run.
+The changes of the sources are patches in ``eco/interrupt``, which
+``make eco-sources`` applies to a copy in ``build/eco/src``. A patch that
+does not apply exactly, with no fuzz or offset, stops the build. The steps
+are listed in the table below.
+
+====  ==============================  =================================================
+Step  Target                          Work
+====  ==============================  =================================================
+1     ``make eco-sources``            Frozen RTL, testbench, tests and constraints
+                                      copied and patched
+2     ``make eco-synth``              Patched RTL synthesized with the frozen top's
+                                      script, libraries and tile views
+3     ``build/.../cones.tcl``         Fan-in cones of the six new registers, the four
+                                      read terms and ``irq``, cut at registers and
+                                      ports (``scripts/eco_cones.py``)
+4     ``make eco-top``                The layout change (``flow/eco/interrupt.tcl``) on
+                                      the frozen top's final database, then the DEF,
+                                      netlist, parasitics and GDS
+5     ``make eco-views``              LEF and Liberty at SS and FF
+====  ==============================  =================================================
+
+The layout change adds cells and removes no logic cell:
+
+- The new logic is the synthesized difference of the patched RTL. Its
+  registers keep their synthesized names, so that they pair with the RTL,
+  and its gates take the prefix ``eco_irq_``. Its inputs are the released
+  nets of the registers and ports where the cones end (``data_write``,
+  ``data_read``, ``data_address``, ``flags``, the report's valid and update
+  bit, the fabric reset and ``hwdata[3:0]`` behind its port buffers).
+- The read terms (kept as a net of their own in the patched RTL) are ORed
+  into the released drivers of ``hrdata[3:0]`` ahead of their port
+  buffers, by one OR2 for each bit. The released read path is not changed.
+- Each new cell is placed at the nearest run of filler sites that is wide
+  enough, near the mean of its placed neighbours' pins. Only the fillers
+  under it are removed, and only the gaps that they leave are filled again.
+- The new flops are scan flops. They take the clock and scan enable nets of
+  the nearest released ``fclk`` flop on an ungated leaf, and no clock cell
+  is resized or added. They join chain 32 at its north end, between its
+  last released flop and the buffers that carry it to its gate at the south
+  edge, so chain 32 grows from 388 to 394 flops.
+- The touched nets, and the ``fclk`` leaves that gained a flop, are routed
+  again incrementally. Hold is repaired on the new loads only, by delay
+  cells, to a margin of 5 ps at FF. Setup and slew on the new paths need no
+  repair, and no released path or clock net is repaired.
+
+The ECO is signed off by its own configurations, ``gpe_top_eco.toml`` and
+``gpe_top_1250_eco.toml``, with the grade's locked limits. Their frozen
+check compares the final layout with the frozen top's final DEF and keeps
+ports, placement, outline, pins, pin order and clock tree, with ``irq`` and
+the six new flops excepted by name. A first trial showed that the check
+counts no filler, so the ECO's goals count logic cells: none moved, none
+removed and at most 200 added. The equivalence checks prove the ECO
+netlist against the resynthesized patched RTL and the patched RTL itself.

@@ -152,3 +152,14 @@ eco-frozen-check-selftest: $(TOP_BUILD)/final.def
 	  echo "eco-frozen-check-selftest FAIL: exit status $$status, expected 1"; \
 	  exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Picture of the new cells
+# ----------------------------------------------------------------------------
+
+$(TOP_ECO_BUILD)/eco_cells.png: $(TOP_ECO_BUILD)/final.def flow/eco/picture.tcl
+	@echo "eco: picture of the new cells"
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF='$<' PICTURE='$@' PICTURE_NAMES='$(TOP_ECO_REPORTS)/eco_names.txt' \
+	  $(call kit_vars,,$(TOP_LEFS)) \
+	  $(OPENROAD) -gui -no_init -no_splash flow/eco/picture.tcl > $(TOP_ECO_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_LOGS)/picture.log; exit 1; }

@@ -125,8 +125,8 @@ foreach entry $eco_boundary {
   } else {
     set net [[$block findBTerm $source] getNet]
     set loads [loads_of $net]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      set net [[[lindex $loads 0] getInst] findITerm Y] getNet]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
   }
   if {$net eq "NULL"} {
@@ -611,18 +611,43 @@ proc eco_slack {corner delay} {
   return [lsort -real -index 0 $worst]
 }
 
+# Touched nets over a slew, capacitance or fanout limit
+proc electrical_misses {} {
+  global touched_nets
+  set touched_names {}
+  foreach net $touched_nets {
+    if {$net ne "NULL"} {
+      dict set touched_names [$net getName] $net
+    }
+  }
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  set misses {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+/\S+)\s} $line -> pin]} {
+      set pin_net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      if {[dict exists $touched_names [$pin_net getName]]} {
+        lappend misses $pin_net
+      }
+    }
+  }
+  return [lsort -unique $misses]
+}
+
 # Hold: a delay cell ahead of each new or re-connected load that comes
 # within the margin at FF. The margin covers the difference between this
-# extraction and sign-off's. Setup and slew on the new paths must have
-# room, since nothing on a released path is changed for them.
+# extraction and sign-off's. Slew: a buffer after the new driver of a net
+# that misses a limit. Setup on the new paths must have room, since nothing
+# on a released path is changed for them.
 set hold_margin 5.0
 set hold_buffers 0
+set slew_buffers 0
 for {set round 0} {$round < 4} {incr round} {
   extract_and_time
   set setup [eco_slack SS max]
   set hold [eco_slack FF min]
-  puts [format "eco: round %d, new paths setup at SS %.1f ps (%s), hold at FF %.1f ps (%s)" $round \
-    {*}[lindex $setup 0] {*}[lindex $hold 0]]
+  set electrical [electrical_misses]
+  puts [format "eco: round %d, new paths setup at SS %.1f ps (%s), hold at FF %.1f ps (%s), %d touched nets over a limit" \
+    $round {*}[lindex $setup 0] {*}[lindex $hold 0] [llength $electrical]]
   set misses {}
   foreach entry $hold {
     lassign $entry slack endpoint
@@ -630,10 +655,30 @@ for {set round 0} {$round < 4} {incr round} {
       lappend misses $endpoint
     }
   }
-  if {[llength $misses] == 0} {
+  if {[llength $misses] == 0 && [llength $electrical] == 0} {
     break
   }
+
   global_route -start_incremental
+  lassign [row_occupancy $block $window] rows occupied fillers
+  foreach net $electrical {
+    set driver [[driver_of $net] getInst]
+    if {[lsearch -exact $added_cells $driver] < 0} {
+      utl::error FLW 129 "electrical limit missed on [$net getName], whose driver [$driver getName] is released"
+    }
+    set points {}
+    foreach load [loads_of $net] {
+      lappend points [pin_center $load]
+    }
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name ${prefix}slew -net_name ${prefix}slew_net]
+    set inst [sta::sta_to_db_inst $buffer]
+    $inst setPlacementStatus NONE
+    place_in_filler $inst [mean_point $points]
+    lappend added_cells $inst
+    lappend touched_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+    incr slew_buffers
+  }
   foreach endpoint $misses {
     if {[llength [get_ports -quiet $endpoint]]} {
       utl::error FLW 130 "hold at port $endpoint within the margin"
@@ -646,34 +691,18 @@ for {set round 0} {$round < 4} {incr round} {
     $inst setPlacementStatus NONE
     place_in_filler $inst $target
     lappend added_cells $inst
-    lappend touched_nets {*}[list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]
+    lappend touched_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
     incr hold_buffers
   }
   refill
   global_connect
   route_touched $touched_nets
 }
-if {[lindex $setup 0 0] < 0.0 || [lindex $hold 0 0] < $hold_margin} {
-  utl::error FLW 128 "the new paths miss timing after repair"
+if {[lindex $setup 0 0] < 0.0 || [lindex $hold 0 0] < $hold_margin || [llength $electrical] > 0} {
+  utl::error FLW 128 "the new paths miss timing or a limit after repair"
 }
-puts "eco: $hold_buffers hold buffers"
-
-# Slew and capacitance on the touched nets
-with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-set touched_names {}
-foreach net $touched_nets {
-  if {$net ne "NULL"} {
-    lappend touched_names [$net getName]
-  }
-}
-foreach line [split $electrical \n] {
-  if {[regexp {^(\S+/\S+)\s} $line -> pin]} {
-    set pin_net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-    if {[lsearch -exact $touched_names [$pin_net getName]] >= 0} {
-      utl::error FLW 129 "electrical limit missed on touched net [$pin_net getName] at $pin"
-    }
-  }
-}
+puts "eco: $hold_buffers hold buffers, $slew_buffers slew buffers"
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Database, netlist, parasitics
