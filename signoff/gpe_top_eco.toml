@@ -196,3 +196,16 @@ max    = 0
 [[goal]]
 figure = "cells_added"
 max    = 200
+
+# Faults of the new logic, each of which the bench must catch
+[[fault]]
+patch = "tests/cases/eco_fault_set_loses.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_fault_wrong_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_fault_irq_without_reset.patch"
+fails = "bench"
