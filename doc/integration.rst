@@ -48,9 +48,10 @@ Manifest                    both             Every delivered file with its SHA-2
 The views of the 1,060 MHz grade are in the folders ``gpe_tile`` and
 ``gpe_top``, and those of the 1,250 MHz grade in ``gpe_tile_1250`` and
 ``gpe_top_1250``, with one manifest for both. The two grades share the
-outline, pins, floorplan and supply grid, so sections 3, 4.1, 4.2, 7 and 8
-hold for both. Section 10 gives the figures in which the second grade
-differs.
+outline, pin sides and layers, floorplan and supply grid, so sections 3,
+4.1, 4.2, 7 and 8 hold for both, apart from the pin places. Section 10
+gives the figures in which the second grade differs, and section 11 the
+interrupt of release 1.2.
 
 The die must merge the SRAM layouts into the empty ``fakeram_256x64`` and
 ``fakeram7_256x32`` cells of the GDS. The databases (.odb) are written by
@@ -139,8 +140,8 @@ West   M4     ``s_axis_tdata``, each tile's 64 bits in bit order level with
 East   M4     ``m_axis_tdata``, each tile's 32 bits in bit order level with its
               lane, ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast``
               at the north end
-North  M5     ``fclk`` (x = 30.732 um), ``frst_n`` and the AHB-Lite ports,
-              between x = 30.7 and 39.4 um
+North  M5     ``fclk`` (x = 30.732 um), ``frst_n``, the AHB-Lite ports and
+              ``irq`` (release 1.2), between x = 30.7 and 39.5 um
 South  M5     ``scan_en``, ``scan_in[32:0]``, ``scan_out[32:0]``, between
               x = 58.2 and 64.5 um
 =====  =====  ===============================================================
@@ -396,7 +397,8 @@ Chains       Clock  Ports                  Flops      Notes
 ===========  =====  =====================  =========  ========================================
 0 to 31      clk    ``scan_in[31:0]``,     714 or     715 flops on chains 1, 9, 17 and 25,
                     ``scan_out[31:0]``     715        which return their data inverted
-32           fclk   ``scan_in[32]``,       388        The top's ``fclk`` flops
+32           fclk   ``scan_in[32]``,       394        The top's ``fclk`` flops (388 before
+                                                      release 1.2)
                     ``scan_out[32]``
 ===========  =====  =====================  =========  ========================================
 
@@ -477,8 +479,15 @@ IR drop                                 Static only, with ideal supplies at the 
 =======================
 
 The second speed grade runs ``clk`` at 800 ps and is otherwise the same
-block: the same RTL, outline, pins, floorplan, supply grid, ``fclk``, shift
-mode and port budgets in ns. Its views are in the folders ``gpe_tile_1250``
+block: the same RTL, outline, floorplan, supply grid, ``fclk``, shift mode
+and port budgets in ns, and the same pin sides, layers and order. The pin
+places along the edges differ, because the pins were placed for each
+grade's netlist: the north group lies 51.264 um further east (``fclk`` at
+x = 81.996 um), the ``m_axis_tdata`` pins up to 20.4 um and the
+``s_axis_tdata`` pins up to 8.7 um from their places in the 1,060 MHz grade
+(final DEFs of both grades). Each grade's LEF gives its pins. Release 1.1
+stated that the grades share their pins, which was wrong.
+Its views are in the folders ``gpe_tile_1250``
 and ``gpe_top_1250``. The figures in which it differs are given below, from
 its sign-off run R15 (sign-off reports of ``gpe_tile_1250`` and
 ``gpe_top_1250``, and the project's own checks).
@@ -547,3 +556,55 @@ The flop clock pins reach at most 49.0 ps of slew at SS in the top and
 clock pins, driven by their own early buffers, reach 117.8 ps at SS and
 54.9 ps at FF. Sign-off times the SRAMs with these slews through their
 typical-only views, so the SRAM clock timing is an estimate.
+
+11. Release 1.2: Interrupt
+==========================
+
+Release 1.2 adds an interrupt output to ``gpe_top`` in both grades, so that
+firmware can wait for a batch or a flag instead of polling STATUS. The
+change was made as a functional ECO on the routed top of release 1.1
+(Ventotene-GPE Specification, section 12). The tile, the SRAMs and every
+``clk`` cell are as released, and so are the views of ``gpe_tile``.
+
+11.1 What changes at the block
+------------------------------
+
+The changes seen by the chip are listed in the table below.
+
+=======================  ==========================================================
+Item                     Change
+=======================  ==========================================================
+``irq``                  New output on ``fclk``, from a register, 0 after the fabric
+                         reset (Ventotene-GPE Interface Specification, section 3.5)
+Pin                      North edge, M5, 0.024 x 0.084 um, one pitch (0.096 um) east
+                         of ``hwrite``: x = 39.468 um in the 1,060 MHz grade and
+                         x = 90.732 um in the 1,250 MHz grade (top LEF)
+Budget                   Output, 1.0 ns max and 0 min outside, against ``fclk``, in
+                         ``func`` and ``shift``, as the other AHB-Lite ports
+Registers                INT_ENABLE (0x18) and INT_STATUS (0x1C); 0x20 to 0xFC
+                         still read 0
+``hrdata[3:0]``          Reads of 0x18 and 0x1C return the new registers. Each bit
+                         passes one more OR gate ahead of its port buffer
+Scan chain 32            394 flops (388 before), with the six new flops ahead of
+                         ``scan_out[32]``
+=======================  ==========================================================
+
+The views that change are those of ``gpe_top``: the LEF (the ``irq`` pin),
+the Liberty models at SS and FF (the ``irq`` arcs and the ``hrdata[3:0]``
+arcs), the netlist, the SPEF, the DEF, the GDS, the database and the
+constraints of each mode and corner (the ``irq`` budget). The ECO's patches
+of the RTL, testbench, tests and constraints are delivered in the folder
+``eco``.
+
+11.2 What stays as it was
+-------------------------
+
+The sign-off command's frozen check compared each ECO top with the frozen
+top's final DEF of release 1.1 (run R18). No logic cell was moved, removed
+or resized, no pin but ``irq`` was added or moved, the pin order and the
+outline are unchanged, and the clock tree kept its cells, places and sinks
+apart from the six new flops. The ECO added 42 logic cells at 1,060 MHz and
+40 at 1,250 MHz, removed only fillers under them (190 and 181) and filled
+the gaps left (16 and 13 fillers). It rerouted 81 and 78 nets. The
+insertion delays, the port budgets of every other port and the figures of
+sections 5, 6 and 10 are those of release 1.1.

@@ -77,7 +77,7 @@ $(TOP_ECO_BUILD)/cones.tcl: $(TOP_ECO_BUILD)/synth.v scripts/eco_cones.py
 	  --registers $(foreach name,$(ECO_REGISTERS),'$(name)') --nets $(foreach name,$(ECO_KEPT_NETS),'$(name)') --ports $(ECO_PORTS) --tcl $@
 
 .PHONY: eco-top
-eco-top: $(TOP_ECO_BUILD)/final.def $(TOP_ECO_BUILD)/final.gds
+eco-top: $(TOP_ECO_BUILD)/final.def $(TOP_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/eco_cells.png
 
 ECO_STAGE_VARS = $(call kit_vars,$(TOP_LIBS),$(TOP_LEFS)) STAGE_SDC='$(ECO_TOP_SDC)' \
                  STAGE_REPORTS='$(TOP_ECO_REPORTS)' $(TOP_CORNER_VARS)
