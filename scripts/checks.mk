@@ -17,7 +17,7 @@ check-slvt:
 
 # The same on the routed netlists, after the layout's threshold swaps
 check-slvt-final:
-	@$(MAKE) --no-print-directory check-slvt SLVT_NETLISTS='$(TILE_BUILD)/final.v $(TOP_BUILD)/final.v'
+	@$(MAKE) --no-print-directory check-slvt SLVT_NETLISTS='$(TILE_BUILD)/final.v $(CHECK_TOP_BUILD)/final.v'
 
 # The script must fail on a netlist over the limit
 check-slvt-selftest:
@@ -40,6 +40,7 @@ FPCHECK_TILE_PLAN ?= $(TILE_BUILD)/1_floorplan.def
 FPCHECK_TILE_DEF  ?= $(TILE_BUILD)/7_detail_place.def
 FPCHECK_TOP_DEF   ?= $(TOP_BUILD)/5_global_place.def
 FPCHECK_TILE_LEF  ?= $(TOP_TILE_LEF)
+FPCHECK_TOP_FLAGS ?=
 
 .PHONY: fpcheck-tile fpcheck-top fpcheck-selftest fourstate fourstate-selftest \
         fourstate-gate-selftest
@@ -58,7 +59,7 @@ fpcheck-top:
 	@$(PYTHON) scripts/fp_check.py top \
 	  --placed-def $(FPCHECK_TOP_DEF) \
 	  --lef        $(FPCHECK_KIT_LEFS) $(FPCHECK_TILE_LEF) \
-	  --flow       $(wildcard flow/top/*.tcl)
+	  --flow       $(wildcard flow/top/*.tcl) $(FPCHECK_TOP_FLAGS)
 
 # Every item must fail once on a bad input, and the good inputs must pass
 fpcheck-selftest:
@@ -68,16 +69,17 @@ fpcheck-selftest:
 	  --build $(CHECKS_BUILD)/fpcheck_selftest
 
 FOURSTATE_BUILD := $(CHECKS_BUILD)/fourstate
+FOURSTATE_RUN   ?= tests/fourstate/run.sh
 
 # No control output unknown after reset, every clock gate open in reset
 fourstate:
-	@FOURSTATE_BUILD=$(FOURSTATE_BUILD) tests/fourstate/run.sh
+	@FOURSTATE_BUILD=$(FOURSTATE_BUILD) $(FOURSTATE_RUN)
 
 # The run must fail on an output register left out of reset
 fourstate-selftest:
 	@mkdir -p $(CHECKS_BUILD); \
 	FOURSTATE_BUILD=$(FOURSTATE_BUILD) \
-	tests/fourstate/run.sh tests/cases/fourstate_tlast_without_reset.patch \
+	$(FOURSTATE_RUN) tests/cases/fourstate_tlast_without_reset.patch \
 	  > $(CHECKS_BUILD)/fourstate_selftest.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 1 ] && grep -q 'm_axis_tlast is x' $(CHECKS_BUILD)/fourstate_selftest.log; then \
@@ -92,7 +94,7 @@ fourstate-selftest:
 fourstate-gate-selftest:
 	@mkdir -p $(CHECKS_BUILD); \
 	FOURSTATE_BUILD=$(FOURSTATE_BUILD) \
-	tests/fourstate/run.sh tests/cases/fourstate_carry_gate_without_override.patch \
+	$(FOURSTATE_RUN) tests/cases/fourstate_carry_gate_without_override.patch \
 	  > $(CHECKS_BUILD)/fourstate_gate_selftest.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 1 ] && grep -q 'clock gate dut.u_exchange.u_carry_gate.u_icg closed in reset' \
@@ -239,10 +241,10 @@ VIEW_CHECK_SELFTEST := $(CHECKS_BUILD)/view_check_selftest
 # report of make top-view-check and builds nothing.
 top-view-check-selftest:
 	@rm -rf $(VIEW_CHECK_SELFTEST); mkdir -p $(VIEW_CHECK_SELFTEST)
-	@test -s $(TOP_REPORTS)/view_check_flat_SS.txt \
-	  || { echo "top-view-check-selftest FAIL: no $(TOP_REPORTS)/view_check_flat_SS.txt, run make top-view-check"; exit 1; }
-	@cp $(TOP_REPORTS)/view_check_flat_SS.txt $(VIEW_CHECK_SELFTEST)/
-	@$(PYTHON) tests/cases/view_check_bad_view.py $(TOP_BUILD)/views/gpe_top_SS.lib $(VIEW_CHECK_SELFTEST)/gpe_top_SS.lib
+	@test -s $(CHECK_TOP_REPORTS)/view_check_flat_SS.txt \
+	  || { echo "top-view-check-selftest FAIL: no $(CHECK_TOP_REPORTS)/view_check_flat_SS.txt, run make top-view-check"; exit 1; }
+	@cp $(CHECK_TOP_REPORTS)/view_check_flat_SS.txt $(VIEW_CHECK_SELFTEST)/
+	@$(PYTHON) tests/cases/view_check_bad_view.py $(CHECK_TOP_BUILD)/views/gpe_top_SS.lib $(VIEW_CHECK_SELFTEST)/gpe_top_SS.lib
 	@$(call view_check_view,SS,$(VIEW_CHECK_SELFTEST)/gpe_top_SS.lib,$(VIEW_CHECK_SELFTEST),$(VIEW_CHECK_SELFTEST)/view_SS.log)
 	@env STAGE_REPORTS=$(VIEW_CHECK_SELFTEST) VIEW_CHECK_STEP=compare VIEW_CHECK_CORNERS=SS \
 	  VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) \
@@ -266,28 +268,29 @@ top-view-check-selftest:
 # Every pin of the clock trees of both levels, at SS and FF in both modes,
 # one session each. A flop clock pin over CLOCK_SLEW_LIMIT ps fails; the
 # SRAM clock pins and the pins inside the trees are reported.
-CLOCK_SLEW_LIMIT ?= 60
-CLOCK_SLEW_DIR   := $(CHECKS_BUILD)/clock_slew
-CLOCK_SLEW_MODES := func shift
+CLOCK_SLEW_LIMIT  ?= 60
+CLOCK_SLEW_DIR    := $(CHECKS_BUILD)/clock_slew
+CLOCK_SLEW_MODES  := func shift
+CLOCK_SLEW_LEVELS ?= tile top
 CLOCK_SLEW_LIBS_tile_SS = $(LIBS_SS)
 CLOCK_SLEW_LIBS_tile_FF = $(LIBS_FF)
 CLOCK_SLEW_LIBS_top_SS  = $(TOP_LIBS)
 CLOCK_SLEW_LIBS_top_FF  = $(TOP_VIEW_LIBS_FF)
 CLOCK_SLEW_DB_tile      = $(TILE_BUILD)/final.odb
-CLOCK_SLEW_DB_top       = $(TOP_BUILD)/final.odb
+CLOCK_SLEW_DB_top       = $(CHECK_TOP_BUILD)/final.odb
 CLOCK_SLEW_SPEF_tile    = $(TILE_BUILD)/final
-CLOCK_SLEW_SPEF_top     = $(TOP_BUILD)/final
+CLOCK_SLEW_SPEF_top     = $(CHECK_TOP_BUILD)/final
 
 # $(call clock_slew_run,LEVEL,CORNER,MODE,LIMIT,REPORT,LOG)
 clock_slew_run = $(call stage_run,flow/common/clock_slew.tcl,$(6), \
   $(call kit_vars,$(CLOCK_SLEW_LIBS_$(1)_$(2)),) STAGE_IN='$(CLOCK_SLEW_DB_$(1))' \
-  STAGE_SDC='constraints/gpe_$(1)$(GRADE_SUFFIX)_$(3).sdc' SLEW_SPEF='$(CLOCK_SLEW_SPEF_$(1))_$(2).spef' \
+  STAGE_SDC='$(CHECK_SDC_DIR)/gpe_$(1)$(GRADE_SUFFIX)_$(3).sdc' SLEW_SPEF='$(CLOCK_SLEW_SPEF_$(1))_$(2).spef' \
   SLEW_LABEL='gpe_$(1)$(GRADE_SUFFIX) $(2) $(3)' SLEW_LIMIT=$(4) SLEW_REPORT='$(5)')
 
 .PHONY: clock-slew clock-slew-selftest
 clock-slew:
 	@mkdir -p $(CLOCK_SLEW_DIR); status=0; \
-	for level in tile top; do \
+	for level in $(CLOCK_SLEW_LEVELS); do \
 	  for corner in SS FF; do \
 	    for mode in $(CLOCK_SLEW_MODES); do \
 	      $(MAKE) --no-print-directory clock-slew-one LEVEL=$$level CORNER=$$corner MODE=$$mode || status=1; \

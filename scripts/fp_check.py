@@ -60,6 +60,7 @@ TOP_PIN_SIDES = [
     (r"m_axis_\w+(\[\d+\])?",                 "east"),
     (r"fclk|frst_n",                          "north"),
     (r"h\w+(\[\d+\])?",                       "north"),
+    (r"irq",                                  "north"),
     (r"scan_\w+(\[\d+\])?",                   "south"),
 ]
 
@@ -397,7 +398,7 @@ def parse_net(design, tokens, special):
         if token == "USE":
             use = tokens[index + 1]
         elif token in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW", "RECT", "POLYGON") \
-                and index + 1 < len(tokens):
+                and index + 1 < len(tokens) and tokens[index + 1] != "(":
             layers.add(tokens[index + 1])
         index += 1
     if special or use in ("POWER", "GROUND"):
@@ -1130,7 +1131,264 @@ def check_top(arguments):
     report.run("routing layers (signal pins and wires)", check_signal_layers, design, library,
                top_layer)
     report.run("routing layers (supply)", check_supply_layers, design, library, supply_layer)
+    if arguments.frozen_def:
+        check_change(report, arguments, design, library)
     return report.close()
+
+
+# ============================================================================
+# Layout change against the frozen top
+# ============================================================================
+
+# A port added by a layout change goes at one end of its group, on the
+# group's layer and shape and one pitch beyond its last pin.
+PIN_GROUPS = {
+    "irq": ("AHB-Lite", r"fclk|frst_n|h\w+(\[\d+\])?"),
+}
+
+
+class BoxIndex:
+    """Boxes binned by y, for overlap queries on a whole top."""
+
+    BIN = 2000
+
+    def __init__(self):
+        self.bins = {}
+
+    def add(self, key, box):
+        for number in range(box[1] // self.BIN, (box[3] - 1) // self.BIN + 1):
+            self.bins.setdefault(number, []).append((key, box))
+
+    def overlapping(self, box):
+        found = {}
+        for number in range(box[1] // self.BIN, (box[3] - 1) // self.BIN + 1):
+            for key, other in self.bins.get(number, []):
+                if overlap_area(box, other) > 0:
+                    found[key] = other
+        return found
+
+
+def overlap_area(box, other):
+    width = min(box[2], other[2]) - max(box[0], other[0])
+    height = min(box[3], other[3]) - max(box[1], other[1])
+    return width * height if width > 0 and height > 0 else 0
+
+
+def is_filler(library, component):
+    master = library.macros.get(component["master"])
+    if master is None:
+        raise InputError(f"no LEF for {component['master']}")
+    return master.cell_class.startswith("CORE SPACER")
+
+
+def pins_by_name(design):
+    return {unescape(name): pin for name, pin in design.pins.items()}
+
+
+def check_new_pins(report, frozen, design, expected):
+    frozen_pins = pins_by_name(frozen)
+    pins = pins_by_name(design)
+    added = sorted(set(pins) - set(frozen_pins))
+    removed = sorted(set(frozen_pins) - set(pins))
+    report.item("new pins", added == sorted(expected) and not removed,
+                f"added {' '.join(added) or 'none'} (expected {' '.join(sorted(expected)) or 'none'}), "
+                f"{len(removed)} frozen pins removed" + (f" ({' '.join(removed[:5])})" if removed else ""))
+
+
+def group_line(frozen, pattern):
+    """Layer, shape, edge and pin centres along the edge of a frozen pin group."""
+    die = die_box(frozen)
+    members = []
+    for name, pin in pins_by_name(frozen).items():
+        if pin["use"] in ("POWER", "GROUND") or not re.fullmatch(pattern, name):
+            continue
+        boxes = pin_box(pin)
+        if len(boxes) != 1:
+            raise InputError(f"frozen pin {name} has {len(boxes)} shapes")
+        members.append((name, boxes[0]))
+    if len(members) < 2:
+        raise InputError(f"{len(members)} frozen pins match {pattern}")
+    layers = {box[0] for _, box in members}
+    shapes = {(box[3] - box[1], box[4] - box[2]) for _, box in members}
+    edges = {edge_of(box, die, frozen.units) for _, box in members}
+    if len(layers) != 1 or len(shapes) != 1 or len(edges) != 1 or None in edges:
+        raise InputError(f"the frozen pins of {pattern} differ in layer, shape or edge")
+    edge = edges.pop()
+    along = 1 if edge in ("north", "south") else 2
+    across = 2 if along == 1 else 1
+    line = {box[across] + box[across + 2] for _, box in members}
+    if len(line) != 1:
+        raise InputError(f"the frozen pins of {pattern} are not in one line")
+    centres = sorted(((box[along] + box[along + 2]) / 2, name) for name, box in members)
+    steps = [round(b[0] - a[0]) for a, b in zip(centres, centres[1:])]
+    pitch = max(set(steps), key=steps.count)
+    return {"layer": layers.pop(), "shape": shapes.pop(), "edge": edge, "along": along,
+            "across": across, "line": line.pop(), "centres": centres, "pitch": pitch}
+
+
+def check_new_pin_layers(report, frozen, design, names):
+    pins = pins_by_name(design)
+    faults = []
+    texts = []
+    for name in names:
+        if name not in PIN_GROUPS:
+            faults.append(f"no pin group for {name}")
+            continue
+        label, pattern = PIN_GROUPS[name]
+        group = group_line(frozen, pattern)
+        if name not in pins:
+            faults.append(f"no pin {name}")
+            continue
+        boxes = pin_box(pins[name])
+        layer, x1, y1, x2, y2 = boxes[0]
+        shape = (x2 - x1, y2 - y1)
+        texts.append(f"{name} on {layer}, {um(design, shape[0]):.3f} x {um(design, shape[1]):.3f} um")
+        if len(boxes) != 1 or layer != group["layer"] or shape != group["shape"]:
+            faults.append(f"{name} is not on {group['layer']} with the "
+                          f"{um(frozen, group['shape'][0]):.3f} x {um(frozen, group['shape'][1]):.3f} um "
+                          f"shape of the {label} pins")
+    report.item("new pin layer", not faults and bool(texts),
+                "; ".join(texts or ["no new pin"]) + (f" ({'; '.join(faults)})" if faults else ""))
+
+
+def check_new_pin_positions(report, frozen, design, names):
+    pins = pins_by_name(design)
+    faults = []
+    texts = []
+    for name in names:
+        if name not in PIN_GROUPS:
+            faults.append(f"no pin group for {name}")
+            continue
+        label, pattern = PIN_GROUPS[name]
+        group = group_line(frozen, pattern)
+        if name not in pins:
+            faults.append(f"no pin {name}")
+            continue
+        box = pin_box(pins[name])[0]
+        along, across = group["along"], group["across"]
+        centre = (box[along] + box[along + 2]) / 2
+        (first, first_name), (last, last_name) = group["centres"][0], group["centres"][-1]
+        ends = {first - group["pitch"]: first_name, last + group["pitch"]: last_name}
+        axis = "x" if along == 1 else "y"
+        texts.append(f"{name} at {axis} {um(design, centre):.3f} um, {label} pins from "
+                     f"{um(frozen, first):.3f} to {um(frozen, last):.3f} um at a pitch of "
+                     f"{um(frozen, group['pitch']):.3f} um on the {group['edge']} edge")
+        if box[across] + box[across + 2] != group["line"]:
+            faults.append(f"{name} is not in line with the {label} pins")
+        elif centre not in ends:
+            faults.append(f"{name} is not one pitch beyond {first_name} or {last_name}")
+    report.item("new pin position", not faults and bool(texts),
+                "; ".join(texts or ["no new pin"]) + (f" ({'; '.join(faults)})" if faults else ""))
+
+
+def check_frozen_pins(report, frozen, design):
+    pins = pins_by_name(design)
+    changed = []
+    kept = 0
+    for name, pin in sorted(pins_by_name(frozen).items()):
+        if name not in pins:
+            continue
+        if pins[name]["ports"] != pin["ports"]:
+            changed.append(name)
+        else:
+            kept += 1
+    report.item("frozen pins", not changed and kept > 0,
+                f"{kept} of {len(frozen.pins)} in place with their shapes"
+                + (f", changed: {' '.join(changed[:5])}" if changed else ""))
+
+
+def placement(component):
+    return (component["master"], component["x"], component["y"], component["orient"])
+
+
+def check_frozen_instances(report, frozen, design, library):
+    missing = []
+    changed = []
+    count = 0
+    for name, component in frozen.components.items():
+        if is_filler(library, component):
+            continue
+        count += 1
+        now = design.components.get(name)
+        if now is None:
+            missing.append(unescape(name))
+        elif placement(now) != placement(component):
+            changed.append(f"{unescape(name)} {' '.join(str(value) for value in placement(now))}")
+    if count == 0:
+        raise InputError(f"{frozen.path} has no instances")
+    report.item("frozen instances", not missing and not changed,
+                f"{count - len(missing) - len(changed)} of {count} with their master, place and orientation"
+                + (f", missing: {' '.join(missing[:4])}" if missing else "")
+                + (f", changed: {'; '.join(changed[:4])}" if changed else ""))
+
+
+def new_instances(frozen, design, library):
+    return [component for name, component in design.components.items()
+            if name not in frozen.components and not is_filler(library, component)]
+
+
+# Fillers are matched by master, place and orientation, since a refill can
+# rename them.
+def check_fillers(report, frozen, design, library):
+    frozen_fillers = {placement(c): c for c in frozen.components.values() if is_filler(library, c)}
+    fillers = {placement(c): c for c in design.components.values() if is_filler(library, c)}
+    removed = [frozen_fillers[key] for key in frozen_fillers.keys() - fillers.keys()]
+    added = [fillers[key] for key in fillers.keys() - frozen_fillers.keys()]
+
+    cells = BoxIndex()
+    for component in new_instances(frozen, design, library):
+        cells.add(component["name"], component_box(design, library, component))
+    freed = BoxIndex()
+    for component in removed:
+        freed.add(component["name"], component_box(frozen, library, component))
+
+    stray = [unescape(c["name"]) for c in removed
+             if not cells.overlapping(component_box(frozen, library, c))]
+    outside = []
+    for component in added:
+        box = component_box(design, library, component)
+        covered = sum(overlap_area(box, other) for other in freed.overlapping(box).values())
+        if covered != overlap_area(box, box):
+            outside.append(unescape(component["name"]))
+    report.item("fillers", not stray and not outside,
+                f"{len(frozen_fillers) - len(removed)} of {len(frozen_fillers)} kept, {len(removed)} removed, "
+                f"{len(added)} added"
+                + (f"; removed with no new cell over them: {' '.join(stray[:4])}" if stray else "")
+                + (f"; added outside the removed ones: {' '.join(outside[:4])}" if outside else ""))
+
+
+def check_new_instances(report, frozen, design, library):
+    index = BoxIndex()
+    for name, component in design.components.items():
+        index.add(name, component_box(design, library, component))
+    cells = new_instances(frozen, design, library)
+    overlaps = []
+    for component in cells:
+        box = component_box(design, library, component)
+        others = [unescape(name) for name in index.overlapping(box) if name != component["name"]]
+        if others:
+            overlaps.append(f"{unescape(component['name'])} on {' '.join(others[:2])}")
+    names = sorted(unescape(component["name"]) for component in cells)
+    listed = " ".join(names[:6]) + (" ..." if len(names) > 6 else "")
+    report.item("new instances", not overlaps,
+                f"{len(cells)} placed" + (f" ({listed})" if names else "")
+                + f", {len(overlaps)} overlapping another instance"
+                + (f" ({'; '.join(overlaps[:3])})" if overlaps else ""))
+
+
+def check_change(report, arguments, design, library):
+    try:
+        frozen = read_def(arguments.frozen_def)
+    except InputError as error:
+        report.item("frozen layout", False, str(error))
+        return
+    report.run("new pins", check_new_pins, frozen, design, arguments.new_pins)
+    report.run("new pin layer", check_new_pin_layers, frozen, design, arguments.new_pins)
+    report.run("new pin position", check_new_pin_positions, frozen, design, arguments.new_pins)
+    report.run("frozen pins", check_frozen_pins, frozen, design)
+    report.run("frozen instances", check_frozen_instances, frozen, design, library)
+    report.run("fillers", check_fillers, frozen, design, library)
+    report.run("new instances", check_new_instances, frozen, design, library)
 
 
 # ============================================================================
@@ -1187,6 +1445,11 @@ def apply_edit(path, edit):
     open(path, "w").write("\n".join(lines) + "\n")
 
 
+# The eco level is the top check of a changed layout against its frozen one.
+ECO_SELFTEST_PINS = ["irq"]
+REPORT_LEVELS = {"tile": "tile", "top": "top", "eco": "top"}
+
+
 def level_command(level, inputs, lef):
     script = os.path.abspath(__file__)
     if level == "tile":
@@ -1194,8 +1457,11 @@ def level_command(level, inputs, lef):
                 "--placed-def", inputs["def"], "--lef", *lef, "--flow", inputs["flow"],
                 "--slice-map", inputs["slices"],
                 "--slice-figure", os.path.join(os.path.dirname(script), "slice_figure.py")]
-    return [sys.executable, script, "top", "--placed-def", inputs["def"],
-            "--lef", *lef, inputs["lef"], "--flow", inputs["flow"]]
+    command = [sys.executable, script, "top", "--placed-def", inputs["def"],
+               "--lef", *lef, inputs["lef"], "--flow", inputs["flow"]]
+    if level == "eco":
+        command += ["--frozen-def", inputs["frozen"], "--new-pins", *ECO_SELFTEST_PINS]
+    return command
 
 
 def selftest(arguments):
@@ -1215,7 +1481,7 @@ def selftest(arguments):
         else:
             failed += 1
 
-    for level in ("tile", "top"):
+    for level in ("tile", "top", "eco"):
         if level not in good:
             outcome(False, f"{level}: no good inputs in {arguments.cases}")
             continue
@@ -1252,7 +1518,7 @@ def selftest(arguments):
                                 capture_output=True, text=True, timeout=600)
         with open(os.path.join(folder, "fp_check.log"), "w") as log:
             log.write(result.stdout + result.stderr)
-        expected = f"FAIL {case['level']} {case['fails']}:"
+        expected = f"FAIL {REPORT_LEVELS.get(case['level'], case['level'])} {case['fails']}:"
         seen = [line for line in result.stdout.splitlines() if line.startswith(expected)]
         outcome(result.returncode == 1 and bool(seen),
                 f"{name}: exit {result.returncode}, "
@@ -1282,6 +1548,8 @@ def main():
     top.add_argument("--placed-def", required=True)
     top.add_argument("--lef", nargs="+", required=True)
     top.add_argument("--flow", nargs="+", required=True)
+    top.add_argument("--frozen-def")
+    top.add_argument("--new-pins", nargs="*", default=[])
 
     test = levels.add_parser("selftest")
     test.add_argument("--cases", required=True)
@@ -1289,6 +1557,8 @@ def main():
     test.add_argument("--build", required=True)
 
     arguments = parser.parse_args()
+    if arguments.level == "top" and arguments.new_pins and not arguments.frozen_def:
+        parser.error("--new-pins needs --frozen-def")
     if arguments.level == "tile":
         return check_tile(arguments)
     if arguments.level == "top":

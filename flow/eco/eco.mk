@@ -163,3 +163,4 @@ $(TOP_ECO_BUILD)/eco_cells.png: $(TOP_ECO_BUILD)/final.def flow/eco/picture.tcl
 	  $(call kit_vars,,$(TOP_LEFS)) \
 	  $(OPENROAD) -gui -no_init -no_splash flow/eco/picture.tcl > $(TOP_ECO_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_ECO_LOGS)/picture.log; exit 1; }
+include flow/eco/checks.mk

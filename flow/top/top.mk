@@ -194,20 +194,28 @@ FLAT_MODES         := func shift
 FLAT_CORNERS       := SS FF
 STA                ?= sta
 
+# The routed top that the checks from here on read, with its constraints.
+# The interrupt ECO's checks set them to the ECO top (flow/eco/checks.mk).
+CHECK_TOP_BUILD   ?= $(TOP_BUILD)
+CHECK_TOP_REPORTS ?= $(TOP_REPORTS)
+CHECK_TOP_LOGS    ?= $(TOP_LOGS)
+CHECK_SDC_DIR     ?= constraints
+
 FLAT_VARS = CORNER_LIBS_SS='$(LIBS_SS) $(SRAM_LIBS)' CORNER_LIBS_FF='$(LIBS_FF) $(SRAM_LIBS)' \
-  TOP_NETLIST='$(TOP_BUILD)/final.v' TOP_SPEF_SS='$(TOP_BUILD)/final_SS.spef' TOP_SPEF_FF='$(TOP_BUILD)/final_FF.spef' \
+  TOP_NETLIST='$(CHECK_TOP_BUILD)/final.v' TOP_SPEF_SS='$(CHECK_TOP_BUILD)/final_SS.spef' \
+  TOP_SPEF_FF='$(CHECK_TOP_BUILD)/final_FF.spef' \
   TILE_NETLIST='$(TILE_FINAL_NETLIST)' TILE_SPEF_SS='$(TILE_FINAL_SPEF)_SS.spef' TILE_SPEF_FF='$(TILE_FINAL_SPEF)_FF.spef' \
-  STAGE_REPORTS='$(TOP_REPORTS)'
+  STAGE_REPORTS='$(CHECK_TOP_REPORTS)'
 
 .PHONY: top-flat-timing
-top-flat-timing: $(TOP_BUILD)/final.odb
-	@mkdir -p $(TOP_LOGS); status=0; \
+top-flat-timing: $(CHECK_TOP_BUILD)/final.odb
+	@mkdir -p $(CHECK_TOP_LOGS); status=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    env $(FLAT_VARS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/gpe_top$(GRADE_SUFFIX)_$$mode.sdc \
+	    env $(FLAT_VARS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(CHECK_SDC_DIR)/gpe_top$(GRADE_SUFFIX)_$$mode.sdc \
 	      $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit $(TOP_FLOW)/flat_timing.tcl \
-	      > $(TOP_LOGS)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -E '^flat |^Error|^\[ERROR' $(TOP_LOGS)/flat_timing_$${mode}_$$corner.log; \
+	      > $(CHECK_TOP_LOGS)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^flat |^Error|^\[ERROR' $(CHECK_TOP_LOGS)/flat_timing_$${mode}_$$corner.log; \
 	  done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "top-flat-timing: FAIL"; exit 1; fi; \
@@ -215,15 +223,15 @@ top-flat-timing: $(TOP_BUILD)/final.odb
 
 # The check must fail on constraints that no layout meets
 .PHONY: top-flat-timing-selftest
-top-flat-timing-selftest: $(TOP_BUILD)/final.odb
-	@mkdir -p $(TOP_LOGS); \
-	env $(FLAT_VARS) STAGE_REPORTS=$(TOP_REPORTS)/selftest FLAT_MODE=func FLAT_CORNER=SS \
+top-flat-timing-selftest: $(CHECK_TOP_BUILD)/final.odb
+	@mkdir -p $(CHECK_TOP_LOGS); \
+	env $(FLAT_VARS) STAGE_REPORTS=$(CHECK_TOP_REPORTS)/selftest FLAT_MODE=func FLAT_CORNER=SS \
 	  FLAT_SDC=tests/cases/flat_timing_wide_uncertainty.sdc \
 	  $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit $(TOP_FLOW)/flat_timing.tcl \
-	  > $(TOP_LOGS)/flat_timing_selftest.log 2>&1; \
+	  > $(CHECK_TOP_LOGS)/flat_timing_selftest.log 2>&1; \
 	status=$$?; \
-	grep -E '^flat ' $(TOP_LOGS)/flat_timing_selftest.log; \
-	if [ $$status -ne 0 ] && grep -q '^flat timing func SS: FAIL' $(TOP_LOGS)/flat_timing_selftest.log; then \
+	grep -E '^flat ' $(CHECK_TOP_LOGS)/flat_timing_selftest.log; \
+	if [ $$status -ne 0 ] && grep -q '^flat timing func SS: FAIL' $(CHECK_TOP_LOGS)/flat_timing_selftest.log; then \
 	  echo "top-flat-timing-selftest PASS: 300 ps of uncertainty fails"; \
 	else \
 	  echo "top-flat-timing-selftest FAIL: exit status $$status, expected a failing func run"; \
@@ -236,10 +244,14 @@ top-flat-timing-selftest: $(TOP_BUILD)/final.odb
 
 # Count, area, worst hold at FF and clock arrival of the ends, for each class
 # of paths that the routed top's hold buffers serve.
+HOLD_CLASSES_SDC ?= $(TOP_SDC)
+
 .PHONY: top-hold-classes
-top-hold-classes: $(TOP_BUILD)/final.odb
-	@$(call stage_run,$(TOP_FLOW)/hold_classes.tcl,$(TOP_LOGS)/hold_classes.log,$(TOP_STAGE_VARS) STAGE_IN='$(TOP_BUILD)/final.odb' HOLD_SPEF='$(TOP_BUILD)/final_FF.spef' CORNER_LIBS_FF='$(TOP_VIEW_LIBS_FF)')
-	@cat $(TOP_REPORTS)/hold_classes.txt
+top-hold-classes: $(CHECK_TOP_BUILD)/final.odb
+	@$(call stage_run,$(TOP_FLOW)/hold_classes.tcl,$(CHECK_TOP_LOGS)/hold_classes.log, \
+	  $(call kit_vars,$(TOP_LIBS),$(TOP_LEFS)) STAGE_SDC='$(HOLD_CLASSES_SDC)' STAGE_REPORTS='$(CHECK_TOP_REPORTS)' \
+	  STAGE_IN='$(CHECK_TOP_BUILD)/final.odb' HOLD_SPEF='$(CHECK_TOP_BUILD)/final_FF.spef' CORNER_LIBS_FF='$(TOP_VIEW_LIBS_FF)')
+	@cat $(CHECK_TOP_REPORTS)/hold_classes.txt
 
 # ----------------------------------------------------------------------------
 # Views for chip integration
@@ -277,32 +289,32 @@ $(TOP_BUILD)/views/gpe_top_%.lib: $(TOP_BUILD)/final.odb $(TOP_FLOW)/views.tcl $
 # 80b9e59 this gave at most 0.7 ps at SS and FF. 2 ps leaves room for that
 # and stays under a tenth of the 28 ps setup uncertainty.
 VIEW_CHECK_TOLERANCE ?= 2
-VIEW_CHECK_SDC       := constraints/gpe_top$(GRADE_SUFFIX)_func.sdc
-VIEW_CHECK_VARS       = STAGE_REPORTS='$(TOP_REPORTS)' VIEW_CHECK_SDC='$(VIEW_CHECK_SDC)'
+VIEW_CHECK_SDC       := $(CHECK_SDC_DIR)/gpe_top$(GRADE_SUFFIX)_func.sdc
+VIEW_CHECK_VARS       = STAGE_REPORTS='$(CHECK_TOP_REPORTS)' VIEW_CHECK_SDC='$(VIEW_CHECK_SDC)'
 
 # $(call view_check_view,CORNER,LIBERTY VIEW,REPORTS,LOG)
 view_check_view = $(call stage_run,$(TOP_FLOW)/view_check.tcl,$(4), \
   $(call kit_vars,$(call asap7_libs,$(1),RVT) $(SRAM_LIBS)) STAGE_REPORTS='$(3)' \
   VIEW_CHECK_SDC='$(VIEW_CHECK_SDC)' VIEW_CHECK_STEP=view VIEW_CORNER=$(1) \
-  VIEW_LEF='$(TOP_BUILD)/views/gpe_top.lef' VIEW_LIB='$(2)')
+  VIEW_LEF='$(CHECK_TOP_BUILD)/views/gpe_top.lef' VIEW_LIB='$(2)')
 
 .PHONY: top-view-check
 top-view-check:
-	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
-	@rm -f $(TOP_REPORTS)/view_check*.txt
+	@mkdir -p $(CHECK_TOP_LOGS) $(CHECK_TOP_REPORTS)
+	@rm -f $(CHECK_TOP_REPORTS)/view_check*.txt
 	@for corner in SS FF; do \
 	  echo "top: view check, flat timing by port at $$corner"; \
 	  env $(FLAT_VARS) $(VIEW_CHECK_VARS) VIEW_CHECK_STEP=flat VIEW_CORNER=$$corner \
 	    $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit $(TOP_FLOW)/view_check.tcl \
-	    > $(TOP_LOGS)/view_check_flat_$$corner.log 2>&1 \
-	    || { tail -20 $(TOP_LOGS)/view_check_flat_$$corner.log; exit 1; }; \
+	    > $(CHECK_TOP_LOGS)/view_check_flat_$$corner.log 2>&1 \
+	    || { tail -20 $(CHECK_TOP_LOGS)/view_check_flat_$$corner.log; exit 1; }; \
 	done
 	@echo "top: view check, views at SS and FF"
-	@$(call view_check_view,SS,$(TOP_BUILD)/views/gpe_top_SS.lib,$(TOP_REPORTS),$(TOP_LOGS)/view_check_SS.log)
-	@$(call view_check_view,FF,$(TOP_BUILD)/views/gpe_top_FF.lib,$(TOP_REPORTS),$(TOP_LOGS)/view_check_FF.log)
+	@$(call view_check_view,SS,$(CHECK_TOP_BUILD)/views/gpe_top_SS.lib,$(CHECK_TOP_REPORTS),$(CHECK_TOP_LOGS)/view_check_SS.log)
+	@$(call view_check_view,FF,$(CHECK_TOP_BUILD)/views/gpe_top_FF.lib,$(CHECK_TOP_REPORTS),$(CHECK_TOP_LOGS)/view_check_FF.log)
 	@env $(VIEW_CHECK_VARS) VIEW_CHECK_STEP=compare VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) \
-	  $(STA) -no_init -no_splash -exit $(TOP_FLOW)/view_check.tcl > $(TOP_LOGS)/view_check.log 2>&1; \
-	status=$$?; cat $(TOP_LOGS)/view_check.log; exit $$status
+	  $(STA) -no_init -no_splash -exit $(TOP_FLOW)/view_check.tcl > $(CHECK_TOP_LOGS)/view_check.log 2>&1; \
+	status=$$?; cat $(CHECK_TOP_LOGS)/view_check.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Endpoint list and port shares for a change of period
