@@ -413,6 +413,88 @@ class, and R15 the grade's sign-off.
        ``backpressure``, ``workload`` and ``random`` on the locked
        testbench, and the mutant runs, pass.
 
+1.2 Interrupt ECO
+-----------------
+
+The plan's interrupt ECO for release 1.2 (Ventotene-GPE Specification,
+section 12) was reviewed against the statement of work, the Ventotene-GPE
+Interface Specification, the released RTL and flow scripts and the sign-off
+command's description of its frozen check. The findings are listed in the
+table below. R18 holds the ECO of both grades and the release run R19 its
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 28 7 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and status
+   * - EC-1
+     - The frozen top's final database is filled, so the plan's free sites
+       do not exist: six SDFHx1 flops and about 40 gates need about 350
+       sites, at least 175 fillers must go, and a step that removes and
+       refills every filler removes and adds thousands of cells, which
+       fails goals of 20 removed and 200 added if the check counts filler.
+     - high
+     - Each new cell is placed at the nearest run of filler sites, only the
+       fillers under it are removed, and only the gaps they leave are
+       filled again. A first ``--only frozen,goals`` trial showed that the
+       check counts no filler, so the goals count logic cells and no filler
+       is excepted.
+     - The frozen check and the goals of both ECO configurations: 42 and 40
+       logic cells added, none removed or moved, with 190 and 181 fillers
+       removed and 16 and 13 placed (R18). Passes in R19.
+   * - EC-2
+     - Taking the new read gates from the resynthesized cone changes the
+       final gates of ``hrdata[3:0]``, so at least four released cells are
+       removed and the placement check fails. A slew repair on an ``fclk``
+       leaf that gains clock pins resizes a clock-tree cell, which nothing
+       excepts.
+     - high
+     - The ECO only adds: the read terms, kept as a net of their own in the
+       patched RTL, are ORed into the released drivers of ``hrdata[3:0]``
+       ahead of their port buffers, and no logic cell is removed. Repair
+       acts only on nets driven by new cells and on new loads, never on a
+       clock net, and the new flops join existing leaves without a resize.
+     - The frozen check (placement and clock tree, with the six flops
+       excepted), the goals (0 removed, 0 resized) and the equivalence
+       checks of the ECO netlist against the resynthesized patched RTL and
+       the patched RTL, in both grades (R18, R19).
+   * - EC-3
+     - With BATCH_DONE and its enable set, ``frst_n`` falls after an
+       ``fclk`` edge, the reset synchronizer asserts the internal reset two
+       edges later and ``irq`` falls at the third edge, so ``irq`` is 1 for
+       two to three cycles with ``frst_n`` low, against the plan's "0 while
+       the fabric reset is asserted".
+     - medium
+     - ``irq`` is 0 from the third ``fclk`` rising edge after ``frst_n``
+       falls until the reset is released, as the other fabric registers
+       (Ventotene-GPE Interface Specification, section 4.2).
+     - The testbench's interrupt monitor checks the rule at every ``fclk``
+       edge of every run, and ``test=irq_resets`` asserts ``frst_n`` with
+       ``irq`` high. ``irq`` falls at exactly the third edge. Passes.
+   * - EC-4
+     - ``rst_n`` falls so that the core reset lands just after a batch's
+       last output beat is accepted: the report is pending, the reset
+       clears it, no report word crosses, and BATCHES_DONE, the carry and
+       BATCH_DONE never update although all 256 output beats were taken.
+       Firmware that waits on the interrupt hangs. Release 1.1 behaves the
+       same way.
+     - medium
+     - The ``clk`` cells are frozen, so the case is specified: a core reset
+       from two ``clk`` cycles before a batch's last output beat is
+       accepted until its report transfer completes can lose that report
+       and BATCH_DONE, and firmware treats a core reset as the end of the
+       job (Ventotene-GPE Interface Specification, section 3.5).
+     - ``test=irq_window``: a core reset at every ``clk`` offset from 4
+       cycles before to 50 after the last output beat. The report and
+       BATCH_DONE were lost together at an offset of two cycles before, and
+       arrived whole from one cycle before on, never one without the other.
+       Passes.
+
 2. Checks That Held
 ===================
 
