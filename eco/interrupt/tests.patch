@@ -65,7 +65,7 @@ Interrupt ECO: the four-state bench connects irq and requires it known and 0 aft
 +# This copy sits in the patched sources and runs from the repository, whose
 +# design file lists the patched RTL.
 +here=$(cd "$(dirname "$0")" && pwd)
-+sources=$(realpath --relative-to="$PWD" "$here/../..")
++sources=$(realpath -s --relative-to="$PWD" "$here/../..")
 +design=designs/gpe_top_eco.json
 +if [ ! -r "$design" ]; then
 +  echo "fourstate FAIL: no $design here, run from the repository"
