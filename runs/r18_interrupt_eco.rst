@@ -130,10 +130,36 @@ cells at the north edge of the 1,060 MHz top, with the fillers hidden
 .. image:: r18_eco_cells.png
    :width: 600
 
-4. Not checked here
+4. DRC over the new cells
+=========================
+
+Sign-off's DRC runs on a draw of 107 of the die's 533 windows. Each draw's
+windows were read from its window clips and placed on the die's 13 x 41 grid
+by their centre, as in R17, and compared with the windows that hold a new
+cell or the ``irq`` pin. The DRC check alone was run for this, each with its
+own output folder::
+
+    signoff run signoff/gpe_top_eco.toml --only drc -j 3 --out .../eco_default
+    signoff run signoff/gpe_top_1250_eco.toml --only drc [--seed 1] -j 3 --out ...
+
+The results are given in the table below. The new cells of the 1,250 MHz top
+reach one window that its default draw leaves out, which the draw of seed 1
+covers.
+
+==============  =========  ==================================  ======  ===============
+ECO top         Draw       Windows with new cells, covered     DRC     Unjudged marks
+==============  =========  ==================================  ======  ===============
+1,060 MHz       default    (2, 40), (3, 40), (4, 40): all 3     PASS    172,663
+1,250 MHz       default    (7, 39), (8, 40), (9, 40) of 4       PASS    173,354
+1,250 MHz       seed 1     (7, 40), the fourth                  PASS    174,801
+==============  =========  ==================================  ======  ===============
+
+Every window that holds a new cell was therefore checked without a judged
+violation. The rest of the die's windows stand as in release 1.1 (R12, R17).
+
+5. Not checked here
 ===================
 
-The project's own checks on the ECO tops (flat timing, scan shift, four-state,
-floorplan, clock slew, views, hold classes, SLVT share) and the testbench
-additions run in the release run. DRC ran on sign-off's draw of 107 of 533
-windows in each grade.
+The project's own checks on the ECO tops (flat timing, scan shift,
+four-state, floorplan, clock slew, views, hold classes, SLVT share) and the
+testbench additions run in the release run.

@@ -37,6 +37,7 @@ it say so.
    "R15", "22e1182", "both grades, both levels, sign-off with --record (PASS)", "16,338 / 23,183 own; 16,601 / 23,901 own", "2,089.4; 3,400.9 / 2,148.0; 3,470.3", "+40.0, +50.6 / +24.3, +22.5", "0.0", "+10.1, +1.8 / +10.9, +0.2 (FF)", "none", "0", "`r15_grade_signoff.rst`_"
    "R16", "d521c0f", "release 1.1: make signoff, make signoff-1250, make handoff from a clean clone, release bars on all four configurations (PASS)", "as R15", "as R15", "as R15", "0.0", "as R15", "none", "0", "`r16_release.rst`_"
    "R17", "d521c0f", "top of the 1,250 MHz grade, DRC under further seeds", "", "", "", "", "", "", "0", "`r17_top_1250_drc_seeds.rst`_"
+   "R18", "da8ddf7", "interrupt ECO on the routed top of both grades, whole sign-off of each ECO top with --record (PASS but levels), DRC over the new cells", "23,225 own (+42); 23,941 own (+40)", "3,406.0 / 3,475.3", "+50.6 / +22.5", "0.0", "+1.8 / +0.2 (FF)", "none", "0", "`r18_interrupt_eco.rst`_"
 
 Area: the placed tile covers 2,766 um\ :sup:`2` of core (67.608 x 42.120 um
 die, after R02's 67.554 um) at 72.6% utilization after scan swap and port buffers (R03). The top's
@@ -57,3 +58,4 @@ die is 121.392 x 402.570 um (R04).
 .. _r15_grade_signoff.rst: r15_grade_signoff.rst
 .. _r16_release.rst: r16_release.rst
 .. _r17_top_1250_drc_seeds.rst: r17_top_1250_drc_seeds.rst
+.. _r18_interrupt_eco.rst: r18_interrupt_eco.rst
