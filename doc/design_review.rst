@@ -611,6 +611,19 @@ grades.
      - Within 0.5 ps at every clock, port and port group
    * - DRC of the top under further seeds (DR-26)
      - Every draw passes, 346 of 533 windows covered (R12)
+   * - Interrupt tests ``irq_regs``, ``irq_sources``, ``irq_latency``,
+       ``irq_resets`` and ``irq_window``, chained onto five of the twelve
+       runs, and the ``irq`` monitor in every run, on the patched RTL and
+       the ECO tops' netlists of both grades
+     - All pass (R19). ``irq`` within 6 to 14 ``fclk`` edges of a flag's
+       beat and 5 to 13 of a batch's last beat (bound 17)
+   * - Faults of the new logic: a set that loses to a clear, ``irq`` from
+       the wrong enable bit, ``irq`` left out of the fabric reset
+     - Each fails the bench in both grades (sign-off faults check, R19)
+   * - The project's own checks on the ECO tops (``make eco-checks``) and
+       the frozen start against release 1.1 (``make eco-frozen-check``),
+       with their self-tests
+     - Pass in both grades (R19)
 
 3.2 Surviving mutants
 ---------------------
@@ -648,6 +661,13 @@ testbench, listed in the table below.
      - ``seed_valid`` in ``gpe_exchange`` stuck at 1
      - Tile 0's level-1 input register follows (SEED mod p, 1) while no job
        runs, so tile 0 captures the same seed either way.
+
+The ECO tops' mutant runs in R19 draw from the patched RTL and leave 8, 27,
+94 and 107, the same changes as 7, 27, 94 and 107 above under new numbers,
+in both grades. The frozen testbench alone had left two survivors in the
+new logic (R18): the write decode of INT_STATUS inverted in its clear (7)
+and the write decode of INT_ENABLE inverted (108). The interrupt tests
+catch both.
 
 The tile's own mutant runs in R10 and R15 draw from the tile's modules
 alone and find the same survivors. Three

@@ -14,7 +14,125 @@ in the Ventotene-GPE Specification and the Ventotene-GPE Interface
 Specification, and its use on the die in the Ventotene-GPE Integration
 Notes.
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 adds an interrupt to the register block in both speed grades:
+INT_ENABLE (0x18), INT_STATUS (0x1C, BATCH_DONE) and the registered output
+``irq`` on ``fclk`` (Ventotene-GPE Interface Specification, section 3.5).
+It was made as a functional ECO on the routed top of release 1.1, because
+the prover die's integration had already placed four copies of that top.
+The tile, the SRAMs and every ``clk`` cell are as released, and the frozen
+design still rebuilds release 1.1's final DEF byte for byte. The method is
+in the Ventotene-GPE Specification, section 12, and what changes for the
+chip in the Ventotene-GPE Integration Notes, section 11.
+
+1.1 Release
+-----------
+
+Release 1.2 is commit e22cf73. Run R19 built it from a clean clone with an
+empty build folder and the installed tools, and ran the steps listed in the
+table below.
+
+===================================================  ==========================================
+Step                                                 Result
+===================================================  ==========================================
+``make signoff SIGNOFF_FLAGS=--release``             SIGNOFF PASS for ``gpe_tile``,
+                                                     ``gpe_top`` and ``gpe_top_eco``, every own
+                                                     check passing on the frozen and the ECO
+                                                     top
+``make signoff-1250 SIGNOFF_FLAGS=--release``        SIGNOFF PASS for ``gpe_tile_1250``,
+                                                     ``gpe_top_1250`` and ``gpe_top_1250_eco``,
+                                                     every own check passing
+``make handoff``                                     Both grades with the ECO top as
+                                                     ``gpe_top``, the ECO patches and the
+                                                     manifest, 79 files; all 16 constraint
+                                                     files within 0.5 ps of the sign-off
+                                                     constraints
+===================================================  ==========================================
+
+Nothing is listed in ``signoff/pending``. A first release run, of commit
+3c3b172, failed the ECO's four-state run on the build folder's link; the
+fix is the only change in e22cf73 (R19).
+
+1.2 Changes from release 1.1
+----------------------------
+
+The changes are listed in the table below.
+
+================================================  ==============================================
+Change                                            Reason and run
+================================================  ==============================================
+``eco/interrupt``: patches of the RTL             The interrupt, with the frozen sources left as
+(``gpe_ahb_regs``, ``gpe_top``), testbench,       they are (``make eco-sources`` applies them to
+four-state test and constraints                   a copy)
+``flow/eco/interrupt.tcl`` and                    The layout change on the frozen top's final
+``scripts/eco_cones.py``                          database of each grade (R18)
+``signoff/gpe_top_eco.toml``,                     Sign-off of the ECO tops with the grade's
+``gpe_top_1250_eco.toml``                         locked limits, a frozen table, the ECO's goals
+                                                  and three faults of the new logic
+``make eco-frozen-check``                         The frozen top's final DEF against release
+                                                  1.1's checksum
+``make eco-checks``                               The project's own checks on the ECO tops
+``make handoff``                                  The ECO top is delivered as ``gpe_top``
+================================================  ==============================================
+
+1.3 Figures of the ECO
+----------------------
+
+The ECO's figures in both grades are given in the table below, from the
+release run R19 unless another run is named. Slack is sign-off's, at SS
+for setup and FF for hold. The figures of the tiles and of everything the
+ECO did not touch are those of release 1.1 (section 2.3).
+
+=========================================  ======================  ======================  ======================
+Figure                                     Limit                   1,060 MHz               1,250 MHz
+=========================================  ======================  ======================  ======================
+Frozen top's final DEF                     release 1.1's           equal                   equal
+Logic cells moved / removed / added        0 / 0 / <= 200          0 / 0 / 42              0 / 0 / 40
+Fillers removed / added (R18)              (not counted)           190 / 16                181 / 13
+Nets rerouted                              (none)                  81                      78
+ECO top setup / hold                       >= 0                    +50.6 / +1.8 ps         +22.5 / +0.2 ps
+New paths, setup SS / hold FF (R18)        >= 0                    +519.7 / +12.0 ps       +550.8 / +16.1 ps
+Flat timing, func setup SS / hold FF       >= 0                    +29.8 / +2.1 ps         +17.6 / +0.2 ps
+Scan chain 32                              394 flops               394                     394
+Power on the workload at TT                (estimate)              174.7 mW                207.9 mW
+=========================================  ======================  ======================  ======================
+
+1.4 Hand-off
+------------
+
+``make handoff`` writes both grades into ``build/handoff`` as for release
+1.1 (section 2.4), with the ECO top in the folders ``gpe_top`` and
+``gpe_top_1250``: database, DEF, GDS, LEF with ``irq``, Liberty at SS and
+FF with its arcs, netlist, SPEF and the constraints of each mode and corner
+with the ``irq`` budget. The tiles are those of release 1.1. The folder
+``eco`` holds the ECO's patches and the frozen top's checksums.
+
+1.5 Known limitations and open items
+------------------------------------
+
+The limitations of release 1.1 (section 2.5) stand, with the changes below.
+
+======================================  ==============================================================
+Item                                    State and reason
+======================================  ==============================================================
+Core reset near a batch's end           A core reset from two ``clk`` cycles before a batch's last
+                                        output beat is accepted until its report transfer completes
+                                        can lose that report and its BATCH_DONE, as in release 1.1.
+                                        The clk cells are frozen, so the case is specified and
+                                        firmware treats a core reset as the end of the job.
+DRC over the ECO                        Every window that holds a new cell was checked without a
+                                        judged violation (R18). The other windows stand as in
+                                        release 1.1.
+Pins of the two grades                  Release 1.1's integration notes stated that the grades share
+                                        their pin places. They share sides, layers and order; the
+                                        places differ (Ventotene-GPE Integration Notes, section 10).
+Mutants                                 The ECO tops' survivors are 8, 27, 94 and 107, the changes of
+                                        release 1.1's 7, 27, 94 and 107. None is in the new logic.
+======================================  ==============================================================
+
+2. Release 1.1
 ==============
 
 Release 1.1 adds a 1,250 MHz speed grade (``clk`` at 800 ps, a batch in
@@ -24,7 +142,7 @@ SRAMs, ``fclk``, shift mode and port budgets in ns. The grade's derivation
 is in the Ventotene-GPE Specification, section 11, and its integration in
 the Ventotene-GPE Integration Notes, section 10.
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.1 is commit d521c0f. Run R16 built it from a clean clone with an
@@ -50,7 +168,7 @@ The figures were recorded by run R15 (``--record``) on the layouts of commit
 final layouts were the same files, and every figure the same. Nothing is
 listed in ``signoff/pending``.
 
-1.2 Changes from release 1.0
+2.2 Changes from release 1.0
 ----------------------------
 
 The changes are listed in the table below, each with the run that
@@ -83,7 +201,7 @@ Endpoint list by class and port shares            Before any fix of the grade (R
 At 1,060 MHz the tile is the release 1.0 tile bit for bit, and the top
 gains 27.6 ps of setup slack (+23.0 to +50.6 ps) from the feeder change.
 
-1.3 Figures of both grades
+2.3 Figures of both grades
 --------------------------
 
 The figures of both grades are given in the table below, from run R15 and
@@ -108,12 +226,12 @@ Hold buffers at the top                    (none)                  210          
 Slice registers within 2 um                >= 95%                  99.9%                   99.0%
 =========================================  ======================  ======================  ======================
 
-1.4 Hand-off
+2.4 Hand-off
 ------------
 
 ``make handoff`` writes both grades into ``build/handoff``: the folders
 ``gpe_tile`` and ``gpe_top`` (1,060 MHz) and ``gpe_tile_1250`` and
-``gpe_top_1250`` (1,250 MHz), each with the views of section 2.3, the slice
+``gpe_top_1250`` (1,250 MHz), each with the views of section 3.3, the slice
 script and map, the run records and one ``MANIFEST.txt``. The constraints
 are now written from the final layouts, one file for each mode and corner
 (``gpe_top_1250_func_SS.sdc`` and so on), with every port budget a plain
@@ -121,10 +239,10 @@ number, and need no file outside the hand-off. Each was timed alone against
 the sign-off constraints at its corner, within 0.5 ps at every clock, port
 and port group.
 
-1.5 Known limitations and open items
+2.5 Known limitations and open items
 ------------------------------------
 
-The limitations of release 1.0 (section 2.4) stand, with the changes below.
+The limitations of release 1.0 (section 3.4) stand, with the changes below.
 
 ======================================  ==============================================================
 Item                                    State and reason
@@ -148,10 +266,10 @@ Databases                               The .odb files are the layout tool's; th
 Constraints                             Solved: the hand-off constraints source nothing.
 ======================================  ==============================================================
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 is commit 46d6d54. Run R13 built it from a clean clone
@@ -164,14 +282,14 @@ Step                                              Result
 ``make signoff SIGNOFF_FLAGS=--record``           Both levels from RTL to GDS, the whole
                                                   sign-off run of each, and the project's own
                                                   checks, all passing
-``make handoff``                                  Every view of section 2.3 and its manifest
+``make handoff``                                  Every view of section 3.3 and its manifest
 ``signoff run signoff/gpe_tile.toml --release``   SIGNOFF PASS, 28 checks passed
 ``signoff run signoff/gpe_top.toml --release``    SIGNOFF PASS, 30 checks passed
 ================================================  ==========================================
 
 Nothing is listed in ``signoff/pending``.
 
-2.2 Figures Against the Targets
+3.2 Figures Against the Targets
 -------------------------------
 
 The targets of the statement of work are given in the table below with the
@@ -209,7 +327,7 @@ Mutants caught, top / tile                 85% of 30, 70% of 20        28 of 30,
 The SRAM models are typical only and are derated by 10%, so the power, the
 IR drop and every figure that rests on the SRAM timing are estimates.
 
-2.3 Hand-off Contents
+3.3 Hand-off Contents
 ---------------------
 
 ``make handoff`` writes the views listed in the table below into
@@ -239,7 +357,7 @@ Run records                     ``runs/``                                   ``ru
 The SDC files source the sign-off command's helper ``/opt/signoff/sdc.tcl``
 for the mean clock arrival, from which the port budgets count.
 
-2.4 Known Limitations and Open Items
+3.4 Known Limitations and Open Items
 ------------------------------------
 
 The limitations that stand in this release are listed in the table below,

@@ -98,10 +98,10 @@ SDFHx1                      6      ``u_ahb_regs.int_enable[3:0]$_SDFFE_PP0P_``,
 OR2x2                       5      ``eco_irq_hrdata_or_0`` to ``_3``, one of the cones
 INVxp67                     8      cones
 AO32x1                      4      write data of INT_ENABLE
-NOR2xp67, OR3x1, OAI22xp5,  15     cones (decode, BATCH_DONE, irq)
-NOR4xp25, NAND4xp25, OR5x1,
-OAI21xp5, OA21x2, NAND2xp5,
-AOI21xp5, A2O1A1O1Ixp25
+Other gates                 17     cones (decode, BATCH_DONE, irq): NOR2xp67 (3),
+                                   OR3x1, OAI22xp5, NOR4xp25, NAND4xp25 (2 each),
+                                   OR5x1, OAI21xp5, OA21x2, NAND2xp5, AOI21xp5,
+                                   A2O1A1O1Ixp25
 BUFx2                       2      ``eco_irq_port_buffer``, one slew buffer
 ==========================  =====  ==================================================
 
