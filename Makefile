@@ -28,7 +28,6 @@ include flow/common/common.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
 include scripts/checks.mk
-include flow/eco/eco.mk
 include flow/common/handoff.mk
 
 # ----------------------------------------------------------------------------
@@ -46,12 +45,10 @@ ci: ci-model ci-function tile-gpl tile-equivalence ci-early ci-checks ci-grade
 ci-model:
 	@$(PYTHON) model/test_gpe_model.py
 
-# Sources, bench, mutants and coverage; the tile's bench is the top's, seen at tile 0.
-# The interrupt ECO's patches must apply exactly, and its bench must pass.
-ci-function: eco-sources eco-sources-selftest
+# Sources, bench, mutants and coverage; the tile's bench is the top's, seen at tile 0
+ci-function:
 	signoff run signoff/gpe_top.toml --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/function_top
 	signoff run signoff/gpe_tile.toml --only lock,design,bench --out $(CI_BUILD)/function_tile
-	signoff run signoff/gpe_top_eco.toml --only lock,design,bench --out $(CI_BUILD)/function_top_eco
 
 # Constraints and taps of the placed tile and the placed top
 ci-early: tile-place tile-views top-gpl
@@ -63,7 +60,7 @@ ci-checks: tile-place tile-views top-gpl
 	$(MAKE) --no-print-directory fpcheck-tile fpcheck-top fpcheck-selftest
 	$(MAKE) --no-print-directory check-slvt check-slvt-selftest slice-figure-selftest
 	$(MAKE) --no-print-directory scan-tile scan-selftest scan-noise-selftest
-	$(MAKE) --no-print-directory fourstate fourstate-selftest fourstate-gate-selftest
+	$(MAKE) --no-print-directory fourstate fourstate-selftest fourstate-gate-selftest fourstate-irq-selftest
 	$(MAKE) --no-print-directory handoff-manifest-selftest
 
 # The 1,250 MHz grade: its lock and batch goal on the bench, its placed
@@ -72,36 +69,31 @@ ci-grade:
 	$(MAKE) --no-print-directory GRADE=1250 ci-grade-function ci-early
 	$(MAKE) --no-print-directory GRADE=1250 fpcheck-tile fpcheck-top check-slvt
 
-ci-grade-function: eco-sources
+ci-grade-function:
 	signoff run signoff/gpe_top$(GRADE_SUFFIX).toml --only lock,design,bench --out $(CI_BUILD)/function_top
-	signoff run signoff/gpe_top$(GRADE_SUFFIX)_eco.toml --only lock,design,bench --out $(CI_BUILD)/function_top_eco
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 
-# Rebuilds both levels of one grade (GRADE, 1060 by default) to GDS, and
-# the interrupt ECO on the frozen top, then runs the sign-off command on the
-# tile, the frozen top and the ECO top, one whole run at a time, and the
-# project's own checks on the layouts. Every step runs; the target fails if
-# any of them failed. make signoff-1250 does the same for the 1,250 MHz
-# grade.
+# Rebuilds both levels of one grade (GRADE, 1060 by default) to GDS, then
+# runs the sign-off command on the tile and the top, one whole run at a
+# time, and the project's own checks on the layouts. Every step runs; the
+# target fails if any of them failed. make signoff-1250 does the same for
+# the 1,250 MHz grade.
 SIGNOFF_CHECKS := check-slvt-final fpcheck-tile fpcheck-top scan-tile scan-top \
                   fourstate fourstate-gate-selftest top-flat-timing top-flat-timing-selftest \
                   slice-figure-routed top-view-check top-view-check-selftest top-hold-classes \
-                  clock-slew clock-slew-selftest
-ECO_SIGNOFF_CHECKS := eco-frozen-check eco-frozen-check-selftest eco-sources-selftest eco-checks
+                  clock-slew clock-slew-selftest fourstate-irq-selftest
 
 # SIGNOFF_FLAGS passes options to every run, --record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: tile-final tile-views top-final top-views
 	@status=0; \
-	$(MAKE) --no-print-directory eco-top eco-views || status=1; \
 	signoff run signoff/gpe_tile$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/gpe_top$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/gpe_top$(GRADE_SUFFIX)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(SIGNOFF_CHECKS) $(ECO_SIGNOFF_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
@@ -117,9 +109,7 @@ signoff-1250:
 HANDOFF := $(BUILD)/handoff
 
 # Both grades, each in its own folders (gpe_tile, gpe_top for 1,060 MHz and
-# gpe_tile_1250, gpe_top_1250), with one manifest. The tile is the released
-# one, and the top is the interrupt ECO's, with the ECO's patches beside it.
-# The databases are those of the last stage of each level, from which the
+# gpe_tile_1250, gpe_top_1250), with one manifest. The databases are those of the last stage of each level, from which the
 # DEF, netlist and parasitics are written. The constraints are written from the final
 # layouts with every budget a number, one file for each mode and corner,
 # and each is checked against the sign-off constraints before it is copied.
@@ -133,7 +123,6 @@ handoff:
 	@mkdir -p $(HANDOFF)/slices
 	cp flow/tile/4_slices.tcl flow/tile/make_slice_map.py flow/tile/slice_map.csv $(HANDOFF)/slices/
 	cp -r runs $(HANDOFF)/runs
-	cp -r eco $(HANDOFF)/eco
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
 	@echo "handoff: views in $(HANDOFF)"
 
@@ -141,16 +130,16 @@ HANDOFF_TILE := $(HANDOFF)/gpe_tile$(GRADE_SUFFIX)
 HANDOFF_JOBS ?= 4
 HANDOFF_TOP  := $(HANDOFF)/gpe_top$(GRADE_SUFFIX)
 
-handoff-grade: tile-final tile-views eco-top eco-views
+handoff-grade: tile-final tile-views top-final top-views
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-sdc-check
 	@mkdir -p $(HANDOFF_TILE) $(HANDOFF_TOP)
 	cp $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(HANDOFF_TILE)/
 	cp $(TILE_BUILD)/final_SS.spef $(TILE_BUILD)/final_FF.spef $(HANDOFF_TILE)/
 	cp $(TILE_BUILD)/views/gpe_tile.lef $(TILE_BUILD)/views/gpe_tile_SS.lib $(TILE_BUILD)/views/gpe_tile_FF.lib $(HANDOFF_TILE)/
 	cp $(TILE_HANDOFF_SDCS) $(HANDOFF_TILE)/
-	cp $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/final.def $(TOP_ECO_BUILD)/final.v $(HANDOFF_TOP)/
-	cp $(TOP_ECO_BUILD)/final_SS.spef $(TOP_ECO_BUILD)/final_FF.spef $(HANDOFF_TOP)/
-	cp $(TOP_ECO_BUILD)/views/gpe_top.lef $(TOP_ECO_BUILD)/views/gpe_top_SS.lib $(TOP_ECO_BUILD)/views/gpe_top_FF.lib $(HANDOFF_TOP)/
+	cp $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(HANDOFF_TOP)/
+	cp $(TOP_BUILD)/final_SS.spef $(TOP_BUILD)/final_FF.spef $(HANDOFF_TOP)/
+	cp $(TOP_BUILD)/views/gpe_top.lef $(TOP_BUILD)/views/gpe_top_SS.lib $(TOP_BUILD)/views/gpe_top_FF.lib $(HANDOFF_TOP)/
 	cp $(TOP_HANDOFF_SDCS) $(HANDOFF_TOP)/
 
 # The manifest must be refused for a hand-off with a view removed or empty

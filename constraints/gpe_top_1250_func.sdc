@@ -76,7 +76,7 @@ set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hrea
 set_input_delay {*}$fabric -max 1000 $ahb_inputs
 set_input_delay {*}$fabric -min 0    $ahb_inputs
 
-set ahb_outputs [get_ports {hreadyout hresp hrdata*}]
+set ahb_outputs [get_ports {hreadyout hresp hrdata* irq}]
 set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0    $ahb_outputs
 

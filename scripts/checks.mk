@@ -43,7 +43,7 @@ FPCHECK_TILE_LEF  ?= $(TOP_TILE_LEF)
 FPCHECK_TOP_FLAGS ?=
 
 .PHONY: fpcheck-tile fpcheck-top fpcheck-selftest fourstate fourstate-selftest \
-        fourstate-gate-selftest
+        fourstate-gate-selftest fourstate-irq-selftest
 
 # The checks read what the flow left and build nothing: a missing DEF fails.
 fpcheck-tile:
@@ -103,6 +103,21 @@ fourstate-gate-selftest:
 	else \
 	  cat $(CHECKS_BUILD)/fourstate_gate_selftest.log; \
 	  echo "fourstate-gate-selftest FAIL: exit status $$status, expected 1 with u_carry_gate closed in reset"; \
+	  exit 1; \
+	fi
+
+# The run must fail on irq left out of the fabric reset
+fourstate-irq-selftest:
+	@mkdir -p $(CHECKS_BUILD); \
+	FOURSTATE_BUILD=$(FOURSTATE_BUILD) \
+	$(FOURSTATE_RUN) tests/cases/fourstate_irq_without_reset.patch \
+	  > $(CHECKS_BUILD)/fourstate_irq_selftest.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'irq is x' $(CHECKS_BUILD)/fourstate_irq_selftest.log; then \
+	  echo "fourstate-irq-selftest PASS: unknown irq found"; \
+	else \
+	  cat $(CHECKS_BUILD)/fourstate_irq_selftest.log; \
+	  echo "fourstate-irq-selftest FAIL: exit status $$status, expected 1 with irq unknown"; \
 	  exit 1; \
 	fi
 

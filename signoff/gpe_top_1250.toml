@@ -69,6 +69,13 @@ output_ns = [0.0, 1.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
+# The interrupt output has the AHB-Lite output budget in both modes
+[[timing.port]]
+name      = "irq"
+modes     = ["func", "shift"]
+output_ns = [0.0, 1.0]
+load_ff   = 5.0
+
 # Scan ports keep their shift budgets in the functional mode. scan_in has
 # multicycle paths there, checked by the bench run scan_noise; scan_out is
 # held low by scan_en and has no path.
@@ -158,3 +165,20 @@ reason = "AHB-Lite sideband that the register block ignores, since every registe
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "the register block treats SEQ and NONSEQ alike, so only htrans[1] (a transfer, not IDLE or BUSY) is read"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Faults of the interrupt logic, each of which the bench must catch
+[[fault]]
+patch = "tests/cases/interrupt_fault_set_loses.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/interrupt_fault_wrong_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/interrupt_fault_irq_without_reset.patch"
+fails = "bench"

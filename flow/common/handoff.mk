@@ -15,12 +15,10 @@ HANDOFF_SDC_CORNERS   := SS FF
 HANDOFF_SDC_TOLERANCE ?= 0.5
 TILE_HANDOFF_SDC_DIR  := $(TILE_BUILD)/handoff_sdc
 
-# From release 1.2 the delivered top is the interrupt ECO's, timed with the
-# patched constraints.
-TOP_HANDOFF_BUILD     := $(TOP_ECO_BUILD)
+TOP_HANDOFF_BUILD     := $(TOP_BUILD)
 TOP_HANDOFF_SDC_DIR   := $(TOP_HANDOFF_BUILD)/handoff_sdc
 HANDOFF_CONSTRAINTS_gpe_tile := constraints
-HANDOFF_CONSTRAINTS_gpe_top  := $(ECO_SRC)/constraints
+HANDOFF_CONSTRAINTS_gpe_top  := constraints
 
 TILE_HANDOFF_SDC_VARS = HANDOFF_LEVEL=gpe_tile STAGE_IN='$(TILE_BUILD)/final.def' \
   KIT_TECH_LEF='$(TECH_LEF)' KIT_LEFS='$(CELL_LEFS)' \
@@ -54,7 +52,7 @@ $(2)/$(1)$(GRADE_SUFFIX)_$(7)_$(8).sdc: $(HANDOFF_CONSTRAINTS_$(1))/$(1)$(GRADE_
 endef
 
 $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc_rule,gpe_tile,$(TILE_HANDOFF_SDC_DIR),TILE_HANDOFF_SDC_VARS,$(TILE_LOGS),$(TILE_REPORTS),$(TILE_BUILD)/final.def $(TILE_BUILD)/final_$(corner).spef,$(mode),$(corner)))))
-$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc_rule,gpe_top,$(TOP_HANDOFF_SDC_DIR),TOP_HANDOFF_SDC_VARS,$(TOP_ECO_LOGS),$(TOP_ECO_REPORTS),$(TOP_HANDOFF_BUILD)/final.def $(TOP_HANDOFF_BUILD)/final_$(corner).spef $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF),$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc_rule,gpe_top,$(TOP_HANDOFF_SDC_DIR),TOP_HANDOFF_SDC_VARS,$(TOP_LOGS),$(TOP_REPORTS),$(TOP_HANDOFF_BUILD)/final.def $(TOP_HANDOFF_BUILD)/final_$(corner).spef $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_FF),$(mode),$(corner)))))
 
 # $(call handoff_sdc_check,LEVEL,VARIABLES,LOGS,REPORTS,MODE,CORNER,TIMED SDC,TAG)
 # Times the sign-off constraints and the written file at one corner, one
@@ -85,10 +83,10 @@ handoff-sdc-check: $(HANDOFF_SDC_CHECKS)
 # $(call handoff_sdc_check_rule,LEVEL,MODE,CORNER)
 define handoff_sdc_check_rule
 handoff-sdc-check-$(1)-$(2)-$(3): $$($(if $(filter tile,$(1)),TILE,TOP)_HANDOFF_SDC_DIR)/gpe_$(1)$(GRADE_SUFFIX)_$(2)_$(3).sdc
-	@( $$(call handoff_sdc_check,gpe_$(1),$$($(if $(filter tile,$(1)),TILE,TOP)_HANDOFF_SDC_VARS),$$($(if $(filter tile,$(1)),TILE,TOP_ECO)_LOGS),$$($(if $(filter tile,$(1)),TILE,TOP_ECO)_REPORTS),$(2),$(3),$$<,handoff) ) \
-	  > $$($(if $(filter tile,$(1)),TILE,TOP_ECO)_LOGS)/handoff_sdc_check_$(2)_$(3).log 2>&1 \
-	  || { tail -30 $$($(if $(filter tile,$(1)),TILE,TOP_ECO)_LOGS)/handoff_sdc_check_$(2)_$(3).log; exit 1; }
-	@tail -1 $$($(if $(filter tile,$(1)),TILE,TOP_ECO)_LOGS)/handoff_sdc_check_$(2)_$(3).log
+	@( $$(call handoff_sdc_check,gpe_$(1),$$($(if $(filter tile,$(1)),TILE,TOP)_HANDOFF_SDC_VARS),$$($(if $(filter tile,$(1)),TILE,TOP)_LOGS),$$($(if $(filter tile,$(1)),TILE,TOP)_REPORTS),$(2),$(3),$$<,handoff) ) \
+	  > $$($(if $(filter tile,$(1)),TILE,TOP)_LOGS)/handoff_sdc_check_$(2)_$(3).log 2>&1 \
+	  || { tail -30 $$($(if $(filter tile,$(1)),TILE,TOP)_LOGS)/handoff_sdc_check_$(2)_$(3).log; exit 1; }
+	@tail -1 $$($(if $(filter tile,$(1)),TILE,TOP)_LOGS)/handoff_sdc_check_$(2)_$(3).log
 endef
 
 $(foreach level,tile top,$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc_check_rule,$(level),$(mode),$(corner))))))

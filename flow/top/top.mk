@@ -20,6 +20,7 @@ TOP_STAMPS  := $(TOP_BUILD)/stamps
 TOP_LOGS    := $(TOP_BUILD)/logs
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_NETLIST := $(TOP_BUILD)/synth/netlist.v
+TOP_PIN_TABLE := flow/pins/gpe_top$(GRADE_SUFFIX).csv
 
 TOP_LIBS := $(LIBS_SS_MAIN) $(TOP_TILE_LIB) $(SRAM_LIBS)
 TOP_LEFS := $(SRAM_LEFS) $(TOP_TILE_LEF)
@@ -87,7 +88,7 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMPS)/1_floorplan.sha
 	$(call stage_run,$(TOP_FLOW)/1_floorplan.tcl,$(TOP_LOGS)/1_floorplan.log,$(TOP_STAGE_VARS) STAGE_IN='$(TOP_NETLIST)' STAGE_OUT='$@'); \
 	echo "1_floorplan $$(( $$(date +%s) - start )) s" > $(TOP_LOGS)/1_floorplan.runtime
 
-$(eval $(call top_stage,2_pins,1_floorplan))
+$(eval $(call top_stage,2_pins,1_floorplan,$(TOP_PIN_TABLE),PIN_TABLE=$(TOP_PIN_TABLE)))
 $(eval $(call top_stage,3_taps,2_pins))
 $(eval $(call top_stage,4_power_grid,3_taps))
 $(eval $(call top_stage,5_global_place,4_power_grid))
@@ -195,7 +196,6 @@ FLAT_CORNERS       := SS FF
 STA                ?= sta
 
 # The routed top that the checks from here on read, with its constraints.
-# The interrupt ECO's checks set them to the ECO top (flow/eco/checks.mk).
 CHECK_TOP_BUILD   ?= $(TOP_BUILD)
 CHECK_TOP_REPORTS ?= $(TOP_REPORTS)
 CHECK_TOP_LOGS    ?= $(TOP_LOGS)

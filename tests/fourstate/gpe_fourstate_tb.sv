@@ -44,6 +44,7 @@ module gpe_fourstate_tb;
   logic         hreadyout;
   logic         hresp;
   logic [31:0]  hrdata;
+  logic         irq;
 
   logic         scan_en = 1'b0;
   logic [32:0]  scan_in = '0;
@@ -82,6 +83,7 @@ module gpe_fourstate_tb;
     .hreadyout     (hreadyout),
     .hresp         (hresp),
     .hrdata        (hrdata),
+    .irq           (irq),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
@@ -119,11 +121,20 @@ module gpe_fourstate_tb;
     end
   end
 
+  // No interrupt is enabled in this run, so irq must also stay 0.
+  int irq_high = 0;
+
   always @(negedge fclk) begin
     if (fabric_released) begin
       fabric_checked++;
       if ($isunknown(hreadyout)) report_unknown("hreadyout", hreadyout);
       if ($isunknown(hresp))     report_unknown("hresp",     hresp);
+      if ($isunknown(irq)) begin
+        report_unknown("irq", irq);
+      end else if (irq) begin
+        irq_high++;
+        if (irq_high <= MAX_REPORTS) $display("fourstate: %t irq is 1 with every interrupt disabled", $realtime);
+      end
     end
   end
 
@@ -312,8 +323,12 @@ module gpe_fourstate_tb;
     if (unknown_count != 0) begin
       $error("fourstate: %0d unknown control output samples", unknown_count);
     end
-    if (gate_count != 0 && gates_armed == gate_count && gate_faults == 0 && unknown_count == 0) begin
-      $display("fourstate PASS: no unknown control output after reset, every clock gate open in reset and known");
+    if (irq_high != 0) begin
+      $error("fourstate: irq was 1 in %0d fclk samples", irq_high);
+    end
+    if (gate_count != 0 && gates_armed == gate_count && gate_faults == 0 && unknown_count == 0
+        && irq_high == 0) begin
+      $display("fourstate PASS: no unknown control output after reset, irq 0, every clock gate open in reset and known");
     end
     $finish;
   end
