@@ -29,6 +29,7 @@ include flow/tile/tile.mk
 include flow/top/top.mk
 include scripts/checks.mk
 include flow/common/handoff.mk
+include tools/rtl_equivalence.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks

@@ -298,6 +298,10 @@ view_check_view = $(call stage_run,$(TOP_FLOW)/view_check.tcl,$(4), \
   VIEW_CHECK_SDC='$(VIEW_CHECK_SDC)' VIEW_CHECK_STEP=view VIEW_CORNER=$(1) \
   VIEW_LEF='$(CHECK_TOP_BUILD)/views/gpe_top.lef' VIEW_LIB='$(2)')
 
+# The interrupt output, added in release 1.2, must be a timed port of the
+# netlist and a pin of both views.
+VIEW_CHECK_NEW_PINS := irq
+
 .PHONY: top-view-check
 top-view-check:
 	@mkdir -p $(CHECK_TOP_LOGS) $(CHECK_TOP_REPORTS)
@@ -314,7 +318,23 @@ top-view-check:
 	@$(call view_check_view,FF,$(CHECK_TOP_BUILD)/views/gpe_top_FF.lib,$(CHECK_TOP_REPORTS),$(CHECK_TOP_LOGS)/view_check_FF.log)
 	@env $(VIEW_CHECK_VARS) VIEW_CHECK_STEP=compare VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE) \
 	  $(STA) -no_init -no_splash -exit $(TOP_FLOW)/view_check.tcl > $(CHECK_TOP_LOGS)/view_check.log 2>&1; \
-	status=$$?; cat $(CHECK_TOP_LOGS)/view_check.log; exit $$status
+	status=$$?; cat $(CHECK_TOP_LOGS)/view_check.log; \
+	for corner in SS FF; do \
+	  for pin in $(VIEW_CHECK_NEW_PINS); do \
+	    flat=$(CHECK_TOP_REPORTS)/view_check_flat_$$corner.txt; \
+	    view=$(CHECK_TOP_REPORTS)/view_check_view_$$corner.txt; \
+	    if grep -q "^port $$pin output$$" $$flat 2>/dev/null \
+	       && grep -qE "^slack $$corner $$pin -?[0-9.]+ -?[0-9.]+$$" $$flat \
+	       && grep -q "^lef $$pin output$$" $$view 2>/dev/null \
+	       && grep -q "^lib $$pin output$$" $$view; then \
+	      echo "view check $$corner: $$pin timed flat and a pin of both views"; \
+	    else \
+	      echo "view check $$corner FAIL: $$pin not a timed port of the netlist and a pin of both views"; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Endpoint list and port shares for a change of period
