@@ -57,7 +57,7 @@ ci-early: tile-place tile-views top-gpl
 	signoff run signoff/gpe_top$(GRADE_SUFFIX).toml --early $(TOP_BUILD)/5_global_place.def --out $(CI_BUILD)/early_top
 
 # Floorplan, scan, SLVT and reset checks, each with its self-test
-ci-checks: tile-place tile-views top-gpl
+ci-checks: tile-place tile-views top-scan
 	$(MAKE) --no-print-directory fpcheck-tile fpcheck-top fpcheck-selftest
 	$(MAKE) --no-print-directory check-slvt check-slvt-selftest slice-figure-selftest
 	$(MAKE) --no-print-directory scan-tile scan-selftest scan-noise-selftest
@@ -68,7 +68,7 @@ ci-checks: tile-place tile-views top-gpl
 # levels with the floorplan and SLVT checks, and early sign-off of both
 ci-grade:
 	$(MAKE) --no-print-directory GRADE=1250 ci-grade-function ci-early
-	$(MAKE) --no-print-directory GRADE=1250 fpcheck-tile fpcheck-top check-slvt
+	$(MAKE) --no-print-directory GRADE=1250 top-scan fpcheck-tile fpcheck-top check-slvt
 
 ci-grade-function:
 	signoff run signoff/gpe_top$(GRADE_SUFFIX).toml --only lock,design,bench --out $(CI_BUILD)/function_top

@@ -34,13 +34,19 @@ check-slvt-selftest:
 # Floorplan check and four-state simulation
 # ============================================================================
 
-CHECKS_BUILD      := $(BUILD)/checks$(GRADE_SUFFIX)
-FPCHECK_KIT_LEFS   = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
-FPCHECK_TILE_PLAN ?= $(TILE_BUILD)/1_floorplan.def
-FPCHECK_TILE_DEF  ?= $(TILE_BUILD)/7_detail_place.def
-FPCHECK_TOP_DEF   ?= $(TOP_BUILD)/5_global_place.def
-FPCHECK_TILE_LEF  ?= $(TOP_TILE_LEF)
-FPCHECK_TOP_FLAGS ?=
+CHECKS_BUILD        := $(BUILD)/checks$(GRADE_SUFFIX)
+FPCHECK_KIT_LEFS     = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+FPCHECK_TILE_PLAN   ?= $(TILE_BUILD)/1_floorplan.def
+FPCHECK_TILE_LEF    ?= $(TOP_TILE_LEF)
+FPCHECK_TILE_PINS   ?= flow/pins/gpe_tile$(GRADE_SUFFIX).csv
+FPCHECK_TOP_PINS    ?= $(TOP_PIN_TABLE)
+FPCHECK_TILE_SPARES ?= flow/spares/gpe_tile$(GRADE_SUFFIX).csv
+FPCHECK_TOP_SPARES  ?= flow/spares/gpe_top$(GRADE_SUFFIX).csv
+
+# The spares are placed in the tile's detailed placement and at the end of
+# the top's scan stitch, so the checks read no earlier stage.
+FPCHECK_TILE_DEF    ?= $(TILE_BUILD)/7_detail_place.def
+FPCHECK_TOP_DEF     ?= $(TOP_BUILD)/6_scan_stitch.def
 
 .PHONY: fpcheck-tile fpcheck-top fpcheck-selftest fourstate fourstate-selftest \
         fourstate-gate-selftest fourstate-irq-selftest
@@ -53,13 +59,17 @@ fpcheck-tile:
 	  --lef           $(FPCHECK_KIT_LEFS) \
 	  --flow          $(wildcard flow/tile/*.tcl) \
 	  --slice-map     flow/tile/slice_map.csv \
-	  --slice-figure  scripts/slice_figure.py
+	  --slice-figure  scripts/slice_figure.py \
+	  --pin-table     $(FPCHECK_TILE_PINS) \
+	  --spare-plan    $(FPCHECK_TILE_SPARES)
 
 fpcheck-top:
 	@$(PYTHON) scripts/fp_check.py top \
 	  --placed-def $(FPCHECK_TOP_DEF) \
 	  --lef        $(FPCHECK_KIT_LEFS) $(FPCHECK_TILE_LEF) \
-	  --flow       $(wildcard flow/top/*.tcl) $(FPCHECK_TOP_FLAGS)
+	  --flow       $(wildcard flow/top/*.tcl) \
+	  --pin-table  $(FPCHECK_TOP_PINS) \
+	  --spare-plan $(FPCHECK_TOP_SPARES)
 
 # Every item must fail once on a bad input, and the good inputs must pass
 fpcheck-selftest:

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# fp_check.py : placed floorplan and scan chains against the specification
+# fp_check.py : placed floorplan, pins, scan chains and spare cells
 # ============================================================================
 import argparse
 import math
@@ -8,6 +8,8 @@ import os
 import re
 import subprocess
 import sys
+
+import pin_table
 
 # ============================================================================
 # Targets
@@ -333,13 +335,15 @@ def parse_component(design, tokens):
 
 
 def parse_pin(design, tokens):
-    pin = {"name": tokens[1], "use": "SIGNAL", "ports": []}
+    pin = {"name": tokens[1], "use": "SIGNAL", "direction": None, "ports": []}
     port = None
     index = 2
     while index < len(tokens):
         token = tokens[index]
         if token == "USE":
             pin["use"] = tokens[index + 1]
+        elif token == "DIRECTION":
+            pin["direction"] = tokens[index + 1]
         elif token == "PORT" or (token in ("LAYER", "POLYGON") and port is None):
             port = {"shapes": [], "place": None}
             pin["ports"].append(port)
@@ -660,6 +664,362 @@ def cell_area(design, library):
 
 
 # ============================================================================
+# Pin table
+# ============================================================================
+
+# Properties compared with the grade's pin table, each with its columns
+PIN_PROPERTIES = {
+    "direction": ("direction",),
+    "edge":      ("edge",),
+    "layer":     ("layer",),
+    "centre":    ("x_um", "y_um"),
+    "shape":     ("width_um", "height_um"),
+    "order":     ("order",),
+}
+
+
+def same_value(want, have):
+    try:
+        return abs(float(want) - float(have)) < 0.0005
+    except ValueError:
+        return want == have
+
+
+def check_pin_table(report, def_path, table_path):
+    try:
+        outline, expected = pin_table.read_table(table_path)
+        layout_outline, layout_rows = pin_table.table_rows(def_path)
+    except pin_table.InputError as error:
+        raise InputError(str(error))
+    except OSError as error:
+        raise InputError(f"cannot read {error.filename}: {error.strerror}")
+    pins = {row[0]: dict(zip(pin_table.FIELDS, row)) for row in layout_rows}
+
+    same_outline = all(same_value(a, b) for a, b in zip(outline, layout_outline))
+    missing = sorted(set(expected) - set(pins))
+    extra = sorted(set(pins) - set(expected))
+    differing = {kind: [] for kind in PIN_PROPERTIES}
+    for name in sorted(set(expected) & set(pins)):
+        for kind, columns in PIN_PROPERTIES.items():
+            want = [expected[name][column] for column in columns]
+            have = [pins[name][column] for column in columns]
+            if not all(same_value(a, b) for a, b in zip(want, have)):
+                differing[kind].append(f"{name} {' '.join(have)}, not {' '.join(want)}")
+
+    offenders = [f"missing {' '.join(missing[:4])}"] if missing else []
+    offenders += [f"extra {' '.join(extra[:4])}"] if extra else []
+    offenders += [f"{kind}: {'; '.join(names[:3])}" for kind, names in differing.items() if names]
+    if not same_outline:
+        offenders.insert(0, f"outline {' '.join(layout_outline)} um, not {' '.join(outline)}")
+    report.item("pin table", not offenders,
+                f"{len(pins)} pins against {len(expected)} in {table_path}, "
+                f"outline {'equal' if same_outline else 'different'}, {len(missing)} missing, "
+                f"{len(extra)} extra, differing in "
+                + ", ".join(f"{kind} {len(names)}" for kind, names in differing.items())
+                + (f" ({'; '.join(offenders)})" if offenders else ""))
+
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# The plan table of each level and grade gives every spare cell's group,
+# master and site. Its instance is spare_<group>_<cell>.
+SPARE_FIELDS = ["group", "cell", "master", "x_um", "y_um", "orient"]
+SPARE_GROUPS = {"tile": r"t\d+", "top": r"[gb]\d+"}
+SPARE_WITHIN_UM = 2.0
+TIE_MASTER = r"TIE(HI|LO)x\d+_ASAP7_75t_\w+"
+CLOCK_PORTS = ("clk", "fclk")
+CHAIN_INPUT = r"SI|scan_in\[\d+\]"
+CHAIN_OUTPUT = r"scan_out\[\d+\]"
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+def read_spare_plan(path, level):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read spare plan {path}: {error.strerror}")
+    header = None
+    cells = {}
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#"):
+            continue
+        values = line.strip().split(",")
+        if header is None:
+            if values != SPARE_FIELDS:
+                raise InputError(f"{path}:{number}: header is not {','.join(SPARE_FIELDS)}")
+            header = values
+            continue
+        try:
+            group, cell, master, x, y, orient = values
+            site = (float(x), float(y))
+        except ValueError:
+            raise InputError(f"{path}:{number}: unparsed row '{line[:60]}'")
+        if not re.fullmatch(SPARE_GROUPS[level], group) or not re.fullmatch(r"[A-Za-z0-9_]+", cell) \
+                or orient not in ORIENTS:
+            raise InputError(f"{path}:{number}: row '{line[:60]}' is no {level} spare")
+        name = f"spare_{group}_{cell}"
+        if name in cells:
+            raise InputError(f"{path}:{number}: {name} planned twice")
+        cells[name] = {"group": group, "master": master, "site": site}
+    if not cells:
+        raise InputError(f"{path}: no spare cells")
+    return cells
+
+
+class SpareSet:
+    def __init__(self, design, library, plan):
+        self.design = design
+        self.library = library
+        self.plan = plan
+        self.pin_net = {}
+        self.net_pins = {}
+        for net_name, net in design.nets.items():
+            for owner, pin in net["connections"]:
+                self.pin_net[(owner, pin)] = net_name
+                self.net_pins.setdefault(net_name, []).append((owner, pin))
+        self.present = sorted(name for name in plan if name in design.components)
+
+    def require_present(self):
+        if not self.present:
+            raise InputError(f"none of the {len(self.plan)} planned spare cells is in {self.design.path}")
+
+    def master(self, owner):
+        component = self.design.components.get(owner)
+        if component is None:
+            raise InputError(f"net pin on unknown instance {unescape(owner)}")
+        master = self.library.macros.get(component["master"])
+        if master is None:
+            raise InputError(f"no LEF for {component['master']}")
+        return master
+
+    def pins(self, owner, direction):
+        return [name for name, pin in self.master(owner).pins.items()
+                if pin["direction"] == direction and pin["use"] not in ("POWER", "GROUND")]
+
+    def is_tie(self, owner):
+        return owner in self.design.components \
+            and re.fullmatch(TIE_MASTER, self.design.components[owner]["master"]) is not None
+
+    def gates(self):
+        return [name for name in self.present if not self.is_tie(name)]
+
+    def repeater_output(self, owner, pin, clock_gates=False):
+        master = self.master(owner)
+        signal = [name for name, lef in master.pins.items() if lef["use"] not in ("POWER", "GROUND", "CLOCK")]
+        inputs = [name for name in signal if master.pins[name]["direction"] == "INPUT"]
+        outputs = [name for name in signal if master.pins[name]["direction"] == "OUTPUT"]
+        if clock_gates and pin == "CLK" and "GCLK" in master.pins:
+            return "GCLK"
+        if inputs == [pin] and len(outputs) == 1 and "SI" not in master.pins:
+            return outputs[0]
+        return None
+
+    # Nets reached from a net through buffers and inverters (and clock gates)
+    def forward(self, net_name, clock_gates=False):
+        nets = set()
+        frontier = [net_name]
+        while frontier:
+            current = frontier.pop()
+            if current in nets:
+                continue
+            nets.add(current)
+            for owner, pin in self.net_pins.get(current, []):
+                if owner == "PIN":
+                    continue
+                output = self.repeater_output(owner, pin, clock_gates)
+                if output is not None and (owner, output) in self.pin_net:
+                    frontier.append(self.pin_net[(owner, output)])
+        return nets
+
+    def drivers(self, net_name):
+        found = []
+        for owner, pin in self.net_pins.get(net_name, []):
+            if owner == "PIN":
+                if self.design.pins.get(pin, {}).get("direction") != "OUTPUT":
+                    found.append((owner, pin))
+            elif self.master(owner).pins.get(pin, {}).get("direction") == "OUTPUT":
+                found.append((owner, pin))
+        return found
+
+    # Why a pin is not on a net driven by a spare tie cell, or None
+    def untied(self, owner, pin):
+        net_name = self.pin_net.get((owner, pin))
+        if net_name is None:
+            return f"{unescape(owner)} {pin} unconnected"
+        drivers = self.drivers(net_name)
+        if len(drivers) == 1 and drivers[0][0] in self.plan and self.is_tie(drivers[0][0]):
+            return None
+        named = " ".join(f"{unescape(o)} {p}" for o, p in drivers[:2]) or "nothing"
+        return f"{unescape(owner)} {pin} on {unescape(net_name)} driven by {named}"
+
+
+def listed(offenders, count=4):
+    return f" ({'; '.join(offenders[:count])}{' ...' if len(offenders) > count else ''})" if offenders else ""
+
+
+def check_spare_groups(report, spares):
+    components = spares.design.components
+    groups = sorted({cell["group"] for cell in spares.plan.values()})
+    missing = {}
+    wrong = []
+    for name, cell in sorted(spares.plan.items()):
+        if name not in components:
+            missing.setdefault(cell["group"], []).append(name)
+        elif components[name]["master"] != cell["master"]:
+            wrong.append(f"{name} {components[name]['master']}, not {cell['master']}")
+    extra = sorted(unescape(name) for name in components
+                   if unescape(name).startswith("spare_") and name not in spares.plan)
+    planned = {group: sum(cell["group"] == group for cell in spares.plan.values()) for group in groups}
+    gone = [f"{group} ({'all ' if len(names) == planned[group] else ''}{len(names)} of {planned[group]})"
+            for group, names in sorted(missing.items())]
+    count = sum(len(names) for names in missing.values())
+    report.item("spare groups", not missing and not wrong and not extra,
+                f"{len(groups)} groups, {len(spares.plan) - count - len(wrong)} of {len(spares.plan)} "
+                f"planned cells with their masters"
+                + (f", cells missing from {', '.join(gone)}" if gone else "")
+                + (f", wrong master{listed(wrong)}" if wrong else "")
+                + (f", {len(extra)} not in the plan{listed(extra)}" if extra else ""))
+
+
+def check_spare_placement(report, spares):
+    spares.require_present()
+    design = spares.design
+    offenders = []
+    for name in spares.present:
+        component = design.components[name]
+        x, y = spares.plan[name]["site"]
+        distance = math.hypot(um(design, component["x"]) - x, um(design, component["y"]) - y) \
+            if component["x"] is not None else float("inf")
+        if component["status"] != "FIXED" or distance > SPARE_WITHIN_UM:
+            offenders.append(f"{name} {component['status']} {distance:.3f} um from its site")
+    report.item("spare placement", not offenders,
+                f"{len(spares.present) - len(offenders)} of {len(spares.present)} FIXED within "
+                f"{SPARE_WITHIN_UM:g} um of their sites" + listed(offenders))
+
+
+def check_spare_inputs(report, spares):
+    spares.require_present()
+    count = 0
+    offenders = []
+    for name in spares.gates():
+        for pin in spares.pins(name, "INPUT"):
+            count += 1
+            fault = spares.untied(name, pin)
+            if fault:
+                offenders.append(fault)
+    report.item("spare inputs", not offenders and count > 0,
+                f"{count - len(offenders)} of {count} inputs of {len(spares.gates())} gates and flops "
+                f"driven by spare tie cells" + listed(offenders))
+
+
+def check_spare_outputs(report, spares):
+    spares.require_present()
+    count = 0
+    offenders = []
+    for name in spares.gates():
+        for pin in spares.pins(name, "OUTPUT"):
+            count += 1
+            net_name = spares.pin_net.get((name, pin))
+            loads = [f"{unescape(o)} {p}" for o, p in spares.net_pins.get(net_name, []) if (o, p) != (name, pin)]
+            if loads:
+                offenders.append(f"{name} {pin} drives {' '.join(loads[:2])}")
+    report.item("spare outputs", not offenders and count > 0,
+                f"{count - len(offenders)} of {count} outputs of {len(spares.gates())} gates and flops "
+                f"unloaded" + listed(offenders))
+
+
+def check_spare_scan(report, spares):
+    spares.require_present()
+    offenders = []
+
+    # Outputs into a scan input or scan_out
+    for name in spares.gates():
+        for pin in spares.pins(name, "OUTPUT"):
+            net_name = spares.pin_net.get((name, pin))
+            if net_name is None:
+                continue
+            for net in spares.forward(net_name):
+                for owner, sink in spares.net_pins[net]:
+                    chain_end = re.fullmatch(CHAIN_OUTPUT, sink) if owner == "PIN" \
+                        else re.fullmatch(CHAIN_INPUT, sink)
+                    if chain_end and (owner, sink) != (name, pin):
+                        offenders.append(f"{name} {pin} reaches {unescape(owner)} {sink}")
+
+    # Scan inputs from a port, a block or a scan flop, back through buffers
+    for name in spares.present:
+        if "SI" not in spares.master(name).pins:
+            continue
+        net_name = spares.pin_net.get((name, "SI"))
+        seen = set()
+        while net_name is not None and net_name not in seen:
+            seen.add(net_name)
+            drivers = spares.drivers(net_name)
+            if len(drivers) != 1:
+                break
+            owner, pin = drivers[0]
+            if owner == "PIN" or re.fullmatch(CHAIN_OUTPUT, pin) or "SI" in spares.master(owner).pins:
+                offenders.append(f"{name} SI from {unescape(owner)} {pin}")
+                break
+            inputs = spares.pins(owner, "INPUT")
+            if len(inputs) != 1 or spares.repeater_output(owner, inputs[0]) != pin:
+                break
+            net_name = spares.pin_net.get((owner, inputs[0]))
+    report.item("spare scan", not offenders,
+                f"{len(spares.present)} spare cells, {len(offenders)} connections to a scan chain"
+                + listed(offenders))
+
+
+def check_spare_clocks(report, spares):
+    spares.require_present()
+    ports = [name for name in CLOCK_PORTS if ("PIN", name) in spares.pin_net]
+    if not ports:
+        raise InputError(f"no net on the {' or '.join(CLOCK_PORTS)} port")
+    clock_nets = set()
+    for port in ports:
+        clock_nets |= spares.forward(spares.pin_net[("PIN", port)], clock_gates=True)
+    offenders = []
+    clock_pins = 0
+    for name in spares.present:
+        for pin, lef in spares.master(name).pins.items():
+            net_name = spares.pin_net.get((name, pin))
+            if net_name in clock_nets:
+                offenders.append(f"{name} {pin} on {unescape(net_name)}")
+            elif lef["use"] == "CLOCK":
+                clock_pins += 1
+                fault = spares.untied(name, pin)
+                if fault:
+                    offenders.append(fault)
+    report.item("spare clocks", not offenders,
+                f"{len(clock_nets)} clock nets from {' '.join(ports)}, {clock_pins} spare clock pins, "
+                f"{len(offenders)} spare pins on a clock net or untied" + listed(offenders))
+
+
+SPARE_ITEMS = [
+    ("spare groups",    check_spare_groups),
+    ("spare placement", check_spare_placement),
+    ("spare inputs",    check_spare_inputs),
+    ("spare outputs",   check_spare_outputs),
+    ("spare scan",      check_spare_scan),
+    ("spare clocks",    check_spare_clocks),
+]
+
+
+def check_spares(report, design, library, plan_path, level):
+    try:
+        if isinstance(design, InputError):
+            raise design
+        spares = SpareSet(design, library, read_spare_plan(plan_path, level))
+    except InputError as error:
+        for name, _ in SPARE_ITEMS:
+            report.item(name, False, str(error))
+        return
+    for name, check in SPARE_ITEMS:
+        report.run(name, check, spares)
+
+
+# ============================================================================
 # Tile
 # ============================================================================
 
@@ -715,8 +1075,10 @@ def check_scan_chains(report, design, library):
         return len(signal_pins(master, "INPUT")) == 1 and len(signal_pins(master, "OUTPUT")) == 1 \
             and "SI" not in master.pins
 
+    # Spare flops stay off the chains
     scan_flops = {name for name, component in design.components.items()
-                  if "SI" in library.macros.get(component["master"], Macro("")).pins}
+                  if "SI" in library.macros.get(component["master"], Macro("")).pins
+                  and not unescape(name).startswith("spare_")}
     if not scan_flops:
         raise InputError("no scan flops (cells with an SI pin)")
 
@@ -857,6 +1219,8 @@ def check_tile(arguments):
     run("scan chains", check_scan_chains, placed, library)
     report.run("slice registers", check_slices, arguments.placed_def, arguments.slice_map,
                arguments.slice_figure)
+    report.run("pin table", check_pin_table, arguments.placed_def, arguments.pin_table)
+    check_spares(report, placed, library, arguments.spare_plan, "tile")
     return report.close()
 
 
@@ -1131,264 +1495,9 @@ def check_top(arguments):
     report.run("routing layers (signal pins and wires)", check_signal_layers, design, library,
                top_layer)
     report.run("routing layers (supply)", check_supply_layers, design, library, supply_layer)
-    if arguments.frozen_def:
-        check_change(report, arguments, design, library)
+    report.run("pin table", check_pin_table, arguments.placed_def, arguments.pin_table)
+    check_spares(report, design, library, arguments.spare_plan, "top")
     return report.close()
-
-
-# ============================================================================
-# Layout change against the frozen top
-# ============================================================================
-
-# A port added by a layout change goes at one end of its group, on the
-# group's layer and shape and one pitch beyond its last pin.
-PIN_GROUPS = {
-    "irq": ("AHB-Lite", r"fclk|frst_n|h\w+(\[\d+\])?"),
-}
-
-
-class BoxIndex:
-    """Boxes binned by y, for overlap queries on a whole top."""
-
-    BIN = 2000
-
-    def __init__(self):
-        self.bins = {}
-
-    def add(self, key, box):
-        for number in range(box[1] // self.BIN, (box[3] - 1) // self.BIN + 1):
-            self.bins.setdefault(number, []).append((key, box))
-
-    def overlapping(self, box):
-        found = {}
-        for number in range(box[1] // self.BIN, (box[3] - 1) // self.BIN + 1):
-            for key, other in self.bins.get(number, []):
-                if overlap_area(box, other) > 0:
-                    found[key] = other
-        return found
-
-
-def overlap_area(box, other):
-    width = min(box[2], other[2]) - max(box[0], other[0])
-    height = min(box[3], other[3]) - max(box[1], other[1])
-    return width * height if width > 0 and height > 0 else 0
-
-
-def is_filler(library, component):
-    master = library.macros.get(component["master"])
-    if master is None:
-        raise InputError(f"no LEF for {component['master']}")
-    return master.cell_class.startswith("CORE SPACER")
-
-
-def pins_by_name(design):
-    return {unescape(name): pin for name, pin in design.pins.items()}
-
-
-def check_new_pins(report, frozen, design, expected):
-    frozen_pins = pins_by_name(frozen)
-    pins = pins_by_name(design)
-    added = sorted(set(pins) - set(frozen_pins))
-    removed = sorted(set(frozen_pins) - set(pins))
-    report.item("new pins", added == sorted(expected) and not removed,
-                f"added {' '.join(added) or 'none'} (expected {' '.join(sorted(expected)) or 'none'}), "
-                f"{len(removed)} frozen pins removed" + (f" ({' '.join(removed[:5])})" if removed else ""))
-
-
-def group_line(frozen, pattern):
-    """Layer, shape, edge and pin centres along the edge of a frozen pin group."""
-    die = die_box(frozen)
-    members = []
-    for name, pin in pins_by_name(frozen).items():
-        if pin["use"] in ("POWER", "GROUND") or not re.fullmatch(pattern, name):
-            continue
-        boxes = pin_box(pin)
-        if len(boxes) != 1:
-            raise InputError(f"frozen pin {name} has {len(boxes)} shapes")
-        members.append((name, boxes[0]))
-    if len(members) < 2:
-        raise InputError(f"{len(members)} frozen pins match {pattern}")
-    layers = {box[0] for _, box in members}
-    shapes = {(box[3] - box[1], box[4] - box[2]) for _, box in members}
-    edges = {edge_of(box, die, frozen.units) for _, box in members}
-    if len(layers) != 1 or len(shapes) != 1 or len(edges) != 1 or None in edges:
-        raise InputError(f"the frozen pins of {pattern} differ in layer, shape or edge")
-    edge = edges.pop()
-    along = 1 if edge in ("north", "south") else 2
-    across = 2 if along == 1 else 1
-    line = {box[across] + box[across + 2] for _, box in members}
-    if len(line) != 1:
-        raise InputError(f"the frozen pins of {pattern} are not in one line")
-    centres = sorted(((box[along] + box[along + 2]) / 2, name) for name, box in members)
-    steps = [round(b[0] - a[0]) for a, b in zip(centres, centres[1:])]
-    pitch = max(set(steps), key=steps.count)
-    return {"layer": layers.pop(), "shape": shapes.pop(), "edge": edge, "along": along,
-            "across": across, "line": line.pop(), "centres": centres, "pitch": pitch}
-
-
-def check_new_pin_layers(report, frozen, design, names):
-    pins = pins_by_name(design)
-    faults = []
-    texts = []
-    for name in names:
-        if name not in PIN_GROUPS:
-            faults.append(f"no pin group for {name}")
-            continue
-        label, pattern = PIN_GROUPS[name]
-        group = group_line(frozen, pattern)
-        if name not in pins:
-            faults.append(f"no pin {name}")
-            continue
-        boxes = pin_box(pins[name])
-        layer, x1, y1, x2, y2 = boxes[0]
-        shape = (x2 - x1, y2 - y1)
-        texts.append(f"{name} on {layer}, {um(design, shape[0]):.3f} x {um(design, shape[1]):.3f} um")
-        if len(boxes) != 1 or layer != group["layer"] or shape != group["shape"]:
-            faults.append(f"{name} is not on {group['layer']} with the "
-                          f"{um(frozen, group['shape'][0]):.3f} x {um(frozen, group['shape'][1]):.3f} um "
-                          f"shape of the {label} pins")
-    report.item("new pin layer", not faults and bool(texts),
-                "; ".join(texts or ["no new pin"]) + (f" ({'; '.join(faults)})" if faults else ""))
-
-
-def check_new_pin_positions(report, frozen, design, names):
-    pins = pins_by_name(design)
-    faults = []
-    texts = []
-    for name in names:
-        if name not in PIN_GROUPS:
-            faults.append(f"no pin group for {name}")
-            continue
-        label, pattern = PIN_GROUPS[name]
-        group = group_line(frozen, pattern)
-        if name not in pins:
-            faults.append(f"no pin {name}")
-            continue
-        box = pin_box(pins[name])[0]
-        along, across = group["along"], group["across"]
-        centre = (box[along] + box[along + 2]) / 2
-        (first, first_name), (last, last_name) = group["centres"][0], group["centres"][-1]
-        ends = {first - group["pitch"]: first_name, last + group["pitch"]: last_name}
-        axis = "x" if along == 1 else "y"
-        texts.append(f"{name} at {axis} {um(design, centre):.3f} um, {label} pins from "
-                     f"{um(frozen, first):.3f} to {um(frozen, last):.3f} um at a pitch of "
-                     f"{um(frozen, group['pitch']):.3f} um on the {group['edge']} edge")
-        if box[across] + box[across + 2] != group["line"]:
-            faults.append(f"{name} is not in line with the {label} pins")
-        elif centre not in ends:
-            faults.append(f"{name} is not one pitch beyond {first_name} or {last_name}")
-    report.item("new pin position", not faults and bool(texts),
-                "; ".join(texts or ["no new pin"]) + (f" ({'; '.join(faults)})" if faults else ""))
-
-
-def check_frozen_pins(report, frozen, design):
-    pins = pins_by_name(design)
-    changed = []
-    kept = 0
-    for name, pin in sorted(pins_by_name(frozen).items()):
-        if name not in pins:
-            continue
-        if pins[name]["ports"] != pin["ports"]:
-            changed.append(name)
-        else:
-            kept += 1
-    report.item("frozen pins", not changed and kept > 0,
-                f"{kept} of {len(frozen.pins)} in place with their shapes"
-                + (f", changed: {' '.join(changed[:5])}" if changed else ""))
-
-
-def placement(component):
-    return (component["master"], component["x"], component["y"], component["orient"])
-
-
-def check_frozen_instances(report, frozen, design, library):
-    missing = []
-    changed = []
-    count = 0
-    for name, component in frozen.components.items():
-        if is_filler(library, component):
-            continue
-        count += 1
-        now = design.components.get(name)
-        if now is None:
-            missing.append(unescape(name))
-        elif placement(now) != placement(component):
-            changed.append(f"{unescape(name)} {' '.join(str(value) for value in placement(now))}")
-    if count == 0:
-        raise InputError(f"{frozen.path} has no instances")
-    report.item("frozen instances", not missing and not changed,
-                f"{count - len(missing) - len(changed)} of {count} with their master, place and orientation"
-                + (f", missing: {' '.join(missing[:4])}" if missing else "")
-                + (f", changed: {'; '.join(changed[:4])}" if changed else ""))
-
-
-def new_instances(frozen, design, library):
-    return [component for name, component in design.components.items()
-            if name not in frozen.components and not is_filler(library, component)]
-
-
-# Fillers are matched by master, place and orientation, since a refill can
-# rename them.
-def check_fillers(report, frozen, design, library):
-    frozen_fillers = {placement(c): c for c in frozen.components.values() if is_filler(library, c)}
-    fillers = {placement(c): c for c in design.components.values() if is_filler(library, c)}
-    removed = [frozen_fillers[key] for key in frozen_fillers.keys() - fillers.keys()]
-    added = [fillers[key] for key in fillers.keys() - frozen_fillers.keys()]
-
-    cells = BoxIndex()
-    for component in new_instances(frozen, design, library):
-        cells.add(component["name"], component_box(design, library, component))
-    freed = BoxIndex()
-    for component in removed:
-        freed.add(component["name"], component_box(frozen, library, component))
-
-    stray = [unescape(c["name"]) for c in removed
-             if not cells.overlapping(component_box(frozen, library, c))]
-    outside = []
-    for component in added:
-        box = component_box(design, library, component)
-        covered = sum(overlap_area(box, other) for other in freed.overlapping(box).values())
-        if covered != overlap_area(box, box):
-            outside.append(unescape(component["name"]))
-    report.item("fillers", not stray and not outside,
-                f"{len(frozen_fillers) - len(removed)} of {len(frozen_fillers)} kept, {len(removed)} removed, "
-                f"{len(added)} added"
-                + (f"; removed with no new cell over them: {' '.join(stray[:4])}" if stray else "")
-                + (f"; added outside the removed ones: {' '.join(outside[:4])}" if outside else ""))
-
-
-def check_new_instances(report, frozen, design, library):
-    index = BoxIndex()
-    for name, component in design.components.items():
-        index.add(name, component_box(design, library, component))
-    cells = new_instances(frozen, design, library)
-    overlaps = []
-    for component in cells:
-        box = component_box(design, library, component)
-        others = [unescape(name) for name in index.overlapping(box) if name != component["name"]]
-        if others:
-            overlaps.append(f"{unescape(component['name'])} on {' '.join(others[:2])}")
-    names = sorted(unescape(component["name"]) for component in cells)
-    listed = " ".join(names[:6]) + (" ..." if len(names) > 6 else "")
-    report.item("new instances", not overlaps,
-                f"{len(cells)} placed" + (f" ({listed})" if names else "")
-                + f", {len(overlaps)} overlapping another instance"
-                + (f" ({'; '.join(overlaps[:3])})" if overlaps else ""))
-
-
-def check_change(report, arguments, design, library):
-    try:
-        frozen = read_def(arguments.frozen_def)
-    except InputError as error:
-        report.item("frozen layout", False, str(error))
-        return
-    report.run("new pins", check_new_pins, frozen, design, arguments.new_pins)
-    report.run("new pin layer", check_new_pin_layers, frozen, design, arguments.new_pins)
-    report.run("new pin position", check_new_pin_positions, frozen, design, arguments.new_pins)
-    report.run("frozen pins", check_frozen_pins, frozen, design)
-    report.run("frozen instances", check_frozen_instances, frozen, design, library)
-    report.run("fillers", check_fillers, frozen, design, library)
-    report.run("new instances", check_new_instances, frozen, design, library)
 
 
 # ============================================================================
@@ -1445,23 +1554,20 @@ def apply_edit(path, edit):
     open(path, "w").write("\n".join(lines) + "\n")
 
 
-# The eco level is the top check of a changed layout against its frozen one.
-ECO_SELFTEST_PINS = ["irq"]
-REPORT_LEVELS = {"tile": "tile", "top": "top", "eco": "top"}
+LEVEL_INPUTS = {"tile": {"def", "flow", "slices", "pins", "spares"},
+                "top":  {"def", "flow", "lef", "pins", "spares"}}
 
 
 def level_command(level, inputs, lef):
     script = os.path.abspath(__file__)
+    tables = ["--pin-table", inputs["pins"], "--spare-plan", inputs["spares"]]
     if level == "tile":
         return [sys.executable, script, "tile", "--floorplan-def", inputs["def"],
                 "--placed-def", inputs["def"], "--lef", *lef, "--flow", inputs["flow"],
                 "--slice-map", inputs["slices"],
-                "--slice-figure", os.path.join(os.path.dirname(script), "slice_figure.py")]
-    command = [sys.executable, script, "top", "--placed-def", inputs["def"],
-               "--lef", *lef, inputs["lef"], "--flow", inputs["flow"]]
-    if level == "eco":
-        command += ["--frozen-def", inputs["frozen"], "--new-pins", *ECO_SELFTEST_PINS]
-    return command
+                "--slice-figure", os.path.join(os.path.dirname(script), "slice_figure.py"), *tables]
+    return [sys.executable, script, "top", "--placed-def", inputs["def"],
+            "--lef", *lef, inputs["lef"], "--flow", inputs["flow"], *tables]
 
 
 def selftest(arguments):
@@ -1481,9 +1587,11 @@ def selftest(arguments):
         else:
             failed += 1
 
-    for level in ("tile", "top", "eco"):
-        if level not in good:
-            outcome(False, f"{level}: no good inputs in {arguments.cases}")
+    for level, keys in LEVEL_INPUTS.items():
+        missing = sorted(keys - set(good.get(level, {})))
+        if missing:
+            outcome(False, f"{level}: no good {' '.join(missing)} in {arguments.cases}")
+            good.pop(level, None)
             continue
         result = subprocess.run(level_command(level, good[level], arguments.lef),
                                 capture_output=True, text=True, timeout=600)
@@ -1518,7 +1626,7 @@ def selftest(arguments):
                                 capture_output=True, text=True, timeout=600)
         with open(os.path.join(folder, "fp_check.log"), "w") as log:
             log.write(result.stdout + result.stderr)
-        expected = f"FAIL {REPORT_LEVELS.get(case['level'], case['level'])} {case['fails']}:"
+        expected = f"FAIL {case['level']} {case['fails']}:"
         seen = [line for line in result.stdout.splitlines() if line.startswith(expected)]
         outcome(result.returncode == 1 and bool(seen),
                 f"{name}: exit {result.returncode}, "
@@ -1543,13 +1651,15 @@ def main():
     tile.add_argument("--flow", nargs="+", required=True)
     tile.add_argument("--slice-map", required=True)
     tile.add_argument("--slice-figure", default="scripts/slice_figure.py")
+    tile.add_argument("--pin-table", required=True)
+    tile.add_argument("--spare-plan", required=True)
 
     top = levels.add_parser("top")
     top.add_argument("--placed-def", required=True)
     top.add_argument("--lef", nargs="+", required=True)
     top.add_argument("--flow", nargs="+", required=True)
-    top.add_argument("--frozen-def")
-    top.add_argument("--new-pins", nargs="*", default=[])
+    top.add_argument("--pin-table", required=True)
+    top.add_argument("--spare-plan", required=True)
 
     test = levels.add_parser("selftest")
     test.add_argument("--cases", required=True)
@@ -1557,8 +1667,6 @@ def main():
     test.add_argument("--build", required=True)
 
     arguments = parser.parse_args()
-    if arguments.level == "top" and arguments.new_pins and not arguments.frozen_def:
-        parser.error("--new-pins needs --frozen-def")
     if arguments.level == "tile":
         return check_tile(arguments)
     if arguments.level == "top":

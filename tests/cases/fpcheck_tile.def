@@ -11,7 +11,8 @@ ROW ROW_0 asap7sc7p5t 405 20250 N DO 85 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 405 20520 FS DO 85 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 405 20790 N DO 85 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 405 21060 FS DO 85 BY 1 STEP 54 0 ;
-COMPONENTS 12 ;
+ROW ROW_4 asap7sc7p5t 405 21330 N DO 85 BY 1 STEP 54 0 ;
+COMPONENTS 21 ;
     - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 405 20250 ) N ;
     - TAP_1 TAPCELL_ASAP7_75t_R + FIXED ( 405 20790 ) N ;
     - u_mul_a.a_q\[0\]$_SDFF_PP0_ SDFHx1_ASAP7_75t_R + PLACED ( 513 20250 ) N ;
@@ -24,6 +25,15 @@ COMPONENTS 12 ;
     - state_q\[1\]$_SDFF_PP0_ SDFHx1_ASAP7_75t_R + PLACED ( 1863 20790 ) N ;
     - scan_in_buffer BUFx2_ASAP7_75t_R + PLACED ( 4563 20250 ) N ;
     - scan_out_buffer BUFx2_ASAP7_75t_R + PLACED ( 4455 20520 ) FS ;
+    - spare_t00_tielo TIELOx1_ASAP7_75t_R + FIXED ( 405 21060 ) FS ;
+    - spare_t00_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 567 21060 ) FS ;
+    - spare_t00_nand0 NAND2xp5_ASAP7_75t_R + FIXED ( 729 21060 ) FS ;
+    - spare_t00_inv0 INVx1_ASAP7_75t_R + FIXED ( 945 21060 ) FS ;
+    - spare_t00_sdff0 SDFHx1_ASAP7_75t_R + FIXED ( 1107 21060 ) FS ;
+    - spare_t01_tielo TIELOx1_ASAP7_75t_R + FIXED ( 2700 21060 ) FS ;
+    - spare_t01_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 2862 21060 ) FS ;
+    - spare_t01_nand0 NAND2xp5_ASAP7_75t_R + FIXED ( 3024 21060 ) FS ;
+    - spare_t01_nor0 NOR2xp33_ASAP7_75t_R + FIXED ( 3240 21060 ) FS ;
 END COMPONENTS
 PINS 25 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -127,7 +137,7 @@ PINS 25 ;
         + LAYER M6 ( -2700 -144 ) ( 2700 144 )
         + FIXED ( 2700 4704 ) N ;
 END PINS
-NETS 16 ;
+NETS 20 ;
     - clk ( PIN clk ) ( u_mul_a.a_q\[0\]$_SDFF_PP0_ CLK ) ( u_mul_a.a_q\[1\]$_SDFF_PP0_ CLK ) ( u_mul_b.b_q\[0\]$_SDFF_PP0_ CLK ) ( u_mul_b.b_q\[1\]$_SDFF_PP0_ CLK ) ( exch_out_q\[0\]$_SDFF_PP0_ CLK ) ( exch_out_q\[1\]$_SDFF_PP0_ CLK ) ( state_q\[0\]$_SDFF_PP0_ CLK ) ( state_q\[1\]$_SDFF_PP0_ CLK ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( u_mul_a.a_q\[0\]$_SDFF_PP0_ SE ) ( u_mul_a.a_q\[1\]$_SDFF_PP0_ SE ) ( u_mul_b.b_q\[0\]$_SDFF_PP0_ SE ) ( u_mul_b.b_q\[1\]$_SDFF_PP0_ SE ) ( exch_out_q\[0\]$_SDFF_PP0_ SE ) ( exch_out_q\[1\]$_SDFF_PP0_ SE ) ( state_q\[0\]$_SDFF_PP0_ SE ) ( state_q\[1\]$_SDFF_PP0_ SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( scan_in_buffer A ) + USE SIGNAL ;
@@ -144,6 +154,10 @@ NETS 16 ;
     - scan_in[3] ( PIN scan_in[3] ) ( state_q\[0\]$_SDFF_PP0_ SI ) + USE SIGNAL ;
     - chain_3 ( state_q\[0\]$_SDFF_PP0_ QN ) ( state_q\[1\]$_SDFF_PP0_ SI ) + USE SIGNAL ;
     - scan_out[3] ( state_q\[1\]$_SDFF_PP0_ QN ) ( PIN scan_out[3] ) + USE SIGNAL ;
+    - spare_t00_low ( spare_t00_tielo L ) ( spare_t00_nand0 A ) ( spare_t00_inv0 A ) ( spare_t00_sdff0 CLK ) ( spare_t00_sdff0 SE ) ( spare_t00_sdff0 SI ) + USE SIGNAL ;
+    - spare_t00_high ( spare_t00_tiehi H ) ( spare_t00_nand0 B ) ( spare_t00_sdff0 D ) + USE SIGNAL ;
+    - spare_t01_low ( spare_t01_tielo L ) ( spare_t01_nand0 A ) ( spare_t01_nor0 A ) + USE SIGNAL ;
+    - spare_t01_high ( spare_t01_tiehi H ) ( spare_t01_nand0 B ) ( spare_t01_nor0 B ) + USE SIGNAL ;
 END NETS
 SPECIALNETS 2 ;
     - VDD ( * VDD ) + USE POWER

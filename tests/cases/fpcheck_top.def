@@ -10,7 +10,7 @@ DIEAREA ( 0 0 ) ( 180036 400140 ) ;
 ROW ROW_0 asap7sc7p5t 1080 392040 N DO 3200 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 392310 FS DO 3200 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 1080 337770 N DO 3200 BY 1 STEP 54 0 ;
-COMPONENTS 27 ;
+COMPONENTS 35 ;
     - u_lane\[0\].u_pair/u_sram fakeram_256x64 + FIXED ( 10800 343008 ) FN ;
     - u_lane\[0\].u_tile gpe_tile + FIXED ( 31536 343008 ) N ;
     - u_lane\[0\].u_prefix/u_sram fakeram7_256x32 + FIXED ( 163728 343008 ) N ;
@@ -38,6 +38,14 @@ COMPONENTS 27 ;
     - u_ctrl/state_q\[0\]$_SDFF_PP0_ SDFHx1_ASAP7_75t_R + PLACED ( 20034 392040 ) N ;
     - u_exchange/hop_buffer BUFx2_ASAP7_75t_R + PLACED ( 90018 337770 ) N ;
     - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 1080 392040 ) N ;
+    - spare_g00_tielo TIELOx1_ASAP7_75t_R + FIXED ( 30024 392040 ) N ;
+    - spare_g00_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 30186 392040 ) N ;
+    - spare_g00_nand0 NAND2xp5_ASAP7_75t_R + FIXED ( 30348 392040 ) N ;
+    - spare_g00_dff0 DFFHQNx1_ASAP7_75t_R + FIXED ( 30564 392040 ) N ;
+    - spare_b00_tielo TIELOx1_ASAP7_75t_R + FIXED ( 90018 392310 ) FS ;
+    - spare_b00_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 90180 392310 ) FS ;
+    - spare_b00_inv0 INVx1_ASAP7_75t_R + FIXED ( 90342 392310 ) FS ;
+    - spare_b00_nor0 NOR2xp33_ASAP7_75t_R + FIXED ( 90504 392310 ) FS ;
 END COMPONENTS
 PINS 19 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -126,8 +134,12 @@ SPECIALNETS 2 ;
       + ROUTED M9 2000 + SHAPE STRIPE ( 75000 0 ) ( 75000 400140 )
       NEW M8 800 + SHAPE STRIPE ( 0 80000 ) ( 180036 80000 ) ;
 END SPECIALNETS
-NETS 1 ;
+NETS 5 ;
     - clk ( PIN clk ) ( u_ctrl/state_q\[0\]$_SDFF_PP0_ CLK ) + USE CLOCK
       + ROUTED M4 ( 0 200070 ) ( 20034 * ) M4_M3 ( * 392175 ) ;
+    - spare_g00_low ( spare_g00_tielo L ) ( spare_g00_nand0 A ) ( spare_g00_dff0 CLK ) ( spare_g00_dff0 D ) + USE SIGNAL ;
+    - spare_g00_high ( spare_g00_tiehi H ) ( spare_g00_nand0 B ) + USE SIGNAL ;
+    - spare_b00_low ( spare_b00_tielo L ) ( spare_b00_inv0 A ) ( spare_b00_nor0 A ) + USE SIGNAL ;
+    - spare_b00_high ( spare_b00_tiehi H ) ( spare_b00_nor0 B ) + USE SIGNAL ;
 END NETS
 END DESIGN

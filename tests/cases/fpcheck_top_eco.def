@@ -1,145 +1,0 @@
-# ============================================================================
-# fpcheck_top_eco.def : the small top with irq and new cells
-# ============================================================================
-VERSION 5.8 ;
-DIVIDERCHAR "/" ;
-BUSBITCHARS "[]" ;
-DESIGN gpe_top ;
-UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 180036 400140 ) ;
-ROW ROW_0 asap7sc7p5t 1080 392040 N DO 3200 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 1080 392310 FS DO 3200 BY 1 STEP 54 0 ;
-ROW ROW_2 asap7sc7p5t 1080 337770 N DO 3200 BY 1 STEP 54 0 ;
-COMPONENTS 35 ;
-    - u_lane\[0\].u_pair/u_sram fakeram_256x64 + FIXED ( 10800 343008 ) FN ;
-    - u_lane\[0\].u_tile gpe_tile + FIXED ( 31536 343008 ) N ;
-    - u_lane\[0\].u_prefix/u_sram fakeram7_256x32 + FIXED ( 163728 343008 ) N ;
-    - u_lane\[1\].u_pair/u_sram fakeram_256x64 + FIXED ( 10800 294864 ) FN ;
-    - u_lane\[1\].u_tile gpe_tile + FIXED ( 31536 294864 ) N ;
-    - u_lane\[1\].u_prefix/u_sram fakeram7_256x32 + FIXED ( 163728 294864 ) N ;
-    - u_lane\[2\].u_pair/u_sram fakeram_256x64 + FIXED ( 10800 246720 ) FN ;
-    - u_lane\[2\].u_tile gpe_tile + FIXED ( 31536 246720 ) N ;
-    - u_lane\[2\].u_prefix/u_sram fakeram7_256x32 + FIXED ( 163728 246720 ) N ;
-    - u_lane\[3\].u_pair/u_sram fakeram_256x64 + FIXED ( 10800 198576 ) FN ;
-    - u_lane\[3\].u_tile gpe_tile + FIXED ( 31536 198576 ) N ;
-    - u_lane\[3\].u_prefix/u_sram fakeram7_256x32 + FIXED ( 163728 198576 ) N ;
-    - u_lane\[4\].u_pair/u_sram fakeram_256x64 + FIXED ( 10800 150432 ) FN ;
-    - u_lane\[4\].u_tile gpe_tile + FIXED ( 31536 150432 ) N ;
-    - u_lane\[4\].u_prefix/u_sram fakeram7_256x32 + FIXED ( 163728 150432 ) N ;
-    - u_lane\[5\].u_pair/u_sram fakeram_256x64 + FIXED ( 10800 102288 ) FN ;
-    - u_lane\[5\].u_tile gpe_tile + FIXED ( 31536 102288 ) N ;
-    - u_lane\[5\].u_prefix/u_sram fakeram7_256x32 + FIXED ( 163728 102288 ) N ;
-    - u_lane\[6\].u_pair/u_sram fakeram_256x64 + FIXED ( 10800 54144 ) FN ;
-    - u_lane\[6\].u_tile gpe_tile + FIXED ( 31536 54144 ) N ;
-    - u_lane\[6\].u_prefix/u_sram fakeram7_256x32 + FIXED ( 163728 54144 ) N ;
-    - u_lane\[7\].u_pair/u_sram fakeram_256x64 + FIXED ( 10800 6000 ) FN ;
-    - u_lane\[7\].u_tile gpe_tile + FIXED ( 31536 6000 ) N ;
-    - u_lane\[7\].u_prefix/u_sram fakeram7_256x32 + FIXED ( 163728 6000 ) N ;
-    - u_ctrl/state_q\[0\]$_SDFF_PP0_ SDFHx1_ASAP7_75t_R + PLACED ( 20034 392040 ) N ;
-    - u_exchange/hop_buffer BUFx2_ASAP7_75t_R + PLACED ( 90018 337770 ) N ;
-    - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 1080 392040 ) N ;
-    - u_ahb_regs/irq$_SDFF_PP0_ SDFHx1_ASAP7_75t_R + PLACED ( 40230 392040 ) N ;
-    - FILLER_ECO_0 FILLERxp5_ASAP7_75t_R + SOURCE DIST + PLACED ( 41580 392040 ) N ;
-    - u_ahb_regs/irq_buffer BUFx2_ASAP7_75t_R + PLACED ( 41634 392040 ) N ;
-    - FILLER_ECO_1 FILLERxp5_ASAP7_75t_R + SOURCE DIST + PLACED ( 41904 392040 ) N ;
-    - FILLER_0_0 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 40014 392040 ) N ;
-    - FILLER_0_1 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 40122 392040 ) N ;
-    - FILLER_0_18 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 41958 392040 ) N ;
-    - FILLER_0_19 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 42066 392040 ) N ;
-END COMPONENTS
-PINS 20 ;
-    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 200070 ) N ;
-    - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 198870 ) N ;
-    - s_axis_tdata[0] + NET s_axis_tdata[0] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 364000 ) N ;
-    - s_axis_tvalid + NET s_axis_tvalid + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 196000 ) N ;
-    - s_axis_tready + NET s_axis_tready + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 195000 ) N ;
-    - s_axis_tlast + NET s_axis_tlast + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 194000 ) N ;
-    - m_axis_tdata[0] + NET m_axis_tdata[0] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 179994 364000 ) N ;
-    - m_axis_tvalid + NET m_axis_tvalid + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 179994 196000 ) N ;
-    - m_axis_tready + NET m_axis_tready + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 179994 195000 ) N ;
-    - m_axis_tlast + NET m_axis_tlast + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 179994 194000 ) N ;
-    - fclk + NET fclk + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 60000 400098 ) N ;
-    - frst_n + NET frst_n + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 62000 400098 ) N ;
-    - hsel + NET hsel + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 64000 400098 ) N ;
-    - haddr[0] + NET haddr[0] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 66000 400098 ) N ;
-    - hreadyout + NET hreadyout + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 68000 400098 ) N ;
-    - hrdata[0] + NET hrdata[0] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 70000 400098 ) N ;
-    - irq + NET irq + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 72000 400098 ) N ;
-    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 60000 42 ) N ;
-    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 62000 42 ) N ;
-    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 64000 42 ) N ;
-END PINS
-SPECIALNETS 2 ;
-    - VDD ( * VDD ) + USE POWER
-      + ROUTED M9 2000 + SHAPE STRIPE ( 25000 0 ) ( 25000 400140 )
-      NEW M8 800 + SHAPE STRIPE ( 0 30000 ) ( 180036 30000 )
-      NEW M7 400 + SHAPE STRIPE ( 40000 0 ) ( 40000 400140 ) ;
-    - VSS ( * VSS ) + USE GROUND
-      + ROUTED M9 2000 + SHAPE STRIPE ( 75000 0 ) ( 75000 400140 )
-      NEW M8 800 + SHAPE STRIPE ( 0 80000 ) ( 180036 80000 ) ;
-END SPECIALNETS
-NETS 1 ;
-    - clk ( PIN clk ) ( u_ctrl/state_q\[0\]$_SDFF_PP0_ CLK ) + USE CLOCK
-      + ROUTED M4 ( 0 200070 ) ( 20034 * ) M4_M3 ( * 392175 ) ;
-END NETS
-END DESIGN
