@@ -417,11 +417,13 @@ class, and R15 the grade's sign-off.
 -----------------
 
 The plan's interrupt ECO for release 1.2 (Ventotene-GPE Specification,
-section 12) was reviewed against the statement of work, the Ventotene-GPE
+section 12.2) was reviewed against the statement of work, the Ventotene-GPE
 Interface Specification, the released RTL and flow scripts and the sign-off
 command's description of its frozen check. The findings are listed in the
 table below. R18 holds the ECO of both grades and the release run R19 its
-sign-off.
+sign-off. From release 1.3 the interrupt is part of the RTL, and the ECO's
+configurations, frozen check and own checks are no longer built
+(section 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -494,6 +496,114 @@ sign-off.
        BATCH_DONE were lost together at an offset of two cycles before, and
        arrived whole from one cycle before on, never one without the other.
        Passes.
+
+1.3 Base-layer revision
+-----------------------
+
+The plan's base-layer revision for release 1.3 was reviewed in the same way
+by a reviewer who had no part in it, against the statement of work, the
+sign-off command's description of spare cells and metal-only changes, and
+the flow scripts, constraints and run records of release 1.2. The findings
+are listed in the table below. R20 is the revision's run record and R21 its
+release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 28 7 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and status
+   * - SP-1
+     - One slew limit on the clock paths covers the flop, tile and SRAM
+       clock pins, and the flop pins are built to 60 ps, so the limit is
+       60 ps. The SRAM clock pins of the 1,250 MHz top reach 117.8 ps at
+       SS (R15). An SRAM clock pin is about 25 fF, and at SS only a BUFx6f
+       or BUFx12f at the pin stays under 60 ps. That buffer is 40 to 50 ps
+       faster than the BUFx4 that drives the pin, so the SRAM clocks would
+       run 130 to 140 ps early against the 80 to 100 ps that the tile's
+       SRAM port delays assume. Taking the SRAM clocks from other taps to
+       win the time back spread the offsets over 34 to 115 ps and needed
+       1,661 hold buffers (R10).
+     - high
+     - All clock paths are limited to 60 ps in the constraints
+       (``set_max_transition -clock_path``). Each SRAM clock branch has two
+       stages: a fixed strong buffer at the SRAM clock pin and a first
+       stage ahead of it, tuned within the slew limit. The window stays 80
+       to 100 ps early at SS and at least 40 ps at FF (Ventotene-GPE
+       Specification, section 6.4).
+     - ``make clock-slew`` on the final tiles and tops of both grades, with
+       all 16 SRAM clock pins judged at SS and FF in both modes.
+       ``make sram-offset`` judges the SRAM clock window.
+       ``make top-flat-timing`` at SS and FF in both modes, and the top's
+       hold buffers by class (``make top-hold-classes``) against release
+       1.2's 210 and 234, in the revision's run record R20.
+   * - SP-2
+     - Spares created during global placement exist when scan is stitched.
+       The top's stitcher takes every SDFH cell and stops on a flop clocked
+       by neither ``clk`` nor ``fclk``, so a spare flop with its clock tied
+       stops the top flow. In the tile the spares are threaded into the
+       chains and break them. Spares created later fail the floorplan
+       check's item that puts every cell with a scan input on a chain.
+     - high
+     - Spares are created after scan stitching, at the top in a step after
+       the stitch and in the tile ahead of the legalization of detailed
+       placement, so no stitcher sees them. The floorplan check's chain
+       item leaves ``spare_*`` cells out.
+     - The floorplan check with the spares present, in CI
+       (``make fpcheck-tile``, ``make fpcheck-top``) and on the routed
+       layouts. The scan shift runs ``make scan-tile`` and
+       ``make scan-top`` with the chain lengths of release 1.2 (chain 32
+       at 394 flops). The floorplan check's self-test case with a spare
+       flop stitched into a tile chain, which must fail.
+   * - SP-3
+     - Release 1.2's difference was 6 flops and 36 gates of 15 types with
+       97 gate inputs. On two-input gates it needs about 61 merges and
+       inverters for the non-inverting cells, about 70 to 80 gates in all.
+       The planned 40 spare gates of the control band give 35 to 45
+       merges, so a change of the interrupt's size could not be built from
+       them.
+     - medium
+     - The band's count and types (NAND3, NOR3, AOI22, OAI22 and a
+       multiplexer added) are derived by mapping release 1.2's difference
+       onto the spare types.
+     - A trial mapping of release 1.2's difference onto the band's spares,
+       with the number of spares used of each type, in the revision's run
+       record R20.
+   * - SP-4
+     - The merge changes ``gpe_ahb_regs.sv``, ``gpe_top.sv`` and both
+       testbench files, which the lock held as release 1.1's, so the first
+       landing fails the lock check and no locked file can be mended.
+       Rebuilds of earlier releases fail the same check once the testbench
+       is locked again.
+     - medium
+     - The lock holds release 1.2's testbench (release 1.1's with the
+       interrupt tests merged, as release 1.2 applied them), the model's
+       vectors and the 15 unchanged RTL files. ``gpe_ahb_regs.sv`` and
+       ``gpe_top.sv`` leave it. The merged RTL is proved equal to release
+       1.2's patched sources (Ventotene-GPE Specification, section 12.3).
+       Releases 1.0 to 1.2 stay buildable from their commits, and their
+       sign-off fails only the lock check.
+     - The lock check in CI on the first landing
+       (``signoff run --only lock``), which passes on the merged sources
+       (commit b285ea5). ``make rtl-equivalence`` gives EQUIVALENT in both
+       directions, with 5,213 registers paired by name and 24 boxes
+       compared at their pins, and its self-test finds each of the three
+       interrupt faults unequal.
+   * - SP-5
+     - Detailed placement releases FIRM cells to PLACED, and later
+       legalizations in the clock-tree and routing stages move cells: 11 of
+       the 1,124 slice registers of the 1,250 MHz tile ended more than 2 um
+       from their sites (R15). At that rate about 2 of 200 spares would
+       leave their sites and fail the group check.
+     - low
+     - Spares are created FIXED, and the floorplan check reads their status
+       and fails on a spare that is not FIXED or lies more than 2 um from
+       its planned site.
+     - The floorplan check on the routed layouts of both grades, and its
+       self-test case with a spare moved 3 um, which must fail.
 
 2. Checks That Held
 ===================
@@ -572,7 +682,10 @@ grades.
    * - Four-state simulation (tests/fourstate) and its self-tests
      - Passes with 463 clock gates checked, and fails as it must on an output
        register left out of reset and on a clock gate without its reset
-       override
+       override. From release 1.3 the run (``make fourstate``) also checks
+       that ``irq`` is known and 0 after reset, and
+       ``make fourstate-irq-selftest`` must fail it on ``irq`` left out of
+       the fabric reset
    * - Bench run ``scan_noise`` and its self-test
      - Passes on RTL and both netlists, and fails as it must on RTL that
        lets a scan input into the stream
@@ -583,7 +696,9 @@ grades.
        they must on a moved scan input, a truncated netlist and clock edges
        1 ns after ``scan_en`` changes
    * - Floorplan check in CI
-     - Passes at both levels (tile 12 of 12 items, top 26 of 26)
+     - Passes at both levels (tile 12 of 12 items, top 26 of 26). From
+       release 1.3 it also compares the pins with release 1.2's tables and
+       checks the spare groups (SP-2, SP-5)
    * - Equivalence of the stitched, placed tile netlist against the RTL,
        ``scan_en`` held at 0
      - Equivalent
@@ -596,8 +711,12 @@ grades.
        session, and its self-test
      - Passes in both modes at SS and FF (R10, and both grades in R15)
    * - Scan shift simulation of the top's 33 chains on the stitched netlist
+       (``make scan-top``)
      - Passes, chains of 714 or 715 flops on ``clk`` and 388 on ``fclk``,
-       through the chain end gates
+       through the chain end gates. Chain 32 holds 394 flops from release
+       1.2 (R19). From release 1.3 the flow stitches the interrupt's flops
+       as every other ``fclk`` flop, and chain 32 must keep 394 flops
+       (SP-2)
    * - The top's views against flat timing (DR-25), and its self-test
      - Passes at SS and FF (R11, and both grades in R15)
    * - Endpoint list by class at 943 ps for the 1,250 MHz grade (SG-2)
@@ -605,7 +724,9 @@ grades.
    * - Clock slew at every clock tree pin, at SS and FF in both modes, and
        its self-test
      - Flop clock pins within 60 ps at both levels of both grades (R15).
-       The SRAM clock pins reach 117.8 ps at SS and are reported
+       The SRAM clock pins reach 117.8 ps at SS and are reported. From
+       release 1.3 every clock tree pin is judged, the SRAM clock pins
+       included (SP-1)
    * - Hand-off constraints timed alone against the sign-off constraints,
        each mode and corner, and the check's self-test
      - Within 0.5 ps at every clock, port and port group
@@ -613,17 +734,31 @@ grades.
      - Every draw passes, 346 of 533 windows covered (R12)
    * - Interrupt tests ``irq_regs``, ``irq_sources``, ``irq_latency``,
        ``irq_resets`` and ``irq_window``, chained onto five of the twelve
-       runs, and the ``irq`` monitor in every run, on the patched RTL and
-       the ECO tops' netlists of both grades
-     - All pass (R19). ``irq`` within 6 to 14 ``fclk`` edges of a flag's
-       beat and 5 to 13 of a batch's last beat (bound 17)
-   * - Faults of the new logic: a set that loses to a clear, ``irq`` from
-       the wrong enable bit, ``irq`` left out of the fabric reset
-     - Each fails the bench in both grades (sign-off faults check, R19)
-   * - The project's own checks on the ECO tops (``make eco-checks``) and
-       the frozen start against release 1.1 (``make eco-frozen-check``),
-       with their self-tests
-     - Pass in both grades (R19)
+       runs, and the ``irq`` monitor in every run
+     - All pass on the patched RTL and the ECO tops' netlists of both
+       grades (R19). ``irq`` within 6 to 14 ``fclk`` edges of a flag's
+       beat and 5 to 13 of a batch's last beat (bound 17). From release
+       1.3 the tests are part of the locked testbench and run on the RTL
+       and the netlists of the top in its sign-off
+   * - Faults of the interrupt logic: a set that loses to a clear, ``irq``
+       from the wrong enable bit, ``irq`` left out of the fabric reset
+     - Each fails the bench in both grades (sign-off faults check of the
+       ECO configurations, R19). From release 1.3 they are fault entries of
+       both top configurations, where each must fail the bench
+   * - RTL equivalence against release 1.2's patched sources
+       (``make rtl-equivalence``) and its self-test
+     - EQUIVALENT in both directions, 5,213 registers paired by name and 24
+       boxes compared at their pins. The self-test finds each of the three
+       interrupt faults unequal
+   * - The project's own checks on the interrupt at the top: the four-state
+       run, the views read back with ``irq`` as a timed port and a pin of
+       both views (``make top-view-check``) and scan chain 32
+       (``make scan-top``), with their self-tests
+     - In release 1.2 they ran on the ECO tops (``make eco-checks``), with
+       the frozen start checked against release 1.1, and passed in both
+       grades (R19). From release 1.3 they run on the top of each grade in
+       ``make signoff``, and the pin tables of the floorplan check and the
+       RTL equivalence take the place of the frozen start
 
 3.2 Surviving mutants
 ---------------------

@@ -39,6 +39,8 @@ SDC                         tile, top        One file a mode and corner (``func`
 DEF                         tile, top        Routed layout with its supply wiring
 Database                    tile, top        The final stage's layout database (.odb)
 Slice-placement script      tile             The script and its committed map of register sites
+Spare-cell list             tile, top        Every spare cell with its name, type, place and
+                                             group (release 1.3, section 12.2)
 Run records                 tile, top        The run table and a record of each run that
                                              decided something
 Manifest                    both             Every delivered file with its SHA-256 checksum and
@@ -50,8 +52,9 @@ The views of the 1,060 MHz grade are in the folders ``gpe_tile`` and
 ``gpe_top_1250``, with one manifest for both. The two grades share the
 outline, pin sides and layers, floorplan and supply grid, so sections 3,
 4.1, 4.2, 7 and 8 hold for both, apart from the pin places. Section 10
-gives the figures in which the second grade differs, and section 11 the
-interrupt of release 1.2.
+gives the figures in which the second grade differs, section 11 the
+interrupt of release 1.2 and section 12 the base-layer revision of release
+1.3.
 
 The die must merge the SRAM layouts into the empty ``fakeram_256x64`` and
 ``fakeram7_256x32`` cells of the GDS. The databases (.odb) are written by
@@ -403,7 +406,9 @@ Chains       Clock  Ports                  Flops      Notes
 ===========  =====  =====================  =========  ========================================
 
 No chain mixes clocks. ``scan_en`` is common to all chains and is the test
-enable of every clock gate, which it holds open while it is 1.
+enable of every clock gate, which it holds open while it is 1. The spare
+flops of release 1.3 are on no chain (section 12.2), so the chains keep
+the lengths given here.
 
 8.2 Shift protocol
 ------------------
@@ -473,6 +478,9 @@ Reset arcs of the views                 The views time ``rst_n`` and ``frst_n`` 
                                         without clock latency (section 2)
 IR drop                                 Static only, with ideal supplies at the assumed
                                         feed points of section 4.2
+Spare cells                             Tied and not timed (section 12.2). A spare put to
+                                        use is timed only by the sign-off of the change
+                                        that uses it.
 ======================================  ==================================================
 
 10. The 1,250 MHz Grade
@@ -555,7 +563,8 @@ The flop clock pins reach at most 49.0 ps of slew at SS in the top and
 43.8 ps in the tile (``make clock-slew``, limit 60 ps at SS and FF). The SRAM
 clock pins, driven by their own early buffers, reach 117.8 ps at SS and
 54.9 ps at FF. Sign-off times the SRAMs with these slews through their
-typical-only views, so the SRAM clock timing is an estimate.
+typical-only views, so the SRAM clock timing is an estimate. From release
+1.3 the SRAM clock pins are held to 60 ps as well (section 12.1).
 
 11. Release 1.2: Interrupt
 ==========================
@@ -563,8 +572,11 @@ typical-only views, so the SRAM clock timing is an estimate.
 Release 1.2 adds an interrupt output to ``gpe_top`` in both grades, so that
 firmware can wait for a batch or a flag instead of polling STATUS. The
 change was made as a functional ECO on the routed top of release 1.1
-(Ventotene-GPE Specification, section 12). The tile, the SRAMs and every
-``clk`` cell are as released, and so are the views of ``gpe_tile``.
+(Ventotene-GPE Specification, section 12.2). In release 1.2 the tile, the
+SRAMs and every ``clk`` cell are as released in 1.1, and so are the views
+of ``gpe_tile``. Release 1.3 keeps the interrupt's pin, budget and function
+as given here, with the interrupt built from the RTL and both levels laid
+out again (section 12).
 
 11.1 What changes at the block
 ------------------------------
@@ -592,9 +604,10 @@ Scan chain 32            394 flops (388 before), with the six new flops ahead of
 The views that change are those of ``gpe_top``: the LEF (the ``irq`` pin),
 the Liberty models at SS and FF (the ``irq`` arcs and the ``hrdata[3:0]``
 arcs), the netlist, the SPEF, the DEF, the GDS, the database and the
-constraints of each mode and corner (the ``irq`` budget). The ECO's patches
-of the RTL, testbench, tests and constraints are delivered in the folder
-``eco``.
+constraints of each mode and corner (the ``irq`` budget). Release 1.2
+delivers the ECO's patches of the RTL, testbench, tests and constraints in
+the folder ``eco``. Release 1.3 has no such folder, because its RTL and
+constraints hold the interrupt.
 
 11.2 What stays as it was
 -------------------------
@@ -608,3 +621,134 @@ apart from the six new flops. The ECO added 42 logic cells at 1,060 MHz and
 the gaps left (16 and 13 fillers). It rerouted 81 and 78 nets. The
 insertion delays, the port budgets of every other port and the figures of
 sections 5, 6 and 10 are those of release 1.1.
+
+This comparison holds between releases 1.1 and 1.2 alone. Release 1.3
+keeps the outline, pins and port budgets of release 1.2 but synthesizes,
+places and routes both levels again, so its layout is new throughout
+(section 12).
+
+12. Release 1.3: Base-Layer Revision
+====================================
+
+Release 1.3 is a revision of the block's base layers in both grades. The
+interrupt of release 1.2 is part of the RTL (Ventotene-GPE Specification,
+section 12.3), both levels carry spare cells for a later fix in the metal
+layers alone, all clock-tree pins are held to 60 ps of slew, and hold is
+repaired with a margin. In each grade release 1.3 is a drop-in replacement
+for release 1.2: the die keeps its floorplan, its wiring to the block, its
+port budgets and its software, and takes the new GDS of all layers.
+
+12.1 What changes for the chip
+------------------------------
+
+The changes seen by the chip are listed in the table below.
+
+==========================  ==============================================================
+Item                        Change
+==========================  ==============================================================
+GDS                         Every layer of both levels is new, the base layers included,
+                            so the die's next tape-out is a base-layer tape-out that takes
+                            the block's whole GDS
+Views                       All views of section 1 are built again from the new layouts.
+                            The outlines and pins in the LEF are those of release 1.2
+Timing views                The Liberty arcs, the clock-tree paths and the mean arrivals
+                            of sections 5.2 and 10.1 change with the new layouts. The die
+                            must time the block with the views of release 1.3 and balance
+                            its trees to that release's mean arrivals
+Spare cells                 Present at both levels, fixed and tied, and listed in the
+                            hand-off (section 12.2)
+Clock slew                  At most 60 ps at every clock-tree pin at SS and FF in both
+                            modes, the SRAM clock pins included
+Hold                        Sign-off hold slack at FF of at least +2 ps at every level of
+                            both grades, and in flat timing across the hierarchy
+==========================  ==============================================================
+
+Release 1.2 limited the slew at the flop clock pins only, and its SRAM clock
+pins reached 117.8 ps at SS in the 1,250 MHz top (section 10.4). Release 1.3
+limits all clock paths to 60 ps in its constraints
+(``set_max_transition -clock_path``), and the project's clock-slew check
+judges each pin of each clock tree (buffers, clock gates, tile, SRAM and
+register clock pins) at SS and FF in both modes. An SRAM clock pin is
+about 25 fF, so only a strong buffer at the pin meets 60 ps at SS, and such
+a buffer alone would clock the SRAM earlier than its window. Each SRAM
+clock branch therefore has two stages: a fixed strong buffer at the SRAM
+clock pin and a first stage ahead of it that the tree's tuning chooses
+within the slew limit. The SRAM clock pins stay early against the tile
+registers by 80 to 100 ps at SS and by at least 40 ps at FF, which a check
+of the SRAM clock offsets judges (Ventotene-GPE Specification, section
+6.4). The SRAM models are still typical only, so the SRAM clock timing
+stays an estimate (section 9).
+
+12.2 Spare cells
+----------------
+
+Each level carries groups of spare cells, so that a later fix can be made
+in the metal and via layers alone. The groups are spread on a regular pitch
+over the standard-cell area of the tile and of the top's own logic, and the
+top's north band holds a denser set near ``gpe_ahb_regs``, ``gpe_ctrl`` and
+the crossings, sized for a change as large as the interrupt of release 1.2.
+A group holds flops and logic gates of the types that the level uses,
+together with the tie cells that hold its inputs. The groups are named as
+given in the table below.
+
+==============  =====  =====================================================
+Groups          Level  Place
+==============  =====  =====================================================
+t00, t01, ...   tile   Over the tile's standard-cell area
+g00, g01, ...   top    Over the top's standard-cell area, outside the tiles
+                       and SRAMs
+b00, b01, ...   top    The control band in the north band
+==============  =====  =====================================================
+
+Each spare cell is an instance named ``spare_<group>_<cell>`` (for example
+``spare_t03_nand0`` or ``spare_b01_tielo``). A later change finds the spares
+by a name query for ``spare_*`` in the netlist, the DEF or the database, and
+in the hand-off's spare-cell list of each level, whose columns are given in
+the table below.
+
+=======  ====================================================================
+Column   Content
+=======  ====================================================================
+Name     Instance name, ``spare_<group>_<cell>``
+Type     Cell master, for example ``NAND2xp5_ASAP7_75t_R``
+Place    Placement origin of the cell in um from the level's lower left
+         corner, as in the DEF
+Group    Group name
+=======  ====================================================================
+
+The spares are created after scan stitching and placed with FIXED status,
+so that no later legalization moves them. All inputs of a spare are tied to
+tie cells of its group, and all outputs are left open. The clock pins of
+the spare flops are tied low, so no spare flop is a sink of a clock tree,
+and a flop put to use must be connected to a clock leaf of its domain. No
+spare is on a scan chain, and a flop put to use stays off the chains
+unless the change stitches it in. The spares are not timed while they are
+tied, and they are counted apart from the logic cells in all figures.
+
+12.3 What stays as it was
+-------------------------
+
+The items listed in the table below are those of release 1.2 in each grade.
+
+==========================  ==============================================================
+Item                        Release 1.3 against release 1.2
+==========================  ==============================================================
+Outlines                    Tile 67.608 x 42.120 um, top 121.392 x 402.570 um (section 3)
+Signal pins                 The same names, edges, layers, places, shapes and order at
+                            both levels, each grade with its own places (section 10).
+                            ``irq`` is at x = 39.468 um (1,060 MHz) and 90.732 um
+                            (1,250 MHz) on the north edge, on M5
+Ports and port budgets      The same ports and the budgets of section 6, ``irq``
+                            included (section 11.1)
+Function and registers      As specified in the Ventotene-GPE Interface Specification,
+                            INT_ENABLE and INT_STATUS included
+Clocks and modes            Section 5.1
+Reset and configuration     Section 7
+Scan                        The chains and shift protocol of section 8, with chain 32 at
+                            394 flops
+==========================  ==============================================================
+
+The top's signal pins are placed from tables written from release 1.2's
+final DEF of each grade, and the pins of both levels are compared with such
+tables, so a pin that differs in any of these items fails the floorplan
+check (Ventotene-GPE Specification, section 12.3).

@@ -953,84 +953,78 @@ changes apply to both grades and change no cycle at any port.
 The batch stays at 818 cycles (654.4 ns at 800 ps) and the inversion at 223
 cycles, so the multiplier's result-to-operand loop keeps its single stage.
 
-12. Interrupt ECO
-=================
+12. Interrupt
+=============
 
 12.1 Function and pin
 ---------------------
 
-Release 1.2 adds an interrupt to the register block, so that firmware can
-wait for the engine instead of polling STATUS. INT_ENABLE (0x18), INT_STATUS
-(0x1C, BATCH_DONE) and the registered output ``irq`` are specified in the
-Ventotene-GPE Interface Specification, section 3.5. All new logic is on
-``fclk`` in ``gpe_ahb_regs``: six flops (four enables, BATCH_DONE and
-``irq``) and about 35 gates. It adds no crossing, because BATCH_DONE is set
-from the report word that the existing handshake has already delivered on
-``fclk``.
+The register block raises an interrupt, so that firmware can wait for the
+engine instead of polling STATUS. INT_ENABLE (0x18), INT_STATUS (0x1C,
+BATCH_DONE) and the registered output ``irq`` are specified in the
+Ventotene-GPE Interface Specification, section 3.5. All of the interrupt's
+logic is on ``fclk`` in ``gpe_ahb_regs``: six flops (four enables,
+BATCH_DONE and ``irq``) with their decode, set and read terms. It adds no
+crossing, because BATCH_DONE is set from the report word that the existing
+handshake has already delivered on ``fclk``. The six flops are scan flops
+on chain 32, which holds 394 flops.
 
 ``irq`` is placed on the north edge one pitch (0.096 um) east of the last
 AHB-Lite pin (``hwrite``), on M5 with the shape of the AHB-Lite pins
-(0.024 x 0.084 um). It has the AHB-Lite output budget of 1.0 ns against
-``fclk`` in both modes. No other pin moves.
+(0.024 x 0.084 um). It lies at x = 39.468 um in the 1,060 MHz grade and at
+x = 90.732 um in the 1,250 MHz grade. It has the AHB-Lite output budget of
+1.0 ns max and 0 min against ``fclk`` in both modes. Adding it moved no
+other pin.
 
-12.2 Method
------------
+12.2 Release 1.2
+----------------
 
-The four copies of the released top on the prover die fix its layout, so
-the change is made as a functional ECO on the routed top of each grade.
-The frozen design (the RTL, constraints and scripts of release 1.1) stays
-as it is and rebuilds to the same final DEF, byte for byte, which
-``make eco-frozen-check`` compares with the checksum of release 1.1's run.
-The changes of the sources are patches in ``eco/interrupt``, which
-``make eco-sources`` applies to a copy in ``build/eco/src``. A patch that
-does not apply exactly, with no fuzz or offset, stops the build. The steps
-are listed in the table below.
+Release 1.2 added the interrupt as a functional ECO on the routed top of
+release 1.1 in each grade, because the prover die had already placed four
+copies of that top. The changed sources were patches of the released RTL,
+testbench and constraints. The layout change placed the synthesized
+difference on filler sites beside the released cells (42 logic cells at
+1,060 MHz and 40 at 1,250 MHz), moved or removed no logic cell, and joined
+the new flops to the north end of chain 32, which grew from 388 to 394
+flops. What it changed for the chip is given in the Ventotene-GPE
+Integration Notes, section 11.
 
-====  ==============================  =================================================
-Step  Target                          Work
-====  ==============================  =================================================
-1     ``make eco-sources``            Frozen RTL, testbench, tests and constraints
-                                      copied and patched
-2     ``make eco-synth``              Patched RTL synthesized with the frozen top's
-                                      script, libraries and tile views
-3     ``build/.../cones.tcl``         Fan-in cones of the six new registers, the four
-                                      read terms and ``irq``, cut at registers and
-                                      ports (``scripts/eco_cones.py``)
-4     ``make eco-top``                The layout change (``flow/eco/interrupt.tcl``) on
-                                      the frozen top's final database, then the DEF,
-                                      netlist, parasitics and GDS
-5     ``make eco-views``              LEF and Liberty at SS and FF
-====  ==============================  =================================================
+12.3 Release 1.3
+----------------
 
-The layout change adds cells and removes no logic cell:
+From release 1.3 the interrupt is part of the RTL and is synthesized, placed
+and routed with the rest of the top. ``gpe_ahb_regs.sv`` and ``gpe_top.sv``
+are release 1.2's patched sources with one difference: the keep attribute
+that held the four read terms as a net of their own for the ECO is removed.
+The testbench with its interrupt tests and ``irq`` monitor, the four-state
+run and the constraints are those of release 1.2.
 
-- The new logic is the synthesized difference of the patched RTL. Its
-  registers keep their synthesized names, so that they pair with the RTL,
-  and its gates take the prefix ``eco_irq_``. Its inputs are the released
-  nets of the registers and ports where the cones end (``data_write``,
-  ``data_read``, ``data_address``, ``flags``, the report's valid and update
-  bit, the fabric reset and ``hwdata[3:0]`` behind its port buffers).
-- The read terms (kept as a net of their own in the patched RTL) are ORed
-  into the released drivers of ``hrdata[3:0]`` ahead of their port
-  buffers, by one OR2 for each bit. The released read path is not changed.
-- Each new cell is placed at the nearest run of filler sites that is wide
-  enough, near the mean of its placed neighbours' pins. Only the fillers
-  under it are removed, and only the gaps that they leave are filled again.
-- The new flops are scan flops. They take the clock and scan enable nets of
-  the nearest released ``fclk`` flop on an ungated leaf, and no clock cell
-  is resized or added. They join chain 32 at its north end, between its
-  last released flop and the buffers that carry it to its gate at the south
-  edge, so chain 32 grows from 388 to 394 flops.
-- The touched nets, and the ``fclk`` leaves that gained a flop, are routed
-  again incrementally. Hold is repaired on the new loads only, by delay
-  cells, to a margin of 5 ps at FF. Setup and slew on the new paths need no
-  repair, and no released path or clock net is repaired.
+``make rtl-equivalence`` proves the RTL equal to release 1.2's patched
+sources, which it rebuilds from that release's commit (e22cf73) and its RTL
+patch. The proof runs in both directions and pairs every register of the
+top by name (5,213). The eight tiles and the 16 SRAMs are black boxes,
+compared at their pins. Both directions give EQUIVALENT. The three faults of
+the interrupt logic are listed in the table below. Each is a fault entry of
+both top sign-off configurations, where the bench must fail on it, and
+``make rtl-equivalence-selftest`` applies each to a copy of the RTL and must
+find it unequal.
 
-The ECO is signed off by its own configurations, ``gpe_top_eco.toml`` and
-``gpe_top_1250_eco.toml``, with the grade's locked limits. Their frozen
-check compares the final layout with the frozen top's final DEF and keeps
-ports, placement, outline, pins, pin order and clock tree, with ``irq`` and
-the six new flops excepted by name. A first trial showed that the check
-counts no filler, so the ECO's goals count logic cells: none moved, none
-removed and at most 200 added. The equivalence checks prove the ECO
-netlist against the resynthesized patched RTL and the patched RTL itself.
+===============================================  ==============================================
+Fault patch (``tests/cases``)                    Change
+===============================================  ==============================================
+``interrupt_fault_set_loses.patch``              A write of 1 to INT_STATUS bit 0 clears
+                                                 BATCH_DONE in the cycle that sets it
+``interrupt_fault_wrong_enable.patch``           BATCH_DONE drives ``irq`` through INT_ENABLE
+                                                 bit 0 instead of bit 3
+``interrupt_fault_irq_without_reset.patch``      ``irq`` is left out of the fabric reset
+===============================================  ==============================================
+
+The top's signal pins are placed from committed tables, one for each grade
+(``flow/pins/gpe_top.csv`` and ``gpe_top_1250.csv``), which
+``scripts/pin_table.py`` wrote from the final DEF of release 1.2's ECO top of
+that grade. The tile's pins are placed by the tile flow and compared with
+tables written in the same way from release 1.2's tile, which is release
+1.1's (``flow/pins/gpe_tile.csv`` and ``gpe_tile_1250.csv``). The floorplan
+check compares each level with its table (the outline, and each pin's name,
+direction, edge, layer, place, shape and order along its edge) and fails on
+any difference, so ``irq`` keeps the places of section 12.1.
