@@ -110,7 +110,8 @@ signoff-1250:
 HANDOFF := $(BUILD)/handoff
 
 # Both grades, each in its own folders (gpe_tile, gpe_top for 1,060 MHz and
-# gpe_tile_1250, gpe_top_1250), with one manifest. The databases are those of the last stage of each level, from which the
+# gpe_tile_1250, gpe_top_1250), with one manifest and a list of the spare
+# cells of each level, written from its final DEF. The databases are those of the last stage of each level, from which the
 # DEF, netlist and parasitics are written. The constraints are written from the final
 # layouts with every budget a number, one file for each mode and corner,
 # and each is checked against the sign-off constraints before it is copied.
@@ -142,6 +143,8 @@ handoff-grade: tile-final tile-views top-final top-views
 	cp $(TOP_BUILD)/final_SS.spef $(TOP_BUILD)/final_FF.spef $(HANDOFF_TOP)/
 	cp $(TOP_BUILD)/views/gpe_top.lef $(TOP_BUILD)/views/gpe_top_SS.lib $(TOP_BUILD)/views/gpe_top_FF.lib $(HANDOFF_TOP)/
 	cp $(TOP_HANDOFF_SDCS) $(HANDOFF_TOP)/
+	$(PYTHON) scripts/spare_list.py --def $(TILE_BUILD)/final.def --level gpe_tile$(GRADE_SUFFIX) --out $(HANDOFF_TILE)/gpe_tile_spares.csv
+	$(PYTHON) scripts/spare_list.py --def $(TOP_BUILD)/final.def --level gpe_top$(GRADE_SUFFIX) --out $(HANDOFF_TOP)/gpe_top_spares.csv
 
 # The manifest must be refused for a hand-off with a view removed or empty
 .PHONY: handoff-manifest-selftest

@@ -25,6 +25,7 @@ LEVEL_VIEWS = [
     "{level}.lef", "{level}_SS.lib", "{level}_FF.lib",
     "{level}{suffix}_func_SS.sdc", "{level}{suffix}_func_FF.sdc",
     "{level}{suffix}_shift_SS.sdc", "{level}{suffix}_shift_FF.sdc",
+    "{level}_spares.csv",
 ]
 SLICE_FILES = ["4_slices.tcl", "make_slice_map.py", "slice_map.csv"]
 
