@@ -111,8 +111,9 @@ HANDOFF := $(BUILD)/handoff
 
 # Both grades, each in its own folders (gpe_tile, gpe_top for 1,060 MHz and
 # gpe_tile_1250, gpe_top_1250), with one manifest and a list of the spare
-# cells of each level, written from its final DEF. The databases are those of the last stage of each level, from which the
-# DEF, netlist and parasitics are written. The constraints are written from the final
+# cells of each level, written from its final DEF. The databases are those
+# of the last stage of each level, from which the DEF, netlist and
+# parasitics are written. The constraints are written from the final
 # layouts with every budget a number, one file for each mode and corner,
 # and each is checked against the sign-off constraints before it is copied.
 # The manifest lists every file with its checksum and the commit, and fails
