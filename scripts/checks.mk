@@ -143,13 +143,30 @@ SCAN_RUN           := SCAN_BUILD=$(SCAN_BUILD) tests/scan/run.sh
 
 .PHONY: scan-tile scan-top scan-selftest
 
+# Chain lengths of release 1.2, chain 0 first, which the traced chains must
+# keep: the tile's four, and the top's 33 with chain 32 on fclk.
+SCAN_TILE_LENGTHS := 566 567 566 567
+SCAN_TOP_LENGTHS  := 714 715 714 714 714 714 714 714 714 715 714 714 714 714 714 714 \
+                     714 715 714 714 714 714 714 714 714 715 714 714 714 714 714 714 394
+
+# $(call scan_lengths,NAME,EXPECTED LENGTHS)
+scan_lengths = traced=$$(sed -n 's/^trace chain *[0-9]*: \([0-9]*\) flops.*/\1/p' $(SCAN_BUILD)/$(1)/trace.log 2>/dev/null | tr '\n' ' '); \
+  if [ "$$(echo $$traced)" = "$(strip $(2))" ]; then \
+    echo "scan lengths PASS ($(1)): $(words $(2)) chains as in release 1.2"; \
+  else \
+    echo "scan lengths FAIL ($(1)): traced $${traced:-nothing}, expected $(strip $(2))"; \
+    exit 1; \
+  fi
+
 scan-tile:
 	@SCAN_NAME=tile $(SCAN_RUN) $(SCAN_TILE_NETLIST) gpe_tile 4
+	@$(call scan_lengths,tile,$(SCAN_TILE_LENGTHS))
 
 # The tile's netlist supplies the body of every tile instance
 scan-top:
 	@SCAN_NAME=top $(SCAN_RUN) $(SCAN_TOP_NETLIST) gpe_top 33 \
 	  $(SCAN_TILE_NETLIST) $(SCAN_SRAM_MODELS)
+	@$(call scan_lengths,top,$(SCAN_TOP_LENGTHS))
 
 # The run must fail on a moved scan input, on a truncated netlist and on a
 # scan_en change inside its settling time
