@@ -39,13 +39,13 @@
       "+test=workload",
       "+test=scan_noise +seed=5",
       "+test=backpressure",
-      "+test=stalls",
-      "+test=core_reset",
+      "+test=stalls+irq_latency",
+      "+test=core_reset+irq_window",
       "+test=fabric_reset",
-      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=both_resets+irq_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=cdc_resets",
-      "+test=zero_den+noncanon_framing",
-      "+test=jobs",
+      "+test=zero_den+noncanon_framing+irq_sources",
+      "+test=jobs+irq_regs",
       "+test=random +seed=3",
       "+test=model_vectors"
     ]
