@@ -771,9 +771,10 @@ full pass of both levels to GDS and sign-off called for no further RTL
 change: the inputs without a reader (bit 31 of canonical words, the n half
 of the pair word read back, htrans[0]) are listed in the sign-off
 configurations with their reasons. A later RTL change must cite the report,
-review finding or failing test that calls for it. The only one since is the
+review finding or failing test that calls for it. There are two since: the
 pair of changes of section 11.6 (commit 22e1182), which timing at 800 ps
-called for (run R14).
+called for (run R14), and the interrupt of section 12, added by ECO in
+release 1.2 and merged into the RTL in release 1.3.
 
 10. Estimates and Measured Figures
 ==================================
