@@ -27,6 +27,7 @@ include tools/tools.mk
 include flow/common/common.mk
 include flow/tile/tile.mk
 include flow/top/top.mk
+include flow/spares/spares.mk
 include scripts/checks.mk
 include flow/common/handoff.mk
 include tools/rtl_equivalence.mk

@@ -1029,3 +1029,161 @@ tables written in the same way from release 1.2's tile, which is release
 check compares each level with its table (the outline, and each pin's name,
 direction, edge, layer, place, shape and order along its edge) and fails on
 any difference, so ``irq`` keeps the places of section 12.1.
+
+13. Spare Cells
+===============
+
+13.1 Groups
+-----------
+
+Both levels carry groups of spare cells, so that a functional change after
+routing can be made in the metal layers alone. A regular group holds ten
+logic cells and two tie cells, listed in the table below. The masters are
+RVT, the threshold of most of the logic at both levels, at the drive that
+the placed logic of the level uses most for each function. They are the
+same at both levels and in both grades.
+
+=======================  ================  ======================  ===============================
+Cells                    Function          Master                  Use
+=======================  ================  ======================  ===============================
+``sdff0``, ``sdff1``     Scan flop         ``SDFHx1``              New register, can join a chain
+``inv0``, ``inv1``       Inverter          ``INVxp67``             Polarity, select complement
+``nand0``, ``nand1``     NAND2             ``NAND2xp5``            Any function with the others
+``nor0``                 NOR2              ``NOR2xp67``            Any function with the others
+``ao0``                  AND-OR            ``AO21x1``              Enable terms, read multiplexing
+``oa0``                  OR-AND            ``OA21x2``              Clear and hold terms
+``buf0``                 Buffer            ``BUFx2``               Fanout or a long new wire
+``tielo``                Tie low           ``TIELOx1``             Every flop input, clock included
+``tiehi``                Tie high          ``TIEHIx1``             Every gate input
+=======================  ================  ======================  ===============================
+
+The flop clock pins are tied low, so no spare flop is a sink of a clock
+tree and none is timed while it is tied. Outputs are left open. The gates,
+tie cells and tie nets carry dont_touch, so that the repair steps leave
+them alone. The flops do not, because the clock tree builder stops on a
+dont_touch flop once a change hangs it on a clock.
+
+13.2 Pitch and Sites
+--------------------
+
+Every logic cell must lie within 20 um of a regular group in the tile and
+within 30 um at the top. The tile's groups stand in three rows of six, five
+and six, each row offset by half the pitch from its neighbours. The top's
+regular groups stand three across the die in each of the nine strips free
+of macros (the south margin, the seven channels and the north band), on
+the feeder side, the middle and the collector side. A group fills two
+abutted rows, the flops and the low tie in the lower one. It is put on the
+legal row sites nearest its point on the pitch, clear of well taps, macro
+keep-outs and the slice sites of section 6.2 by at least one site. The
+figures are given in the table below, with the distances measured from the
+placed logic of the 1,060 MHz grade.
+
+==================================  ==================  ==================
+Figure                              Tile                Top
+==================================  ==================  ==================
+Regular groups                      17                  27
+Pitch across x up                   11.1 x 13.9 um      39.7 x 48.7 um
+Farthest logic cell from a group    11.6 um             31.0 um
+Control band groups                 None                6
+Spare logic cells                   170                 408
+Tie cells                           34                  66
+Logic cells at placement, 1,060     15,348 (1.11%)      21,064 (1.94%)
+Logic cells at placement, 1,250     15,815 (1.07%)      21,198 (1.92%)
+==================================  ==================  ==================
+
+The top's farthest cells are 1 um beyond the goal, the output port buffers
+on the east edge at mid-lane. The sites of each level and grade are the committed plan
+tables in ``flow/spares``, written by ``make spare-plan`` with
+``flow/spares/spare_plan.py`` from the tile's stitched placement and the
+top's global placement. The flow reads the committed tables, so a change of
+floorplan, rows or logic mix needs the tables made again. The tile's sites
+are the same in both grades. The top's band groups follow the placed logic
+of each grade.
+
+13.3 Control Band Set
+---------------------
+
+The control band holds six more groups, sized so that a change of the size
+of the interrupt of section 12 can be built from them alone. Release 1.2's
+interrupt difference (run R18) was 6 flops and 36 gates of 15 types with 97
+gate inputs. On a regular group's types it takes 88 gates. The band adds
+NAND3, NOR3, AOI22, OAI22 and a multiplexer, and each difference type is
+built from them as given in the table below. An OAI21 is an OAI22 and an
+AOI21 an AOI22 with the B pins joined.
+
+==================  =====  ===================================
+Type in R18         Cells  Built from
+==================  =====  ===================================
+INV                 8      INV
+NAND2               1      NAND2
+NAND4               2      NAND3, INV, NAND2
+OR3                 2      NOR3, INV
+OR5                 1      NOR3, NOR2, NAND2
+OAI21               1      OAI22
+NOR2                3      NOR2
+NOR4                2      NOR3, INV, NOR2
+AOI21               1      AOI22
+AO32                4      NAND3, two NAND2
+OR2                 5      NOR2, INV
+A2O1A1O1I           1      AO21, AOI22
+OAI22               2      OAI22
+OA21                1      OA21
+BUF                 2      BUF
+==================  =====  ===================================
+
+The difference then takes 62 gates and 6 flops. A band group holds, for
+each type, half again its use spread over the six groups, rounded up, and
+at least one cell. The kit has no two-input multiplexer cell, so the
+band's multiplexer is an ``AO22x1``, whose inverted select comes from an
+inverter of the group. A band group is listed in the table below. It fills
+three abutted rows.
+
+======  ===================  =========  ========  =============
+Type    Master               Per group  In band   Used by R18
+======  ===================  =========  ========  =============
+SDFH    ``SDFHx1``           2          12        6
+INV     ``INVxp67``          5          30        19
+NAND2   ``NAND2xp5``         3          18        12
+NOR2    ``NOR2xp67``         3          18        11
+NAND3   ``NAND3x1``          2          12        6
+NOR3    ``NOR3x1``           2          12        5
+AOI22   ``AOI22xp5``         1          6         2
+OAI22   ``OAI22xp5``         1          6         3
+MUX     ``AO22x1``           1          6         0
+AO21    ``AO21x1``           1          6         1
+OA21    ``OA21x2``           1          6         1
+BUF     ``BUFx2``            1          6         2
+Ties    ``TIELOx1``,         2          12        None
+        ``TIEHIx1``
+======  ===================  =========  ========  =============
+
+Two groups stand 4 um either side of the placed centre of each of
+``gpe_ahb_regs``, ``gpe_ctrl`` and the crossings (``u_config_cdc``,
+``u_report_cdc`` and the synchronizers), held inside the band.
+
+13.4 Creation and Naming
+------------------------
+
+The spares are created after scan stitching, so that no stitcher takes a
+spare flop. In the tile they are created ahead of the legalization of
+detailed placement, and at the top at the end of the scan stitch, before
+the clock tree stage's legalization. Each is FIXED at its site, so that no
+later legalization moves it. The stitchers and the scan chain checks skip
+every cell named ``spare_*``, and every chain keeps its length (the tile's
+566, 567, 566 and 567 flops, the top's chain 32 with 394). The SLVT share
+and the threshold swap count the logic cells without the spares, and the
+SLVT check reports the spares on a line of their own.
+
+A spare is named ``spare_<group>_<cell>``. The tile's groups are ``t00`` to
+``t16``, the top's regular groups ``g00`` to ``g26`` and the band's groups
+``b00`` to ``b05``. The cells take the names of section 13.1 and, in the
+band, ``nandt`` (NAND3), ``nort`` (NOR3), ``aoi``, ``oai`` and ``mux``,
+numbered from 0. The tie nets of a group are ``spare_<group>_low`` and
+``spare_<group>_high``.
+
+A metal-only ECO finds the spares of a function by instance name and
+master (for example ``spare_b*_nandt*`` for the band's NAND3 cells), takes
+the free cell nearest to the logic that it joins, and moves its inputs from
+the tie net to the new nets. A used spare is renamed without the prefix,
+so that the chain checks and the cell counts take it as logic, and a used
+flop is hung on a clock leaf and, if it is scanned, stitched into a chain.

@@ -19,16 +19,19 @@ check-slvt:
 check-slvt-final:
 	@$(MAKE) --no-print-directory check-slvt SLVT_NETLISTS='$(TILE_BUILD)/final.v $(CHECK_TOP_BUILD)/final.v'
 
-# The script must fail on a netlist over the limit
+# The script must fail on a netlist over the limit, and on one that is under
+# it only if its spare cells are counted
 check-slvt-selftest:
-	@$(PYTHON) scripts/slvt_share.py tests/cases/slvt_over_limit.v; \
-	status=$$?; \
-	if [ $$status -eq 1 ]; then \
-	  echo "check-slvt-selftest PASS: over-limit netlist rejected"; \
-	else \
-	  echo "check-slvt-selftest FAIL: exit status $$status, expected 1"; \
-	  exit 1; \
-	fi
+	@for netlist in tests/cases/slvt_over_limit.v tests/cases/slvt_spares.v; do \
+	  $(PYTHON) scripts/slvt_share.py $$netlist; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ]; then \
+	    echo "check-slvt-selftest PASS: $$netlist rejected"; \
+	  else \
+	    echo "check-slvt-selftest FAIL: $$netlist exit status $$status, expected 1"; \
+	    exit 1; \
+	  fi; \
+	done
 
 # ============================================================================
 # Floorplan check and four-state simulation
@@ -168,10 +171,24 @@ scan-top:
 	  $(SCAN_TILE_NETLIST) $(SCAN_SRAM_MODELS)
 	@$(call scan_lengths,top,$(SCAN_TOP_LENGTHS))
 
-# The run must fail on a moved scan input, on a truncated netlist and on a
-# scan_en change inside its settling time
+# The run must fail on a moved scan input, on a spare flop in a chain, on a
+# truncated netlist and on a scan_en change inside its settling time
 scan-selftest:
 	@mkdir -p $(SCAN_BUILD)/cases
+	@python3 tests/cases/scan_spare_on_chain.py $(SCAN_TILE_NETLIST) $(SCAN_BUILD)/cases/tile_spare_on_chain.v
+	@SCAN_NAME=tile_spare_on_chain $(SCAN_RUN) $(SCAN_BUILD)/cases/tile_spare_on_chain.v gpe_tile 4 \
+	  > $(SCAN_BUILD)/cases/tile_spare_on_chain.log 2>&1; \
+	status=$$?; \
+	log=$(SCAN_BUILD)/cases/tile_spare_on_chain.log; \
+	if [ $$status -eq 1 ] \
+	   && grep -q '^trace chain  1: .* is driven by spare spare_t99_sdff0' $$log \
+	   && [ $$(grep -c 'chain  [023]  length .* PASS' $$log) -eq 6 ]; then \
+	  echo "scan-selftest PASS: spare flop in chain 1 found"; \
+	else \
+	  cat $$log; \
+	  echo "scan-selftest FAIL: exit status $$status, expected 1 with chain 1 alone failing"; \
+	  exit 1; \
+	fi
 	@python3 tests/cases/scan_si_moved.py $(SCAN_TILE_NETLIST) $(SCAN_BUILD)/cases/tile_si_moved.v
 	@SCAN_NAME=tile_si_moved $(SCAN_RUN) $(SCAN_BUILD)/cases/tile_si_moved.v gpe_tile 4 \
 	  > $(SCAN_BUILD)/cases/tile_si_moved.log 2>&1; \

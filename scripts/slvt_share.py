@@ -16,6 +16,9 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 # Physical-only cells carry no logic and are left out of the count.
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)", re.IGNORECASE)
 
+# Spare cells are tied off until an ECO uses them, and are counted apart.
+SPARE = "spare_"
+
 VERILOG_KEYWORDS = {
     "module", "endmodule", "input", "output", "inout", "wire", "reg", "assign",
     "supply0", "supply1", "tri", "parameter", "localparam", "defparam",
@@ -52,6 +55,8 @@ def read_verilog(path):
                 continue
             if "(" not in statement:
                 raise NetlistError(f"module {name}: unparsed statement '{' '.join(words[:4])}'")
+            if words[1].lstrip("\\").startswith(SPARE):
+                master = SPARE + master
             masters[master] += 1
         modules[name] = masters
     if not modules:
@@ -100,7 +105,8 @@ def read_def(path):
         if inside and words[0] == "-":
             if len(words) < 3:
                 raise NetlistError(f"unparsed component line '{line.strip()}'")
-            leaves[words[2]] += 1
+            spare = SPARE if words[1].startswith(SPARE) else ""
+            leaves[spare + words[2]] += 1
     if declared is None:
         raise NetlistError("no COMPONENTS section")
     if sum(leaves.values()) != declared:
@@ -131,9 +137,12 @@ def main():
     flavours = Counter()
     macros = Counter()
     physical = 0
+    spares = 0
     for master, count in leaves.items():
         found = FLAVOUR.search(master)
-        if not found:
+        if master.startswith(SPARE):
+            spares += count
+        elif not found:
             macros[master] += count
         elif PHYSICAL.match(master):
             physical += count
@@ -151,6 +160,7 @@ def main():
     for flavour in ("SL", "L", "R", "SRAM"):
         print(f"  {flavour:<14} {flavours[flavour]:>8}  {100.0 * flavours[flavour] / cells:6.2f} %")
     print(f"physical cells   {physical} (fill, tap, decap; not counted)")
+    print(f"spare cells      {spares} (tie cells included; not counted)")
     for master, count in sorted(macros.items()):
         print(f"macro            {master} x {count} (not counted)")
 

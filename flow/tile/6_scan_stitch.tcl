@@ -12,8 +12,12 @@ set block [ord::get_db_block]
 # Scan flops by place
 # ----------------------------------------------------------------------------
 
+# Spare flops are tied and stay off the chains.
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match "spare_*" [$inst getName]]} {
+    continue
+  }
   if {[string match "SDFH*" [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -24,6 +24,14 @@ foreach inst [$block getInsts] {
 puts "detail place: $released slice registers released"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Fixed before legalization, so that no later legalization moves them
+source [file join [file dirname [info script]] .. common spares.tcl]
+create_spares [stage_env SPARE_PLAN]
+
+# ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 

@@ -4,6 +4,8 @@
 
 # Shared by the final stage and the ECO stage, which end the same way.
 
+source [file join [file dirname [info script]] .. common spares.tcl]
+
 # Plain fillers only, of each threshold implant so that a gap takes its
 # neighbours' flavour. Decap cells placed after routing can break the
 # spacing to wires on M1.
@@ -45,4 +47,5 @@ proc write_handoff {prefix} {
     report_clock_latency -corner $corner > [report_file $prefix.latency_$corner.rpt]
   }
   report_design_area
+  report_spares
 }

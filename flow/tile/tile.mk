@@ -14,11 +14,12 @@ TILE_RTL ?= rtl/gpe_pkg.sv rtl/gpe_clock_gate.sv rtl/gpe_modmul.sv \
 # input driver (GPE_TIMING_VIEWS).
 TILE_SDC ?= constraints/gpe_tile$(GRADE_SUFFIX)_flow.sdc
 
-TILE_SLICE_MAP := $(TILE_FLOW)/slice_map.csv
-TILE_STAMPS    := $(TILE_BUILD)/stamps
-TILE_LOGS      := $(TILE_BUILD)/logs
-TILE_REPORTS   := $(TILE_BUILD)/reports
-TILE_NETLIST   := $(TILE_BUILD)/synth.v
+TILE_SLICE_MAP  := $(TILE_FLOW)/slice_map.csv
+TILE_SPARE_PLAN := flow/spares/gpe_tile$(GRADE_SUFFIX).csv
+TILE_STAMPS     := $(TILE_BUILD)/stamps
+TILE_LOGS       := $(TILE_BUILD)/logs
+TILE_REPORTS    := $(TILE_BUILD)/reports
+TILE_NETLIST    := $(TILE_BUILD)/synth.v
 
 # A stage is redone when its script, the shared loader, the constraints, the
 # stage before or the kit files that it is given change.
@@ -95,7 +96,7 @@ $(eval $(call tile_stage,3_scan_swap,2_power_grid))
 $(eval $(call tile_stage,4_slices,3_scan_swap,$(TILE_SLICE_MAP),SLICE_MAP='$(TILE_SLICE_MAP)'))
 $(eval $(call tile_stage,5_global_place,4_slices))
 $(eval $(call tile_stage,6_scan_stitch,5_global_place))
-$(eval $(call tile_stage,7_detail_place,6_scan_stitch,$(TILE_FLOW)/vt_swap.tcl))
+$(eval $(call tile_stage,7_detail_place,6_scan_stitch,$(TILE_FLOW)/vt_swap.tcl flow/common/spares.tcl $(TILE_SPARE_PLAN),SPARE_PLAN='$(TILE_SPARE_PLAN)'))
 
 # The checks that gate a landing, on the stitched global placement
 $(TILE_REPORTS)/gpl_checks.ok: $(TILE_BUILD)/6_scan_stitch.odb $(TILE_FLOW)/gpl_checks.tcl flow/common/stage.tcl
@@ -140,7 +141,7 @@ endef
 $(eval $(call tile_corner_stage,8_cts,7_detail_place,$(TILE_FLOW)/vt_swap.tcl,$(TILE_CORNER_VARS)))
 $(eval $(call tile_corner_stage,9_global_route,8_cts,$(TILE_FLOW)/vt_swap.tcl,$(TILE_ROUTED_VARS)))
 $(eval $(call tile_corner_stage,10_detail_route,9_global_route,,$(TILE_ROUTED_VARS)))
-$(eval $(call tile_corner_stage,11_final,10_detail_route,$(TILE_FLOW)/handoff.tcl,$(TILE_ROUTED_VARS) KIT_RC_RULES='$(ASAP7_RC_RULES)'))
+$(eval $(call tile_corner_stage,11_final,10_detail_route,$(TILE_FLOW)/handoff.tcl flow/common/spares.tcl,$(TILE_ROUTED_VARS) KIT_RC_RULES='$(ASAP7_RC_RULES)'))
 
 $(TILE_BUILD)/11_final.def $(TILE_BUILD)/11_final.v $(TILE_BUILD)/11_final_SS.spef \
 $(TILE_BUILD)/11_final_TT.spef $(TILE_BUILD)/11_final_FF.spef: $(TILE_BUILD)/11_final.odb ;
@@ -154,7 +155,7 @@ $(TILE_BUILD)/11_final_TT.spef $(TILE_BUILD)/11_final_FF.spef: $(TILE_BUILD)/11_
 # hand-off files).
 TILE_ECO_PARASITICS ?= $(BUILD)/signoff_tile$(GRADE_SUFFIX)/parasitics
 
-$(eval $(call stamp_rule,$(TILE_STAMPS)/12_eco.sha,$(TILE_FLOW)/eco.tcl $(TILE_FLOW)/corners.tcl $(TILE_FLOW)/handoff.tcl $(TILE_STAGE_COMMON) $(TILE_STAMPS)/11_final.sha $(TILE_ECO_PARASITICS)/SS.spef $(TILE_ECO_PARASITICS)/FF.spef,$(TILE_STAGE_TEXT)))
+$(eval $(call stamp_rule,$(TILE_STAMPS)/12_eco.sha,$(TILE_FLOW)/eco.tcl $(TILE_FLOW)/corners.tcl $(TILE_FLOW)/handoff.tcl flow/common/spares.tcl $(TILE_STAGE_COMMON) $(TILE_STAMPS)/11_final.sha $(TILE_ECO_PARASITICS)/SS.spef $(TILE_ECO_PARASITICS)/FF.spef,$(TILE_STAGE_TEXT)))
 
 $(TILE_BUILD)/12_eco.odb: $(TILE_STAMPS)/12_eco.sha | $(TILE_BUILD)/11_final.odb
 	@echo "tile: 12_eco"

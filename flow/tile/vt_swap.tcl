@@ -24,6 +24,9 @@ proc slvt_cell_count {} {
     if {![regexp $::vt_swap_flavour $master] || [regexp -nocase $::vt_swap_physical $master]} {
       continue
     }
+    if {[string match "spare_*" [$inst getName]]} {
+      continue
+    }
     incr cells
     if {[string match *_ASAP7_75t_SL $master]} {
       incr slvt

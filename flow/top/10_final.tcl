@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 
 load_stage_corners 1
 
@@ -74,4 +75,5 @@ report_stage_timing final
 corner_summary final
 report_checks -path_delay min -group_path_count 5 -format end > [report_file final.hold_end.rpt]
 report_design_area
+report_spares
 report_groups final

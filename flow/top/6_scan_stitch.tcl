@@ -22,8 +22,12 @@ proc port_location {block name} {
 # Scan flops by clock
 # ----------------------------------------------------------------------------
 
+# Spare flops are tied and stay off the chains.
 set scan_flops {}
 foreach inst [$block getInsts] {
+  if {[string match "spare_*" [$inst getName]]} {
+    continue
+  }
   if {[string match "SDFH*" [[$inst getMaster] getName]]} {
     dict set scan_flops [$inst getName] $inst
   }
@@ -351,6 +355,20 @@ set report [open [report_file scan_chains.txt] w]
 puts $report "chain:top flops"
 puts $report [join $lengths \n]
 close $report
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# After the stitch, which would take the spare flops, and fixed, so that the
+# legalizations of the later stages leave them where they are
+source [file join [file dirname [info script]] .. common spares.tcl]
+create_spares [stage_env SPARE_PLAN]
+
+# The chain-end gates sit on their port buffers, and the spares on sites
+# that placed cells may cover, so the stage ends legal.
+detailed_placement
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Results

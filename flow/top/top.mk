@@ -20,7 +20,8 @@ TOP_STAMPS  := $(TOP_BUILD)/stamps
 TOP_LOGS    := $(TOP_BUILD)/logs
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_NETLIST := $(TOP_BUILD)/synth/netlist.v
-TOP_PIN_TABLE := flow/pins/gpe_top$(GRADE_SUFFIX).csv
+TOP_PIN_TABLE  := flow/pins/gpe_top$(GRADE_SUFFIX).csv
+TOP_SPARE_PLAN := flow/spares/gpe_top$(GRADE_SUFFIX).csv
 
 TOP_LIBS := $(LIBS_SS_MAIN) $(TOP_TILE_LIB) $(SRAM_LIBS)
 TOP_LEFS := $(SRAM_LEFS) $(TOP_TILE_LEF)
@@ -92,7 +93,7 @@ $(eval $(call top_stage,2_pins,1_floorplan,$(TOP_PIN_TABLE),PIN_TABLE=$(TOP_PIN_
 $(eval $(call top_stage,3_taps,2_pins))
 $(eval $(call top_stage,4_power_grid,3_taps))
 $(eval $(call top_stage,5_global_place,4_power_grid))
-$(eval $(call top_stage,6_scan_stitch,5_global_place))
+$(eval $(call top_stage,6_scan_stitch,5_global_place,flow/common/spares.tcl $(TOP_SPARE_PLAN),SPARE_PLAN='$(TOP_SPARE_PLAN)'))
 
 # The shift simulation reads the stitched netlist (scan-top).
 $(TOP_BUILD)/6_scan_stitch.v: $(TOP_BUILD)/6_scan_stitch.odb ;
@@ -133,7 +134,7 @@ $(TOP_BUILD)/top_gpl.png: $(TOP_BUILD)/5_global_place.odb $(TOP_FLOW)/picture.tc
 # Final database, netlist, parasitics
 # ----------------------------------------------------------------------------
 
-$(eval $(call stamp_rule,$(TOP_STAMPS)/final.sha,$(TOP_FLOW)/10_final.tcl $(TOP_STAGE_COMMON) $(TOP_STAMPS)/9_detail_route.sha $(TOP_CORNER_INPUTS),$(subst ',,$(TOP_STAGE_VARS) $(TOP_CORNER_VARS))))
+$(eval $(call stamp_rule,$(TOP_STAMPS)/final.sha,$(TOP_FLOW)/10_final.tcl flow/common/spares.tcl $(TOP_STAGE_COMMON) $(TOP_STAMPS)/9_detail_route.sha $(TOP_CORNER_INPUTS),$(subst ',,$(TOP_STAGE_VARS) $(TOP_CORNER_VARS))))
 
 $(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final.sha | $(TOP_BUILD)/9_detail_route.odb
 	@echo "top: 10_final"

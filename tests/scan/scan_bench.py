@@ -553,6 +553,8 @@ class Design:
             kind = self.kinds.get(cell)
             if kind is None:
                 raise NetlistError(f"{self.describe(path, bit)} is driven by {instance} ({cell})")
+            if is_spare(instance):
+                raise NetlistError(f"{self.describe(path, bit)} is driven by spare {instance}")
             if kind[0] == "buffer":
                 inversions ^= kind[2]
                 source_pin = kind[1]
@@ -616,16 +618,17 @@ class Design:
         name = bit[1] if bit[2] is None else f"{bit[1]}[{bit[2]}]"
         return f"{prefix}.{name}" if prefix else name
 
-    def scan_flops(self, name, memo=None):
-        """Scan flops in a module and the modules below it."""
+    def scan_flops(self, name, memo=None, spares=False):
+        """Scan flops in a module and the modules below it, the spare flops
+        alone if spares is set."""
         memo = {} if memo is None else memo
         if name in memo:
             return memo[name]
         count = 0
-        for cell, _, _ in self.modules[name].instances:
+        for cell, instance, _ in self.modules[name].instances:
             if cell in self.hierarchy:
-                count += self.scan_flops(cell, memo)
-            elif (self.kinds.get(cell) or (None,))[0] == "flop":
+                count += self.scan_flops(cell, memo, spares)
+            elif (self.kinds.get(cell) or (None,))[0] == "flop" and is_spare(instance) == spares:
                 count += 1
         memo[name] = count
         return count
@@ -681,6 +684,11 @@ class Design:
                     for target in self.expand(module, ref):
                         stack.append((name, target))
         return False
+
+
+# Spare cells are tied off and belong to no chain.
+def is_spare(instance):
+    return instance.lstrip("\\").startswith("spare_")
 
 
 # ----------------------------------------------------------------------------
@@ -814,7 +822,8 @@ def main():
             print(f"trace chain {chain:2d}: {error}")
 
     write_bench(design, arguments.top, arguments.chains, traces, clocks, arguments.build)
-    print(f"trace clocks: {' '.join(clocks)}, scan flops {design.scan_flops(arguments.top)}")
+    print(f"trace clocks: {' '.join(clocks)}, scan flops {design.scan_flops(arguments.top)}, "
+          f"spare flops {design.scan_flops(arguments.top, spares=True)} (off the chains)")
     return 0
 
 
