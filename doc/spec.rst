@@ -740,14 +740,59 @@ chain end at 5000 ps with no exception.
 8.3 Hold
 --------
 
-Hold is checked with the specification's 8 ps of uncertainty and 5% OCV at
-FF. The layout flow repairs it to exactly that on the top's own paths, with
-no margin and no padding of ends that meet it. Paths that end in a tile get
-10 ps more in the flow's constraints (hold uncertainty of 18 ps at the tile
-clock pins), because the tile's timing view reads hold at its inputs a few
-ps better than flat timing through the tile's netlist. The few ends that the
-detailed wires take below zero are repaired on the extracted layout before
-the final stage.
+Hold is checked with the specification's 8 ps of uncertainty and 5% OCV at FF.
+Sign-off must find at least 2 ps of hold slack at FF in both modes, in the
+tile and in the top of both grades, and so must flat timing. Paths that end in
+a tile get 10 ps more in the flow's constraints (hold uncertainty of 18 ps at
+the tile clock pins), because the tile's timing view reads hold at its inputs
+a few ps better than flat timing through the tile's netlist.
+
+The layout's own estimate of hold at FF is better than sign-off's, because
+sign-off extracts the routed layout again, with its own resistance for each
+via layer. Read into the layout tool, sign-off's parasitics gave sign-off's
+slack within 0.2 ps at every end of the top where the layout's own estimate
+had been the better one. The layout therefore repairs hold to a margin above
+zero, and ends that meet the margin get no padding. The gap was measured end
+by end on the routed 1,060 MHz layouts, as the layout's slack at FF less
+sign-off's, and the margins are derived from it in the table below.
+
+=====  ============  ==============  ===============  ==========
+Level  Layout, ps    Sign-off, ps    Largest gap, ps  Margin, ps
+=====  ============  ==============  ===============  ==========
+Tile   11.7          10.1            2.7              10
+Top    1.6           -0.2            5.3              8
+=====  ============  ==============  ===============  ==========
+
+The top's largest gaps are on the stream inputs, whose port registers sit at
+the end of a long gated clock branch. Its margin of 8 ps is the 2 ps target,
+the 5.3 ps gap and 0.7 ps for the spread from one layout to the next. The
+margin is kept on the extracted wires of the detailed route, where the gap
+was measured. The clock tree and global route repair to zero, because their
+estimates put many ends under the margin that extraction puts above it.
+With the margin on the global routes as well, the 1,060 MHz top took 624
+hold buffers, against 427 with the margin on the extracted wires alone and
+274 with no margin.
+
+The tile repairs to 10 ps in both of its rounds, at the clock tree and on
+the global routes. Its 2.7 ps gap, the 2 ps target and 4 to 6 ps for flat
+timing, which can read hold inside a block worse than the block alone, add
+up to 8.7 to 10.7 ps. On the 1,060 MHz layouts flat timing read the tile's
+ends at most 1.1 ps worse than the tile alone (``func`` mode, FF), and none
+under 12.1 ps, so the 10 ps keep about 4 ps more than these layouts need.
+
+With these margins, sign-off and flat timing found the hold slack at FF
+given in the table below, each the worse of the two modes. Setup at SS was
+unchanged at the tile and the 1,060 MHz top. At 1,250 MHz the hold buffers
+on the extracted wires took the top's setup slack at SS from 27.0 to
+10.7 ps in the layout's report (15.5 ps at sign-off), on a path from
+``s_axis_tvalid``.
+
+=========  ========  =======  ==============  ===============
+Grade      Tile, ps  Top, ps  Flat func, ps   Flat shift, ps
+=========  ========  =======  ==============  ===============
+1,060 MHz  10.1      3.3      3.5             8.1
+1,250 MHz  10.9      6.9      7.4             8.0
+=========  ========  =======  ==============  ===============
 
 Stream data is held for no time after the mean clock arrival, so a path
 from ``s_axis_tdata`` to its port register needs about 40 ps at FF (8 ps of

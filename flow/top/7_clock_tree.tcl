@@ -258,8 +258,9 @@ set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 0
 set cells_after_setup [llength [$block getInsts]]
 
-# Hold is repaired to the constraints alone, which keep more in hand only
-# where a path ends in a tile. Ends that meet hold get no padding.
+# Hold is repaired to zero here and on the global routes, whose estimates
+# move by more than the margin that the detailed route stage adds on
+# extracted wires. Ends that meet hold get no padding.
 repair_timing -hold -hold_margin 0 -hold_missed_only
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_after_setup}]
 puts "clock tree: setup repair added [expr {$cells_after_setup - $cells_before}] cells, hold repair $hold_buffers"

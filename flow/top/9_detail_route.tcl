@@ -55,6 +55,11 @@ proc layout_snapshot {block} {
   return [list $cells $nets]
 }
 
+# Hold is repaired here to a margin of 8 ps, not to zero, because sign-off's
+# own extraction read hold at FF up to 5.3 ps worse than these wires, on
+# the stream inputs. Every end under 8 ps is repaired and ends that have it
+# get no padding. The margin is in ps, the library's time unit.
+set hold_margin 8.0
 set routed_hold_buffers 0
 for {set round 0} {$round < 4} {incr round} {
   extract_parasitics -ext_model_file [stage_env KIT_RC_RULES]
@@ -74,9 +79,9 @@ for {set round 0} {$round < 4} {incr round} {
   if {$setup_wns < 0.0} {
     repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
   }
-  if {[expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}] < 0.0} {
+  if {[expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}] < $hold_margin} {
     set count [llength [$block getInsts]]
-    repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
     incr routed_hold_buffers [expr {[llength [$block getInsts]] - $count}]
   }
 
