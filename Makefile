@@ -86,7 +86,8 @@ ci-grade-function:
 SIGNOFF_CHECKS := check-slvt-final fpcheck-tile fpcheck-top scan-tile scan-top \
                   fourstate fourstate-gate-selftest top-flat-timing top-flat-timing-selftest \
                   slice-figure-routed top-view-check top-view-check-selftest top-hold-classes \
-                  clock-slew clock-slew-selftest fourstate-irq-selftest rtl-equivalence
+                  clock-slew clock-slew-selftest sram-offset sram-offset-selftest fourstate-irq-selftest \
+                  rtl-equivalence
 
 # SIGNOFF_FLAGS passes options to every run, --record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=

@@ -14,6 +14,10 @@ create_clock -name fclk -period 2000 [get_ports fclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk fclk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk fclk}]
 
+# Every pin of the clock trees, the SRAM and tile clock pins included,
+# at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # The tiles' timing views read hold at the tile inputs a few ps better than
 # flat timing through the tiles' netlists does. Paths that end in a tile are
 # repaired to 10 ps more, and paths between the top's own registers to the

@@ -15,6 +15,10 @@ create_clock -name fclk -period 5000 [get_ports fclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk fclk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk fclk}]
 
+# Every pin of the clock trees, the SRAM and tile clock pins included,
+# at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

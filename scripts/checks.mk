@@ -325,8 +325,9 @@ top-view-check-selftest:
 # ============================================================================
 
 # Every pin of the clock trees of both levels, at SS and FF in both modes,
-# one session each. A flop clock pin over CLOCK_SLEW_LIMIT ps fails; the
-# SRAM clock pins and the pins inside the trees are reported.
+# one session each: the clock ports, buffer and gate inputs and outputs,
+# tile and SRAM clock pins and register clock pins. Any pin over
+# CLOCK_SLEW_LIMIT ps fails, as does a class with no pin.
 CLOCK_SLEW_LIMIT  ?= 60
 CLOCK_SLEW_DIR    := $(CHECKS_BUILD)/clock_slew
 CLOCK_SLEW_MODES  := func shift
@@ -339,16 +340,19 @@ CLOCK_SLEW_DB_tile      = $(TILE_BUILD)/final.odb
 CLOCK_SLEW_DB_top       = $(CHECK_TOP_BUILD)/final.odb
 CLOCK_SLEW_SPEF_tile    = $(TILE_BUILD)/final
 CLOCK_SLEW_SPEF_top     = $(CHECK_TOP_BUILD)/final
+CLOCK_SLEW_CLASSES_tile = tree_input tree_output register
+CLOCK_SLEW_CLASSES_top  = tree_input tree_output tile sram register
 
-# $(call clock_slew_run,LEVEL,CORNER,MODE,LIMIT,REPORT,LOG)
+# $(call clock_slew_run,LEVEL,CORNER,MODE,DATABASE,REPORT,LOG)
 clock_slew_run = $(call stage_run,flow/common/clock_slew.tcl,$(6), \
-  $(call kit_vars,$(CLOCK_SLEW_LIBS_$(1)_$(2)),) STAGE_IN='$(CLOCK_SLEW_DB_$(1))' \
+  $(call kit_vars,$(CLOCK_SLEW_LIBS_$(1)_$(2)),) STAGE_IN='$(4)' \
   STAGE_SDC='$(CHECK_SDC_DIR)/gpe_$(1)$(GRADE_SUFFIX)_$(3).sdc' SLEW_SPEF='$(CLOCK_SLEW_SPEF_$(1))_$(2).spef' \
-  SLEW_LABEL='gpe_$(1)$(GRADE_SUFFIX) $(2) $(3)' SLEW_LIMIT=$(4) SLEW_REPORT='$(5)')
+  SLEW_LABEL='gpe_$(1)$(GRADE_SUFFIX) $(2) $(3)' SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+  SLEW_CLASSES='$(CLOCK_SLEW_CLASSES_$(1))' SLEW_REPORT='$(5)')
 
-.PHONY: clock-slew clock-slew-selftest
+.PHONY: clock-slew clock-slew-one clock-slew-selftest
 clock-slew:
-	@mkdir -p $(CLOCK_SLEW_DIR); status=0; \
+	@mkdir -p $(CLOCK_SLEW_DIR); rm -f $(CLOCK_SLEW_DIR)/*.txt; status=0; \
 	for level in $(CLOCK_SLEW_LEVELS); do \
 	  for corner in SS FF; do \
 	    for mode in $(CLOCK_SLEW_MODES); do \
@@ -358,23 +362,75 @@ clock-slew:
 	done; \
 	cat $(CLOCK_SLEW_DIR)/*.txt > $(CLOCK_SLEW_DIR)/summary.rpt; \
 	if [ $$status -ne 0 ]; then echo "clock-slew: FAIL"; exit 1; fi; \
-	echo "clock-slew: PASS, flop clock pins within $(CLOCK_SLEW_LIMIT) ps"
+	echo "clock-slew: PASS, every clock pin within $(CLOCK_SLEW_LIMIT) ps"
 
-.PHONY: clock-slew-one
 clock-slew-one:
-	@$(call clock_slew_run,$(LEVEL),$(CORNER),$(MODE),$(CLOCK_SLEW_LIMIT),$(CLOCK_SLEW_DIR)/$(LEVEL)_$(CORNER)_$(MODE).txt,$(CLOCK_SLEW_DIR)/$(LEVEL)_$(CORNER)_$(MODE).log) \
+	@$(call clock_slew_run,$(LEVEL),$(CORNER),$(MODE),$(CLOCK_SLEW_DB_$(LEVEL)),$(CLOCK_SLEW_DIR)/$(LEVEL)_$(CORNER)_$(MODE).txt,$(CLOCK_SLEW_DIR)/$(LEVEL)_$(CORNER)_$(MODE).log) \
 	  || { cat $(CLOCK_SLEW_DIR)/$(LEVEL)_$(CORNER)_$(MODE).txt 2>/dev/null; exit 1; }
 	@cat $(CLOCK_SLEW_DIR)/$(LEVEL)_$(CORNER)_$(MODE).txt
 
-# The check must fail on the tile at SS with a limit of 20 ps, under the
-# slew of any flop clock pin of the kit's tree
+# The check must fail on a copy of the final tile whose clock buffer with
+# the most register clock pins is changed to HB1xp67, with that buffer's
+# output the worst buffer pin.
+# The copy keeps the routed wires, so the final parasitics are read with it.
+CLOCK_SLEW_SELFTEST := $(CLOCK_SLEW_DIR)/selftest
+
 clock-slew-selftest:
-	@mkdir -p $(CLOCK_SLEW_DIR)/selftest
-	@( $(call clock_slew_run,tile,SS,func,20,$(CLOCK_SLEW_DIR)/selftest/tile_SS_func.txt,$(CLOCK_SLEW_DIR)/selftest/tile_SS_func.log) ) > /dev/null; \
+	@rm -rf $(CLOCK_SLEW_SELFTEST); mkdir -p $(CLOCK_SLEW_SELFTEST)
+	@$(call stage_run,tests/cases/clock_slew_weak_buffer.tcl,$(CLOCK_SLEW_SELFTEST)/weak.log, \
+	  $(call kit_vars,$(LIBS_SS),) STAGE_IN='$(CLOCK_SLEW_DB_tile)' WEAK_OUT='$(CLOCK_SLEW_SELFTEST)/weak.odb')
+	@grep '^weak buffer:' $(CLOCK_SLEW_SELFTEST)/weak.log
+	@( $(call clock_slew_run,tile,SS,func,$(CLOCK_SLEW_SELFTEST)/weak.odb,$(CLOCK_SLEW_SELFTEST)/tile_SS_func.txt,$(CLOCK_SLEW_SELFTEST)/tile_SS_func.log) ) > /dev/null; \
 	status=$$?; \
-	if [ $$status -ne 0 ] && grep -q 'register .* FAIL' $(CLOCK_SLEW_DIR)/selftest/tile_SS_func.txt; then \
-	  echo "clock-slew-selftest PASS: a 20 ps limit fails"; \
+	report=$(CLOCK_SLEW_SELFTEST)/tile_SS_func.txt; \
+	buffer=$$(sed -n 's/^weak buffer: \([^ ]*\) .*/\1/p' $(CLOCK_SLEW_SELFTEST)/weak.log); \
+	cat $$report; \
+	if [ $$status -ne 0 ] && [ -n "$$buffer" ] \
+	   && grep -q ' register .* FAIL ' $$report \
+	   && grep -q " tree_output .* FAIL  $$buffer/Y" $$report; then \
+	  echo "clock-slew-selftest PASS: register clock pins behind the weak $$buffer over $(CLOCK_SLEW_LIMIT) ps"; \
 	else \
-	  echo "clock-slew-selftest FAIL: exit status $$status, expected a failing flop clock pin"; \
+	  echo "clock-slew-selftest FAIL: exit status $$status, expected register clock pins over $(CLOCK_SLEW_LIMIT) ps"; \
+	  exit 1; \
+	fi
+
+# ============================================================================
+# SRAM clock offsets of the final top
+# ============================================================================
+
+# Every SRAM clock pin 80 to 100 ps ahead of its lane's tile registers at
+# SS, and at least 40 ps at FF, as the final report of the top gives them
+SRAM_OFFSET_REPORT ?= $(CHECK_TOP_REPORTS)/final_sram_offsets.txt
+SRAM_OFFSET_CHECK   = $(PYTHON) scripts/sram_offset.py --count 16 --ss-window 80 100 --ff-least 40
+
+.PHONY: sram-offset sram-offset-selftest
+sram-offset:
+	@$(SRAM_OFFSET_CHECK) $(SRAM_OFFSET_REPORT)
+
+# The check must fail on a report with one pin 101.3 ps early at SS and
+# another 38.5 ps at FF, naming both, and on a report cut after ten lines
+sram-offset-selftest:
+	@mkdir -p $(CHECKS_BUILD)/sram_offset_selftest
+	@$(SRAM_OFFSET_CHECK) tests/cases/sram_offsets_out_of_window.txt > $(CHECKS_BUILD)/sram_offset_selftest/window.log; \
+	status=$$?; \
+	log=$(CHECKS_BUILD)/sram_offset_selftest/window.log; \
+	if [ $$status -eq 1 ] && [ $$(grep -c '^  ' $$log) -eq 2 ] \
+	   && grep -q 'u_lane\[4\].u_pair.u_sram: SS early by 101.3 ps' $$log \
+	   && grep -q 'u_lane\[0\].u_prefix.u_sram: FF early by 38.5 ps' $$log; then \
+	  echo "sram-offset-selftest PASS: both pins outside the window found"; \
+	else \
+	  cat $$log; \
+	  echo "sram-offset-selftest FAIL: exit status $$status, expected 1 with two named pins"; \
+	  exit 1; \
+	fi
+	@head -n 10 tests/cases/sram_offsets_out_of_window.txt > $(CHECKS_BUILD)/sram_offset_selftest/cut.txt
+	@$(SRAM_OFFSET_CHECK) $(CHECKS_BUILD)/sram_offset_selftest/cut.txt > $(CHECKS_BUILD)/sram_offset_selftest/cut.log; \
+	status=$$?; \
+	log=$(CHECKS_BUILD)/sram_offset_selftest/cut.log; \
+	if [ $$status -eq 1 ] && grep -q '9 SRAM clock pins reported, 16 expected' $$log; then \
+	  echo "sram-offset-selftest PASS: cut report refused"; \
+	else \
+	  cat $$log; \
+	  echo "sram-offset-selftest FAIL: exit status $$status, expected 1 with 9 pins of 16"; \
 	  exit 1; \
 	fi

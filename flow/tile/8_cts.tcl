@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common clock_repair.tcl]
 
 load_stage_corners
 set_repair_cells
@@ -50,6 +51,13 @@ foreach sdc [stage_env STAGE_SDC] {
 }
 
 estimate_parasitics -placement
+
+# The tree builder aims at the register clock pins alone. Drivers inside
+# the tree, and the clock port, whose nets are over 50 ps on estimates are
+# sized up or buffered, because the routed wires add a few ps and every pin
+# of the tree is held to 60 ps.
+repair_clock_slew 50
+
 report_corner_timing cts_built
 
 # ----------------------------------------------------------------------------

@@ -23,7 +23,7 @@ TILE_NETLIST    := $(TILE_BUILD)/synth.v
 
 # A stage is redone when its script, the shared loader, the constraints, the
 # stage before or the kit files that it is given change.
-TILE_STAGE_COMMON := flow/common/stage.tcl $(TILE_SDC)
+TILE_STAGE_COMMON := flow/common/stage.tcl flow/common/clock_repair.tcl $(TILE_SDC)
 TILE_STAGE_VARS    = $(call kit_vars,$(LIBS_SS)) STAGE_SDC='$(TILE_SDC)' \
                      STAGE_REPORTS='$(TILE_REPORTS)'
 TILE_STAGE_TEXT    = $(subst ',,$(TILE_STAGE_VARS))

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common clock_repair.tcl]
 
 load_stage_corners
 
@@ -61,6 +62,12 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The tree builder aims at the register clock pins alone. Drivers inside
+# the tree, and the clock ports, whose nets are over 50 ps on estimates are
+# sized up or buffered, because the routed wires add a few ps and every pin
+# of the tree is held to 60 ps.
+repair_clock_slew 50
+
 # ----------------------------------------------------------------------------
 # Tile clocks
 # ----------------------------------------------------------------------------
@@ -73,58 +80,82 @@ estimate_parasitics -placement
 # registers at SS.
 set tile_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                 BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# A tile whose registers stand off the aim by more than 3 ps is sized
+# again, or given a buffer when it is early and has none.
+proc tune_tile_clocks {block tiles} {
+  set dbu [$block getDefUnits]
+  set aim [mean_clock_arrival clk SS]
+  set errors {}
+  dict for {lane tile} $tiles {
+    set error [expr {[tile_register_arrival $tile SS] - $aim}]
+    set buffer [pin_driver $tile clk]
+    if {$buffer ne "" && ![string match tile_clock_* [$buffer getName]]} {
+      set buffer ""
+    }
+    if {abs($error) <= 3.0 || ($buffer eq "" && $error > 0.0)} {
+      lappend errors [format %.1f $error]
+      continue
+    }
+    if {$buffer eq ""} {
+      set clock_pin [$tile findITerm clk]
+      set box [$clock_pin getBBox]
+      set at_pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      set name "tile_clock_[string map {\\ "" [ "" ] "" . _} [$tile getName]]"
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [sta_pin $tile clk]] \
+        -buffer_name $name -net_name ${name}_net -location $at_pin]
+      set buffer [$block findInst [get_full_name $buffer]]
+    }
+    unset_dont_touch [get_cells [$buffer getName]]
+    set best ""
+    foreach cell $::tile_cells {
+      replace_cell [get_cells [$buffer getName]] $cell
+      estimate_parasitics -placement
+      set error [expr {[tile_register_arrival $tile SS] - $aim}]
+      if {$best eq "" || abs($error) < abs([lindex $best 1])} {
+        set best [list $cell $error]
+      }
+    }
+    replace_cell [get_cells [$buffer getName]] [lindex $best 0]
+    set_dont_touch [get_cells [$buffer getName]]
+    lappend errors [format %.1f [lindex $best 1]]
+  }
+  estimate_parasitics -placement
+  puts "clock tree: tile register errors at SS [join $errors { }] ps"
+}
+
 reload_constraints
 estimate_parasitics -placement
-set tile_aim [mean_clock_arrival clk SS]
-set tile_errors {}
-dict for {lane tile} $tiles {
-  set error [expr {[tile_register_arrival $tile SS] - $tile_aim}]
-  if {$error > -3.0} {
-    lappend tile_errors [format %.1f $error]
-    continue
-  }
-  set clock_pin [$tile findITerm clk]
-  set box [$clock_pin getBBox]
-  set at_pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  set name "tile_clock_[string map {\\ "" [ "" ] "" . _} [$tile getName]]"
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [sta_pin $tile clk]] \
-    -buffer_name $name -net_name ${name}_net -location $at_pin]
-  set buffer [$block findInst [get_full_name $buffer]]
-  set best ""
-  foreach cell $tile_cells {
-    replace_cell [get_cells [$buffer getName]] $cell
-    estimate_parasitics -placement
-    set error [expr {[tile_register_arrival $tile SS] - $tile_aim}]
-    if {$best eq "" || abs($error) < abs([lindex $best 1])} {
-      set best [list $cell $error]
-    }
-  }
-  replace_cell [get_cells [$buffer getName]] [lindex $best 0]
-  set_dont_touch [get_cells [$buffer getName]]
-  lappend tile_errors [format %.1f [lindex $best 1]]
-}
-estimate_parasitics -placement
-puts "clock tree: tile register errors at SS [join $tile_errors { }] ps"
+tune_tile_clocks $block $tiles
 
 # ----------------------------------------------------------------------------
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin gets a buffer of its own, fed from an ungated clk tree
-# net, so that the pin is clocked 90 ps before the tile registers of its
-# lane at the slow corner. The window is 80 to 100 ps: the SRAM input hold
-# bounds it below, the hold of the read data into the tile above. The final
-# sizing after the detailed route aims at 90 ps.
+# Each SRAM clock pin is clocked 90 ps before the tile registers of its lane
+# at the slow corner. The window is 80 to 100 ps: the SRAM input hold bounds
+# it below, the hold of the read data into the tile above. The final sizing
+# after the detailed route aims at 90 ps.
 #
-# The taps are tuned 10 ps earlier here, at 100 ps. The routed branches can
-# come out later than estimated, and the final sizing can slow a buffer down
-# more easily than speed it up.
-set sram_tune_offset 100.0
-set sram_cells       {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-                      BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
-set sram_taps        4
+# The pin takes 25 fF, and only a strong buffer right at it keeps its slew
+# well under 60 ps at SS. That buffer alone would clock the SRAM 40 to 50 ps
+# too early, so each branch has two stages: a fixed BUFx12f at the pin, and
+# a first stage ahead of it, fed from an ungated clk tree net, whose tap,
+# cell and place are tuned to the offset among those that keep every pin
+# of the branch within 50 ps on estimates.
+#
+# The taps are tuned 2 ps earlier here, at 92 ps. The routed branches come
+# out within a few ps of the estimate, and the final sizing can slow the
+# first stage down more easily than speed it up.
+set sram_tune_offset 92.0
+set sram_slew_aim    50.0
+set sram_pin_cell    BUFx12f_ASAP7_75t_L
+set sram_cells       {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                      BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+                      HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set sram_taps        6
 
-# The taps whose arrival, plus a buffer of about 18 ps and a wire priced
+# The taps whose arrival, plus two buffers of about 35 ps and a wire priced
 # at 0.25 ps/um, come nearest the aim. The price keeps the branches short,
 # whose routed delay the estimate foretells worst.
 proc nearest_taps {taps aim x y dbu count} {
@@ -132,7 +163,7 @@ proc nearest_taps {taps aim x y dbu count} {
   foreach tap $taps {
     lassign $tap net arrival tx ty
     set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
-    lappend ranked [list [expr {abs($arrival + 18.0 - $aim) + 0.25 * $distance}] $net]
+    lappend ranked [list [expr {abs($arrival + 35.0 - $aim) + 0.25 * $distance}] $net]
   }
   set nets {}
   foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {
@@ -141,17 +172,18 @@ proc nearest_taps {taps aim x y dbu count} {
   return $nets
 }
 
-# Every pairing of a near tap, a buffer cell and a place for the buffer (at
-# the tap's driver, where it drives the long wire, or at the SRAM pin) is
-# timed, and the one whose pin arrival is nearest the aim is kept. Long
-# branches are slower than the ranking assumes, so its aim is moved by the
-# error left after the first round.
-proc tune_sram_clock {block sram buffer taps aim} {
+# Every pairing of a near tap, a cell and a place for the first stage (at
+# the tap's driver, where it drives the long wire, or beside the pin
+# buffer) is timed, the wires estimated once for each place. Of those whose branch keeps within the slew aim, the
+# one whose pin arrival is nearest the aim is kept. Long branches are
+# slower than the ranking assumes, so its aim is moved by the error left
+# after the first round.
+proc tune_sram_clock {block sram feed taps aim} {
   set dbu [$block getDefUnits]
   set box [[$sram findITerm clk] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set input [$buffer findITerm A]
+  set input [$feed findITerm A]
   set best ""
   set tried {}
   set ranking_aim $aim
@@ -174,54 +206,72 @@ proc tune_sram_clock {block sram buffer taps aim} {
         lappend places [list [$driver_box xMin] [$driver_box yMin]]
       }
       foreach place $places {
-        $buffer setLocation {*}$place
+        $feed setLocation {*}$place
+        estimate_parasitics -placement
         foreach cell $::sram_cells {
-          replace_cell [get_cells [$buffer getName]] $cell
-          estimate_parasitics -placement
+          replace_cell [get_cells [$feed getName]] $cell
           set error [expr {[clock_arrival [sta_pin $sram clk] SS] - $aim}]
-          if {$best eq "" || abs($error) < abs([lindex $best 3])} {
-            set best [list $net $place $cell $error]
+          set slew [sram_branch_slew $sram]
+          set fits [expr {$slew <= $::sram_slew_aim}]
+          if {$best eq "" || ($fits && ![lindex $best 4])
+              || ($fits && abs($error) < abs([lindex $best 3]))
+              || (!$fits && ![lindex $best 4] && $slew < [lindex $best 5])} {
+            set best [list $net $place $cell $error $fits $slew]
           }
         }
       }
     }
-    if {abs([lindex $best 3]) <= 3.0} {
+    if {[lindex $best 4] && abs([lindex $best 3]) <= 3.0} {
       break
     }
     set ranking_aim [expr {$ranking_aim - [lindex $best 3]}]
   }
-  lassign $best net place cell error
+  lassign $best net place cell error fits slew
   $input disconnect
   $input connect $net
-  $buffer setLocation {*}$place
-  replace_cell [get_cells [$buffer getName]] $cell
+  $feed setLocation {*}$place
+  replace_cell [get_cells [$feed getName]] $cell
+  if {!$fits} {
+    utl::warn FLW 85 "[$sram getName]: no first stage keeps the branch within $::sram_slew_aim ps, best [format %.1f $slew] ps"
+  }
   return $error
 }
 
-proc tune_sram_clocks {block srams tiles buffers} {
-  foreach buffer $buffers {
-    unset_dont_touch [get_cells [$buffer getName]]
+# A branch that moves changes the load on its tap and on the tile clock
+# nets that the others start from, so the branches are tuned in passes
+# until every one is within 4 ps of its aim.
+proc tune_sram_clocks {block srams tiles feeds} {
+  foreach feed $feeds {
+    unset_dont_touch [get_cells [$feed getName]]
   }
   set taps [clock_tree_taps $block]
-  set errors {}
-  foreach entry $srams buffer $buffers {
-    lassign $entry lane sram
-    set aim [expr {[tile_register_arrival [dict get $tiles $lane] SS] - $::sram_tune_offset}]
-    set error [expr {[clock_arrival [sta_pin $sram clk] SS] - $aim}]
-    if {abs($error) > 4.0} {
-      set error [tune_sram_clock $block $sram $buffer $taps $aim]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set errors {}
+    set tuned 0
+    foreach entry $srams feed $feeds {
+      lassign $entry lane sram
+      set aim [expr {[tile_register_arrival [dict get $tiles $lane] SS] - $::sram_tune_offset}]
+      set error [expr {[clock_arrival [sta_pin $sram clk] SS] - $aim}]
+      if {abs($error) > 4.0 || [sram_branch_slew $sram] > $::sram_slew_aim} {
+        set error [tune_sram_clock $block $sram $feed $taps $aim]
+        incr tuned
+      }
+      lappend errors [format %.1f $error]
     }
-    lappend errors [format %.1f $error]
+    estimate_parasitics -placement
+    puts "clock tree: pass $pass, [llength $taps] taps, $tuned branches tuned, SRAM clock errors at SS [join $errors { }] ps"
+    if {$tuned == 0} {
+      break
+    }
   }
-  foreach buffer $buffers {
-    set_dont_touch [get_cells [$buffer getName]]
+  foreach feed $feeds {
+    set_dont_touch [get_cells [$feed getName]]
   }
-  estimate_parasitics -placement
-  puts "clock tree: [llength $taps] taps, SRAM clock errors at SS [join $errors { }] ps"
 }
 
-# A buffer at each SRAM clock pin, fed from the tile's clock net for a start
-set sram_buffers {}
+# A pin buffer and a first stage for each SRAM clock pin, fed from the
+# tile's clock net for a start
+set sram_feeds {}
 foreach entry $srams {
   lassign $entry lane sram
   set tile [dict get $tiles $lane]
@@ -229,13 +279,21 @@ foreach entry $srams {
   $clock_pin connect [[$tile findITerm clk] getNet]
   set box [$clock_pin getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  set name "sram_clock_[string map {\\ "" [ "" ] "" . _} [$sram getName]]"
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [sta_pin $sram clk]] \
-    -buffer_name $name -net_name ${name}_net -location $location]
-  lappend sram_buffers [$block findInst [get_full_name $buffer]]
+  set name [string map {\\ "" [ "" ] "" . _} [$sram getName]]
+  set buffer [insert_buffer -buffer_cell $sram_pin_cell -load_pins [list [sta_pin $sram clk]] \
+    -buffer_name sram_clock_$name -net_name sram_clock_${name}_net -location $location]
+  set feed [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_full_name $buffer]/A] \
+    -buffer_name sram_feed_$name -net_name sram_feed_${name}_net -location $location]
+  set_dont_touch [get_cells [get_full_name $buffer]]
+  lappend sram_feeds [$block findInst [get_full_name $feed]]
 }
 estimate_parasitics -placement
-tune_sram_clocks $block $srams $tiles $sram_buffers
+tune_sram_clocks $block $srams $tiles $sram_feeds
+
+# The branches load the taps, which are shared with the tiles' clocks, so
+# the tiles are balanced again and the branches follow them.
+tune_tile_clocks $block $tiles
+tune_sram_clocks $block $srams $tiles $sram_feeds
 
 # ----------------------------------------------------------------------------
 # Constraints with the tree
@@ -271,11 +329,20 @@ optimize_mirroring
 # Repair and legalization move the tree a little, so the SRAM clocks are
 # tuned again, and hold is repaired once more on the final taps.
 estimate_parasitics -placement
-tune_sram_clocks $block $srams $tiles $sram_buffers
+tune_sram_clocks $block $srams $tiles $sram_feeds
+tune_tile_clocks $block $tiles
+tune_sram_clocks $block $srams $tiles $sram_feeds
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0 -hold_missed_only
 incr hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
+
+# Legalization moves the branches' cells off the macros and the tree, so
+# the first stages are sized once more on the legal places.
+estimate_parasitics -placement
+if {[llength [resize_sram_buffers $block $tiles $sram_tune_offset $sram_cells $sram_slew_aim]] > 0} {
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common clock_repair.tcl]
 
 load_stage_corners 1
 
@@ -26,8 +27,10 @@ detailed_route \
 # ----------------------------------------------------------------------------
 
 # The SRAM clocks were tuned on estimates, and their branches are long, so
-# the routed offsets can leave the 80 to 100 ps window. The buffers are
-# sized again on extracted parasitics. Setup and hold were repaired on
+# the routed offsets can leave the 80 to 100 ps window. Their first stages
+# are sized again on extracted parasitics, within 55 ps of slew, and so are
+# the tree's drivers whose nets the routed wires took over 55 ps, which
+# leaves a little for the last repairs. Setup and hold were repaired on
 # global routes with nothing in hand, so the few ends that the detailed
 # wires take below zero are repaired here, setup first. Each round routes
 # the nets whose pins changed again, and is repeated until nothing changes.
@@ -36,6 +39,7 @@ set spef  [file rootname [stage_env STAGE_OUT]]_sram.spef
 set sram_cells {
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+  HB4xp67_ASAP7_75t_L
 }
 
 # Cells by name with their master and place, nets by name with their pins
@@ -71,7 +75,14 @@ for {set round 0} {$round < 4} {incr round} {
   # constraints find when they are read: read them again on these wires.
   reload_constraints
   lassign [layout_snapshot $block] cells_before nets_before
-  resize_sram_buffers $block [tiles_by_lane $block] 90.0 $sram_cells
+  set sram_branches {}
+  foreach inst [$block getInsts] {
+    if {[string match sram_clock_* [$inst getName]] || [string match sram_feed_* [$inst getName]]} {
+      lappend sram_branches [$inst getName]
+    }
+  }
+  repair_clock_slew 55.0 $sram_branches 0
+  resize_sram_buffers $block [tiles_by_lane $block] 90.0 $sram_cells 55.0
 
   set setup_wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
   set hold_wns  [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]

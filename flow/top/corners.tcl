@@ -225,21 +225,31 @@ proc ungated_clock_net {net} {
   return 0
 }
 
+proc drives_tile {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "gpe_tile"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The outputs of the clk tree's buffers, with the arrival at the driver
-# and its place. The SRAM and tile clock buffers are left out.
+# and its place. The SRAM and tile clock branches are left out, and so are
+# the nets at the tile clock pins, whose arrivals are balanced already.
 proc clock_tree_taps {block} {
   set taps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_* $name]
-        || [string match tile_clock_* $name]} {
+        || [string match sram_feed_* $name] || [string match tile_clock_* $name]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || ![sta::is_clock [get_pins [sta_pin $inst Y]]]} {
       continue
     }
-    if {![ungated_clock_net $net]} {
+    if {![ungated_clock_net $net] || [drives_tile $net]} {
       continue
     }
     set box [$inst getBBox]
@@ -249,45 +259,85 @@ proc clock_tree_taps {block} {
   return $taps
 }
 
-# The SRAM clock buffers are sized again on routed wires: each buffer whose
-# pin is more than 4 ps off its aim is tried in every cell of the list, on
-# the parasitics in hand, and the cell nearest the aim is kept. Returns the
-# buffers that changed.
-proc resize_sram_buffers {block tiles offset cells} {
+# The driver of an instance pin's net, or nothing
+proc pin_driver {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return ""
+}
+
+# The two stages of an SRAM clock branch: the buffer at the pin and the
+# first stage that feeds it
+proc sram_branch {sram} {
+  set buffer [pin_driver $sram clk]
+  if {$buffer eq "" || ![string match sram_clock_* [$buffer getName]]} {
+    utl::error FLW 86 "[$sram getName]: no SRAM clock buffer at its pin"
+  }
+  set feed [pin_driver $buffer A]
+  if {$feed eq "" || ![string match sram_feed_* [$feed getName]]} {
+    utl::error FLW 87 "[$sram getName]: no first stage ahead of [$buffer getName]"
+  }
+  return [list $buffer $feed]
+}
+
+# Worst slew of an SRAM clock branch: the tap net, both stages and the pin
+proc sram_branch_slew {sram} {
+  lassign [sram_branch $sram] buffer feed
+  set worst 0.0
+  foreach pin [list [sta_pin $feed A] [sta_pin $feed Y] [sta_pin $buffer Y]] {
+    set worst [tcl::mathfunc::max $worst [clock_net_slew [get_pins $pin]]]
+  }
+  return $worst
+}
+
+# The first stages of the SRAM clocks are sized again on routed wires: each
+# branch whose pin is more than 4 ps off its aim, or over the slew aim, is
+# tried in every cell of the list, on the parasitics in hand. Of the cells
+# that keep the branch within the slew aim, the one nearest the aim is kept.
+# Returns the first stages that changed.
+proc resize_sram_buffers {block tiles offset cells slew_aim} {
   set errors {}
+  set slews {}
   set changed {}
 
   dict for {lane tile} $tiles {
     set aim [expr {[tile_register_arrival $tile SS] - $offset}]
     foreach sram [lane_srams $block $tile] {
-      set buffer ""
-      foreach iterm [[[$sram findITerm clk] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set buffer [$iterm getInst]
-        }
-      }
-      set name [$buffer getName]
-      set start [[$buffer getMaster] getName]
-      set best [list $start [expr {[clock_arrival [sta_pin $sram clk] SS] - $aim}]]
-      if {abs([lindex $best 1]) > 4.0} {
+      set feed [lindex [sram_branch $sram] 1]
+      set name [$feed getName]
+      set start [[$feed getMaster] getName]
+      set best [list $start [expr {[clock_arrival [sta_pin $sram clk] SS] - $aim}] [sram_branch_slew $sram]]
+      if {abs([lindex $best 1]) > 4.0 || [lindex $best 2] > $slew_aim} {
         unset_dont_touch [get_cells $name]
         foreach cell $cells {
           replace_cell [get_cells $name] $cell
           set error [expr {[clock_arrival [sta_pin $sram clk] SS] - $aim}]
-          if {abs($error) < abs([lindex $best 1]) - 1.0} {
-            set best [list $cell $error]
+          set slew [sram_branch_slew $sram]
+          if {$slew > $slew_aim} {
+            continue
+          }
+          if {[lindex $best 2] > $slew_aim || abs($error) < abs([lindex $best 1]) - 1.0} {
+            set best [list $cell $error $slew]
           }
         }
         replace_cell [get_cells $name] [lindex $best 0]
         if {[lindex $best 0] ne $start} {
-          lappend changed $buffer
+          lappend changed $feed
         }
         set_dont_touch [get_cells $name]
       }
       lappend errors [format %.1f [lindex $best 1]]
+      lappend slews [format %.1f [lindex $best 2]]
     }
   }
-  puts "SRAM clock errors at SS: [join $errors { }] ps, [llength $changed] buffers changed"
+  puts "SRAM clock errors at SS: [join $errors { }] ps, [llength $changed] first stages changed"
+  puts "SRAM clock branch slews: [join $slews { }] ps"
   return $changed
 }
 

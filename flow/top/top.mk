@@ -26,7 +26,7 @@ TOP_SPARE_PLAN := flow/spares/gpe_top$(GRADE_SUFFIX).csv
 TOP_LIBS := $(LIBS_SS_MAIN) $(TOP_TILE_LIB) $(SRAM_LIBS)
 TOP_LEFS := $(SRAM_LEFS) $(TOP_TILE_LEF)
 
-TOP_STAGE_COMMON := flow/common/stage.tcl flow/common/common.mk \
+TOP_STAGE_COMMON := flow/common/stage.tcl flow/common/clock_repair.tcl flow/common/common.mk \
                     $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 TOP_STAGE_VARS    = $(call kit_vars,$(TOP_LIBS),$(TOP_LEFS)) STAGE_SDC='$(TOP_SDC)' \
                     STAGE_REPORTS='$(TOP_REPORTS)'
