@@ -77,6 +77,7 @@ swap_critical_to_slvt cts 20 26
 
 repair_timing -hold -hold_margin 10
 
+restore_slice_sites
 detailed_placement
 check_placement -verbose
 

@@ -44,6 +44,7 @@ source [file join [file dirname [info script]] vt_swap.tcl]
 swap_critical_to_slvt global_route 15 27
 
 repair_timing -hold -hold_margin 10
+restore_slice_sites
 detailed_placement
 check_placement -verbose
 global_connect

@@ -49,3 +49,41 @@ proc report_corner_timing {prefix} {
   close $channel
   puts -nonewline $text
 }
+
+# The layout tool's setup repair may place the cells again where that
+# shortens the wires, and then takes the slice registers along. Each one
+# that left its site goes back to it, and the legalization that follows
+# moves its neighbours instead.
+proc restore_slice_sites {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set channel [open [stage_env SLICE_MAP]]
+  set sites [dict create]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "register,*" $line]} {
+      continue
+    }
+    lassign [split $line ","] name x y
+    dict set sites $name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  }
+  close $channel
+  set found 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [string map {"\\" ""} [lindex [split [$inst getName] "\$"] 0]]
+    if {![dict exists $sites $name] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    incr found
+    lassign [dict get $sites $name] x y
+    lassign [$inst getLocation] now_x now_y
+    if {abs($now_x - $x) > 2 * $dbu || abs($now_y - $y) > 2 * $dbu} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  if {$found != [dict size $sites]} {
+    utl::error FLW 48 "[expr {[dict size $sites] - $found}] slice registers of the map are not in the design"
+  }
+  puts "slices: $moved of $found registers put back on their sites"
+}

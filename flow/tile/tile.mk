@@ -124,7 +124,7 @@ tile-slice-map: $(TILE_BUILD)/1_floorplan.odb
 # From the clock tree on, setup is repaired at SS and hold at SS and FF in one
 # session, and every stage after the tree reads the constraints with the port
 # budgets counted from the mean register arrival.
-TILE_CORNER_VARS = KIT_LIBS_FF='$(LIBS_FF)'
+TILE_CORNER_VARS = KIT_LIBS_FF='$(LIBS_FF)' SLICE_MAP='$(TILE_SLICE_MAP)'
 TILE_ROUTED_VARS = $(TILE_CORNER_VARS) CLOCK_TREE_BUILT=1
 
 # $(call tile_corner_stage,NAME,PREVIOUS NAME,EXTRA INPUTS,VARIABLES)
@@ -138,8 +138,8 @@ $(TILE_BUILD)/$(1).odb: $(TILE_STAMPS)/$(1).sha | $(TILE_BUILD)/$(2).odb
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(TILE_LOGS)/$(1).runtime
 endef
 
-$(eval $(call tile_corner_stage,8_cts,7_detail_place,$(TILE_FLOW)/vt_swap.tcl,$(TILE_CORNER_VARS)))
-$(eval $(call tile_corner_stage,9_global_route,8_cts,$(TILE_FLOW)/vt_swap.tcl,$(TILE_ROUTED_VARS)))
+$(eval $(call tile_corner_stage,8_cts,7_detail_place,$(TILE_FLOW)/vt_swap.tcl $(TILE_SLICE_MAP),$(TILE_CORNER_VARS)))
+$(eval $(call tile_corner_stage,9_global_route,8_cts,$(TILE_FLOW)/vt_swap.tcl $(TILE_SLICE_MAP),$(TILE_ROUTED_VARS)))
 $(eval $(call tile_corner_stage,10_detail_route,9_global_route,,$(TILE_ROUTED_VARS)))
 $(eval $(call tile_corner_stage,11_final,10_detail_route,$(TILE_FLOW)/handoff.tcl flow/common/spares.tcl,$(TILE_ROUTED_VARS) KIT_RC_RULES='$(ASAP7_RC_RULES)'))
 
