@@ -314,6 +314,111 @@ repair_design
 
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 0
+
+# Clock gates on port paths
+# The output register's clock gates take their enable from m_axis_tready,
+# which reaches the gates of the southern lanes over about 350 um of wire.
+# A gate's clock pin lies one gated branch ahead of its registers, and the
+# RVT gate needs about 60 ps of setup at SS, the LVT one about 45. A gate
+# whose enable has less than 30 ps at SS takes the LVT cell. If it is still
+# short, a delay cell ahead of its clock pin moves the gate and its
+# registers later, no further than 25 ps past the mean register arrival.
+set gate_margin 30.0
+set gate_skew   25.0
+set gate_delay_cells {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+                      HB4xp67_ASAP7_75t_L}
+
+# The clock pin of the first register below a gate
+proc gated_register_pin {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential]} {
+        return [sta_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL"} {
+        set next [$output getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc enable_slack {inst} {
+  return [get_property [get_pins [sta_pin $inst ENA]] slack_max]
+}
+
+estimate_parasitics -placement
+set register_aim [expr {[mean_clock_arrival clk SS] + $gate_skew}]
+set gate_lines {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICG(x\d+)_ASAP7_75t_R$} $master -> drive]} {
+    continue
+  }
+  set before [enable_slack $inst]
+  if {$before >= $gate_margin} {
+    continue
+  }
+  replace_cell [get_cells [$inst getName]] ICG${drive}_ASAP7_75t_L
+  estimate_parasitics -placement
+  set slack [enable_slack $inst]
+  set delay_cell "none"
+  set register [gated_register_pin $inst]
+  if {$slack < $gate_margin && $register ne ""} {
+    set box [[$inst findITerm CLK] getBBox]
+    set at_pin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set name "gate_clock_[string map {\\ "" [ "" ] "" . _} [$inst getName]]"
+    set clock_net [[$inst findITerm CLK] getNet]
+    set buffer [insert_buffer -buffer_cell [lindex $gate_delay_cells 0] -load_pins [list [sta_pin $inst CLK]] \
+      -buffer_name $name -net_name ${name}_net -location $at_pin]
+    set buffer [$block findInst [get_full_name $buffer]]
+
+    # The smallest delay that gives the margin, else the best within the skew
+    set best ""
+    foreach cell $gate_delay_cells {
+      replace_cell [get_cells [$buffer getName]] $cell
+      estimate_parasitics -placement
+      set trial [enable_slack $inst]
+      if {[clock_arrival $register SS] > $register_aim} {
+        break
+      }
+      if {$best eq "" || $trial > [lindex $best 1]} {
+        set best [list $cell $trial]
+      }
+      if {$trial >= $gate_margin} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      # Even the smallest delay moves the registers too far: none is kept.
+      set buffer_net [[$inst findITerm CLK] getNet]
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $clock_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+    } else {
+      replace_cell [get_cells [$buffer getName]] [lindex $best 0]
+      set_dont_touch [get_cells [$buffer getName]]
+      set delay_cell [lindex $best 0]
+    }
+    estimate_parasitics -placement
+    set slack [enable_slack $inst]
+  }
+  lappend gate_lines [format "%-48s %8.1f %8.1f  %s" [$inst getName] $before $slack $delay_cell]
+}
+set channel [open [report_file clock_tree_gates.txt] w]
+puts $channel [format "%-48s %8s %8s  %s" "gate (enable setup at SS, ps)" before after "delay cell"]
+puts $channel [join $gate_lines \n]
+close $channel
+puts "clock tree: [llength $gate_lines] clock gates on port paths moved to LVT"
 set cells_after_setup [llength [$block getInsts]]
 
 # Hold is repaired to zero here and on the global routes, whose estimates
