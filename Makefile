@@ -63,7 +63,7 @@ ci-checks: tile-place tile-views top-scan
 	$(MAKE) --no-print-directory check-slvt check-slvt-selftest slice-figure-selftest
 	$(MAKE) --no-print-directory scan-tile scan-selftest scan-noise-selftest
 	$(MAKE) --no-print-directory fourstate fourstate-selftest fourstate-gate-selftest fourstate-irq-selftest
-	$(MAKE) --no-print-directory handoff-manifest-selftest
+	$(MAKE) --no-print-directory handoff-manifest-selftest sram-offset-selftest
 
 # The 1,250 MHz grade: its lock and batch goal on the bench, its placed
 # levels with the floorplan and SLVT checks, and early sign-off of both
@@ -83,7 +83,7 @@ ci-grade-function:
 # time, and the project's own checks on the layouts. Every step runs; the
 # target fails if any of them failed. make signoff-1250 does the same for
 # the 1,250 MHz grade.
-SIGNOFF_CHECKS := check-slvt-final fpcheck-tile fpcheck-top scan-tile scan-top \
+SIGNOFF_CHECKS := check-slvt-final fpcheck-tile fpcheck-top fpcheck-tile-routed fpcheck-top-routed scan-tile scan-top \
                   fourstate fourstate-gate-selftest top-flat-timing top-flat-timing-selftest \
                   slice-figure-routed top-view-check top-view-check-selftest top-hold-classes \
                   clock-slew clock-slew-selftest sram-offset sram-offset-selftest fourstate-irq-selftest \

@@ -55,6 +55,14 @@ FPCHECK_TOP_DEF     ?= $(TOP_BUILD)/6_scan_stitch.def
         fourstate-gate-selftest fourstate-irq-selftest
 
 # The checks read what the flow left and build nothing: a missing DEF fails.
+# After routing, the same checks on the final layouts
+.PHONY: fpcheck-tile-routed fpcheck-top-routed
+fpcheck-tile-routed:
+	@$(MAKE) --no-print-directory fpcheck-tile FPCHECK_TILE_DEF=$(TILE_BUILD)/final.def
+
+fpcheck-top-routed:
+	@$(MAKE) --no-print-directory fpcheck-top FPCHECK_TOP_DEF=$(CHECK_TOP_BUILD)/final.def
+
 fpcheck-tile:
 	@$(PYTHON) scripts/fp_check.py tile \
 	  --floorplan-def $(FPCHECK_TILE_PLAN) \
