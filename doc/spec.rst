@@ -578,11 +578,39 @@ their SRAM port delays (section 8.2). The SRAM models are typical only and are
 derated by 10%. The window and all figures that rest on the SRAM timing are
 therefore estimates.
 
-The slew at every flop clock pin of both levels must be at most 60 ps at SS
-and at FF in both modes, the kit's bar for register clock pins taken at
-every corner that the trees are built for (``make clock-slew``). The SRAM
-clock pins, driven by their own early buffers over the SRAM's pin edge, and
-the pins inside the trees are reported by the same check and not judged.
+From release 1.3 every pin of every clock tree is held to 60 ps of slew, at
+SS and FF in both modes: the buffers and clock gates, the tile clock pins,
+the SRAM clock pins and the register clock pins. The constraints of both
+levels and both grades state it (``set_max_transition 60 -clock_path``), so
+that sign-off's electrical check judges it too, and ``make clock-slew``
+reads every clock-tree pin of the final layouts of both levels and fails on
+any pin over 60 ps. The trees are built to the same figure. The tree builder
+aims at the register clock pins alone, so the flow sizes up the driver of
+every clock net whose pins are over 50 ps on estimated wires (55 ps on
+extracted wires in the detailed route stage).
+
+An SRAM clock pin is 25 fF, about 56 register clock pins, and only a strong
+buffer right at the pin keeps it under 60 ps at SS. Such a buffer is 40 to
+50 ps faster than the single BUFx4 of releases 1.0 to 1.2, whose SRAM pins
+reached 117.8 ps at SS in the 1,250 MHz top. Each SRAM clock branch is
+therefore two stages: a fixed BUFx12f at the SRAM pin and a first stage ahead
+of it whose tap, cell (BUFx2 to BUFx12f or an HB delay cell) and place are
+tuned so that the pin is 90 ps ahead of its lane's tile registers at SS, with
+every pin of the branch under 50 ps on estimated wires. The first stage is
+sized again on extracted wires after the detailed route. ``make
+sram-offset`` judges the final offsets of all 16 SRAM clock pins against the
+window (80 to 100 ps early at SS, at least 40 ps at FF).
+
+The output register's clock gates take their enable from ``m_axis_tready``,
+which reaches the gates of the southern lanes over about 350 um of wire, and
+each gate's clock pin lies one gated branch ahead of its registers. An RVT
+gate needs about 60 ps of setup at SS, an LVT one about 45 ps. After setup
+repair in the clock tree stage, every clock gate whose enable has less than
+30 ps of setup slack at SS takes the LVT cell of the same drive. If it is
+still short, a delay cell ahead of its clock pin moves the gate and its
+registers later, by no more than 25 ps past the mean register arrival. The
+gates and their slacks before and after are reported in
+``clock_tree_gates.txt``.
 
 6.5 Floorplan tolerances
 ------------------------
