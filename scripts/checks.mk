@@ -58,7 +58,7 @@ FPCHECK_TOP_DEF     ?= $(TOP_BUILD)/6_scan_stitch.def
 # After routing, the same checks on the final layouts
 .PHONY: fpcheck-tile-routed fpcheck-top-routed
 fpcheck-tile-routed:
-	@$(MAKE) --no-print-directory fpcheck-tile FPCHECK_TILE_DEF=$(TILE_BUILD)/final.def
+	@$(MAKE) --no-print-directory fpcheck-tile FPCHECK_TILE_DEF=$(TILE_BUILD)/final.def FPCHECK_TILE_ROUTED=--routed
 
 fpcheck-top-routed:
 	@$(MAKE) --no-print-directory fpcheck-top FPCHECK_TOP_DEF=$(CHECK_TOP_BUILD)/final.def
@@ -72,7 +72,7 @@ fpcheck-tile:
 	  --slice-map     flow/tile/slice_map.csv \
 	  --slice-figure  scripts/slice_figure.py \
 	  --pin-table     $(FPCHECK_TILE_PINS) \
-	  --spare-plan    $(FPCHECK_TILE_SPARES)
+	  --spare-plan    $(FPCHECK_TILE_SPARES) $(FPCHECK_TILE_ROUTED)
 
 fpcheck-top:
 	@$(PYTHON) scripts/fp_check.py top \

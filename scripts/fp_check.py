@@ -1050,6 +1050,19 @@ def check_placed_utilization(report, design, library, flow):
                 + (f", {len(unplaced)} cells unplaced" if unplaced else ""))
 
 
+def check_routed_placement(report, design, library, flow):
+    # The placement density limit belongs to the placed layout: after routing,
+    # the clock tree, hold and setup repairs have added cells, so the figure is
+    # given and not judged; every cell must still be placed.
+    unplaced = [c["name"] for c in design.components.values() if c["status"] == "UNPLACED"]
+    utilization = 100 * cell_area(design, library) / core_area(design, library)
+    density = 100 * placement_density(flow)
+    report.item("placed cells (routed layout)", not unplaced,
+                f"{len(unplaced)} cells unplaced; utilization {utilization:.1f}% of the core without "
+                f"taps, not judged on a routed layout (the {density:g}% placement density limit "
+                "is judged on the placed layout)")
+
+
 def check_scan_chains(report, design, library):
     pin_net = {}
     net_sinks = {}
@@ -1210,7 +1223,10 @@ def check_tile(arguments):
     run("outline", check_outline, placed)
     run("height", check_tile_height, placed, library)
     run("starting utilization", check_start_utilization, floorplan, library)
-    run("placed utilization", check_placed_utilization, placed, library, flow)
+    if arguments.routed:
+        run("placed cells (routed layout)", check_routed_placement, placed, library, flow)
+    else:
+        run("placed utilization", check_placed_utilization, placed, library, flow)
     run("pin sides", check_pin_sides, placed, TILE_PIN_SIDES)
     run("clock pins at the middle", check_middle_pins, placed, ["clk"])
     run("routing layers (flow)", check_flow_layers, library, flow, top_layer)
@@ -1520,12 +1536,15 @@ def read_cases(path):
         if words[0] == "good" and len(words) == 4:
             good.setdefault(words[1], {})[words[2]] = words[3]
         elif words[0] == "case" and len(words) == 2:
-            case = {"name": words[1], "level": None, "fails": None, "edits": [], "removed": []}
+            case = {"name": words[1], "level": None, "fails": None, "edits": [], "removed": [],
+                    "options": []}
             cases.append(case)
         elif case is None:
             raise InputError(f"{path}:{number}: '{line}' before the first case")
         elif words[0] == "level":
             case["level"] = words[1]
+        elif words[0] == "option" and len(words) == 2:
+            case["options"].append("--" + words[1])
         elif words[0] == "fails":
             case["fails"] = line.split(None, 1)[1].strip()
         elif words[0] == "remove":
@@ -1558,14 +1577,15 @@ LEVEL_INPUTS = {"tile": {"def", "flow", "slices", "pins", "spares"},
                 "top":  {"def", "flow", "lef", "pins", "spares"}}
 
 
-def level_command(level, inputs, lef):
+def level_command(level, inputs, lef, options=()):
     script = os.path.abspath(__file__)
     tables = ["--pin-table", inputs["pins"], "--spare-plan", inputs["spares"]]
     if level == "tile":
         return [sys.executable, script, "tile", "--floorplan-def", inputs["def"],
                 "--placed-def", inputs["def"], "--lef", *lef, "--flow", inputs["flow"],
                 "--slice-map", inputs["slices"],
-                "--slice-figure", os.path.join(os.path.dirname(script), "slice_figure.py"), *tables]
+                "--slice-figure", os.path.join(os.path.dirname(script), "slice_figure.py"), *tables,
+                *options]
     return [sys.executable, script, "top", "--placed-def", inputs["def"],
             "--lef", *lef, inputs["lef"], "--flow", inputs["flow"], *tables]
 
@@ -1622,7 +1642,7 @@ def selftest(arguments):
         except (InputError, OSError) as error:
             outcome(False, f"{name}: {error}")
             continue
-        result = subprocess.run(level_command(case["level"], inputs, arguments.lef),
+        result = subprocess.run(level_command(case["level"], inputs, arguments.lef, case["options"]),
                                 capture_output=True, text=True, timeout=600)
         with open(os.path.join(folder, "fp_check.log"), "w") as log:
             log.write(result.stdout + result.stderr)
@@ -1653,6 +1673,8 @@ def main():
     tile.add_argument("--slice-figure", default="scripts/slice_figure.py")
     tile.add_argument("--pin-table", required=True)
     tile.add_argument("--spare-plan", required=True)
+    tile.add_argument("--routed", action="store_true",
+                      help="the DEF is the routed layout: utilization is given, not judged")
 
     top = levels.add_parser("top")
     top.add_argument("--placed-def", required=True)
