@@ -23,3 +23,27 @@ spare-plan:
 # Interrupt difference of run R18 on the control band's spares
 spare-mapping:
 	@$(PYTHON) flow/spares/spare_plan.py --mapping
+
+# ----------------------------------------------------------------------------
+# Pictures of one spare group in each level
+# ----------------------------------------------------------------------------
+
+SPARE_PICTURE_TILE_GROUP ?= t08
+SPARE_PICTURE_TOP_GROUP  ?= b00
+
+.PHONY: spare-pictures
+spare-pictures: $(TILE_REPORTS)/spare_group.png $(TOP_REPORTS)/spare_group.png
+
+$(TILE_REPORTS)/spare_group.png: $(TILE_BUILD)/final.def flow/common/spare_picture.tcl
+	@mkdir -p $(dir $@)
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF='$<' PICTURE='$@' PICTURE_GROUP=$(SPARE_PICTURE_TILE_GROUP) \
+	  $(call kit_vars,,) \
+	  $(OPENROAD) -gui -no_init -no_splash flow/common/spare_picture.tcl > $(TILE_LOGS)/spare_picture.log 2>&1 \
+	  || { tail -20 $(TILE_LOGS)/spare_picture.log; exit 1; }
+
+$(TOP_REPORTS)/spare_group.png: $(TOP_BUILD)/final.def flow/common/spare_picture.tcl
+	@mkdir -p $(dir $@)
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF='$<' PICTURE='$@' PICTURE_GROUP=$(SPARE_PICTURE_TOP_GROUP) \
+	  $(call kit_vars,,$(TOP_LEFS)) \
+	  $(OPENROAD) -gui -no_init -no_splash flow/common/spare_picture.tcl > $(TOP_LOGS)/spare_picture.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/spare_picture.log; exit 1; }
