@@ -13,8 +13,8 @@ create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Every pin of the clock trees, the SRAM and tile clock pins included,
-# at every corner
+# Every pin of the tile's clock tree (buffers, clock gates and register
+# clock pins) at every corner
 set_max_transition 60 -clock_path [all_clocks]
 
 # ----------------------------------------------------------------------------
