@@ -310,6 +310,25 @@ report_clock_skew > [report_file clock_tree_skew.rpt]
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
+# Every port keeps a buffer between it and the logic. Without dont_touch the
+# setup repairs here and on the global routes may remove the port's buffer
+# together with the hold buffers ahead of it, and leave the port on a gate.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr port_buffers
+    }
+  }
+}
+puts "clock tree: $port_buffers port buffers kept through the repairs"
+
 repair_design
 
 set cells_before [llength [$block getInsts]]
