@@ -63,7 +63,7 @@ ci-checks: tile-place tile-views top-scan
 	$(MAKE) --no-print-directory check-slvt check-slvt-selftest slice-figure-selftest
 	$(MAKE) --no-print-directory scan-tile scan-selftest scan-noise-selftest
 	$(MAKE) --no-print-directory fourstate fourstate-selftest fourstate-gate-selftest fourstate-irq-selftest
-	$(MAKE) --no-print-directory handoff-manifest-selftest sram-offset-selftest
+	$(MAKE) --no-print-directory handoff-manifest-selftest sram-offset-selftest rtl-equivalence-selftest
 
 # The 1,250 MHz grade: its lock and batch goal on the bench, its placed
 # levels with the floorplan and SLVT checks, and early sign-off of both
@@ -87,7 +87,7 @@ SIGNOFF_CHECKS := check-slvt-final fpcheck-tile fpcheck-top fpcheck-tile-routed 
                   fourstate fourstate-gate-selftest top-flat-timing top-flat-timing-selftest \
                   slice-figure-routed top-view-check top-view-check-selftest top-hold-classes \
                   clock-slew clock-slew-selftest sram-offset sram-offset-selftest fourstate-irq-selftest \
-                  rtl-equivalence
+                  rtl-equivalence rtl-equivalence-selftest
 
 # SIGNOFF_FLAGS passes options to every run, --record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
