@@ -57,7 +57,11 @@ set_load 5 [all_outputs]
 set core [at_mean_arrival clk]
 
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
-set_input_delay {*}$core -max 470 $stream_inputs
+# Layout margin: flat timing through the tiles' netlists read the path from
+# s_axis_tvalid 9.3 ps worse than the top with the tiles' views (a later mean
+# register arrival with the tiles' registers, and the flow's extraction), so
+# the layout repairs the stream inputs against 12 ps more than the budget.
+set_input_delay {*}$core -max 482 $stream_inputs
 set_input_delay {*}$core -min 0   $stream_inputs
 
 set_output_delay {*}$core -max 470 [get_ports s_axis_tready]
