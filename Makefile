@@ -5,7 +5,9 @@
 SHELL  := /bin/bash
 ROOT   := $(CURDIR)
 BUILD  := build
-THREADS ?= 8
+# Threads of each layout and timing session. The layouts repeat exactly
+# only at the same count: the release runs use 6.
+THREADS ?= 6
 
 # Speed grade: 1060 (clk 943 ps, release 1.0) or 1250 (clk 800 ps). Each
 # grade has its own constraints, sign-off configurations and build folders,
