@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. common clock_repair.tcl]
+source [file join [file dirname [info script]] clock_split.tcl]
 
 load_stage_corners 1
 
@@ -82,6 +83,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
   repair_clock_slew 55.0 $sram_branches 0
+  split_clock_nets 55.0 $sram_branches
   resize_sram_buffers $block [tiles_by_lane $block] 90.0 $sram_cells 55.0
 
   set setup_wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]

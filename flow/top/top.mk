@@ -107,7 +107,7 @@ TOP_CORNER_INPUTS = $(TOP_FLOW)/corners.tcl $(TOP_TILE_LIB_FF)
 
 $(eval $(call top_stage,7_clock_tree,6_scan_stitch,$(TOP_CORNER_INPUTS),$(TOP_CORNER_VARS)))
 $(eval $(call top_stage,8_global_route,7_clock_tree,$(TOP_CORNER_INPUTS),$(TOP_CORNER_VARS)))
-$(eval $(call top_stage,9_detail_route,8_global_route,$(TOP_CORNER_INPUTS),$(TOP_CORNER_VARS)))
+$(eval $(call top_stage,9_detail_route,8_global_route,$(TOP_CORNER_INPUTS) $(TOP_FLOW)/clock_split.tcl,$(TOP_CORNER_VARS)))
 
 # ----------------------------------------------------------------------------
 # Bump feed points
