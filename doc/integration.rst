@@ -711,8 +711,10 @@ Column   Content
 =======  ====================================================================
 Name     Instance name, ``spare_<group>_<cell>``
 Type     Cell master, for example ``NAND2xp5_ASAP7_75t_R``
-Place    Placement origin of the cell in um from the level's lower left
-         corner, as in the DEF
+x, y     Placement origin of the cell in um from the level's lower left
+         corner, as in the DEF (columns ``x_um`` and ``y_um``)
+Orient   Orientation, as in the DEF
+Status   Placement status, FIXED
 Group    Group name
 =======  ====================================================================
 

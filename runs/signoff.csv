@@ -1,64 +1,64 @@
 name,figure,value
 gpe_tile,bench_batch_cycles,818
-gpe_tile,cell_area_um2,2089.36
+gpe_tile,cell_area_um2,2090.39
 gpe_tile,core_area_um2,2766.23
 gpe_tile,die_area_um2,2847.65
 gpe_tile,excepted_endpoints,8
 gpe_tile,exceptions,4
-gpe_tile,hold_slack_ns,0.010091
+gpe_tile,hold_slack_ns,0.010801
 gpe_tile,multicycles,9
 gpe_tile,period_ns,0.943
-gpe_tile,power_mw,5.14678
-gpe_tile,setup_slack_ns,0.040046
+gpe_tile,power_mw,5.0608
+gpe_tile,setup_slack_ns,0.034274
 gpe_tile,synth_cells,14032
 gpe_tile,timed_endpoints,9588
-gpe_tile,wire_length_um,91777.1
+gpe_tile,wire_length_um,90547.7
 gpe_tile_1250,batch_ns,654.4
 gpe_tile_1250,bench_batch_cycles,818
-gpe_tile_1250,cell_area_um2,2148
+gpe_tile_1250,cell_area_um2,2194.86
 gpe_tile_1250,core_area_um2,2766.23
 gpe_tile_1250,die_area_um2,2847.65
 gpe_tile_1250,excepted_endpoints,8
 gpe_tile_1250,exceptions,4
-gpe_tile_1250,hold_slack_ns,0.010919
+gpe_tile_1250,hold_slack_ns,0.008789
 gpe_tile_1250,multicycles,11
 gpe_tile_1250,period_ns,0.8
-gpe_tile_1250,power_mw,6.29582
-gpe_tile_1250,setup_slack_ns,0.024305
+gpe_tile_1250,power_mw,6.39303
+gpe_tile_1250,setup_slack_ns,0.030372
 gpe_tile_1250,synth_cells,14330
 gpe_tile_1250,timed_endpoints,9588
-gpe_tile_1250,wire_length_um,95594.1
+gpe_tile_1250,wire_length_um,94703
 gpe_top,bench_batch_cycles,818
-gpe_top,cell_area_um2,3400.92
+gpe_top,cell_area_um2,3485.96
 gpe_top,core_area_um2,47741.7
 gpe_top,die_area_um2,48868.8
 gpe_top,excepted_endpoints,758
 gpe_top,exceptions,18
-gpe_top,hold_slack_ns,0.001821
+gpe_top,hold_slack_ns,0.006952
 gpe_top,max_delays_ns,0.943
 gpe_top,multicycles,12
 gpe_top,period_ns,0.943
-gpe_top,power_mw,174.678
-gpe_top,setup_slack_ns,0.050613
-gpe_top,synth_cells,14617
-gpe_top,timed_endpoints,26857
-gpe_top,wire_length_um,222130
+gpe_top,power_mw,174.286
+gpe_top,setup_slack_ns,0.066741
+gpe_top,synth_cells,14480
+gpe_top,timed_endpoints,26883
+gpe_top,wire_length_um,219009
 gpe_top_1250,batch_ns,654.4
 gpe_top_1250,bench_batch_cycles,818
-gpe_top_1250,cell_area_um2,3470.32
+gpe_top_1250,cell_area_um2,3540.87
 gpe_top_1250,core_area_um2,47741.7
 gpe_top_1250,die_area_um2,48868.8
 gpe_top_1250,excepted_endpoints,758
 gpe_top_1250,exceptions,18
-gpe_top_1250,hold_slack_ns,0.000171
+gpe_top_1250,hold_slack_ns,0.004878
 gpe_top_1250,max_delays_ns,0.8
 gpe_top_1250,multicycles,14
 gpe_top_1250,period_ns,0.8
-gpe_top_1250,power_mw,207.914
-gpe_top_1250,setup_slack_ns,0.022549
-gpe_top_1250,synth_cells,14641
-gpe_top_1250,timed_endpoints,26857
-gpe_top_1250,wire_length_um,227866
+gpe_top_1250,power_mw,208.948
+gpe_top_1250,setup_slack_ns,0.017279
+gpe_top_1250,synth_cells,14594
+gpe_top_1250,timed_endpoints,26883
+gpe_top_1250,wire_length_um,225744
 gpe_top_1250_eco,batch_ns,654.4
 gpe_top_1250_eco,bench_batch_cycles,818
 gpe_top_1250_eco,cell_area_um2,3475.29
