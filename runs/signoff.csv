@@ -45,7 +45,7 @@ gpe_top,timed_endpoints,26883
 gpe_top,wire_length_um,219009
 gpe_top_1250,batch_ns,654.4
 gpe_top_1250,bench_batch_cycles,818
-gpe_top_1250,cell_area_um2,3540.87
+gpe_top_1250,cell_area_um2,3540.9
 gpe_top_1250,core_area_um2,47741.7
 gpe_top_1250,die_area_um2,48868.8
 gpe_top_1250,excepted_endpoints,758
@@ -54,11 +54,11 @@ gpe_top_1250,hold_slack_ns,0.004878
 gpe_top_1250,max_delays_ns,0.8
 gpe_top_1250,multicycles,14
 gpe_top_1250,period_ns,0.8
-gpe_top_1250,power_mw,208.948
-gpe_top_1250,setup_slack_ns,0.017279
+gpe_top_1250,power_mw,208.956
+gpe_top_1250,setup_slack_ns,0.017014
 gpe_top_1250,synth_cells,14594
 gpe_top_1250,timed_endpoints,26883
-gpe_top_1250,wire_length_um,225744
+gpe_top_1250,wire_length_um,225741
 gpe_top_1250_eco,batch_ns,654.4
 gpe_top_1250_eco,bench_batch_cycles,818
 gpe_top_1250_eco,cell_area_um2,3475.29
