@@ -539,7 +539,10 @@ release run.
        ``make sram-offset`` judges the SRAM clock window.
        ``make top-flat-timing`` at SS and FF in both modes, and the top's
        hold buffers by class (``make top-hold-classes``) against release
-       1.2's 210 and 234, in the revision's run record R20.
+       1.2's 210 and 234, in the revision's run record R20. Status: every
+       clock pin within 60 ps and the SRAM window met in both grades (R20,
+       after the fixes listed there, and R21); the hold buffers grew to
+       616 and 671.
    * - SP-2
      - Spares created during global placement exist when scan is stitched.
        The top's stitcher takes every SDFH cell and stops on a flop clocked
@@ -557,7 +560,8 @@ release run.
        layouts. The scan shift runs ``make scan-tile`` and
        ``make scan-top`` with the chain lengths of release 1.2 (chain 32
        at 394 flops). The floorplan check's self-test case with a spare
-       flop stitched into a tile chain, which must fail.
+       flop stitched into a tile chain, which must fail. Status: passes in
+       both grades (R20, R21).
    * - SP-3
      - Release 1.2's difference was 6 flops and 36 gates of 15 types with
        97 gate inputs. On two-input gates it needs about 61 merges and
@@ -571,7 +575,8 @@ release run.
        onto the spare types.
      - A trial mapping of release 1.2's difference onto the band's spares,
        with the number of spares used of each type, in the revision's run
-       record R20.
+       record R20. Status: 62 gates and 6 flops of the band's 138 cells
+       (R20); the mapping was not placed or routed.
    * - SP-4
      - The merge changes ``gpe_ahb_regs.sv``, ``gpe_top.sv`` and both
        testbench files, which the lock held as release 1.1's, so the first
@@ -591,7 +596,7 @@ release run.
        (commit b285ea5). ``make rtl-equivalence`` gives EQUIVALENT in both
        directions, with 5,213 registers paired by name and 24 boxes
        compared at their pins, and its self-test finds each of the three
-       interrupt faults unequal.
+       interrupt faults unequal. Status: passes (R20, R21).
    * - SP-5
      - Detailed placement releases FIRM cells to PLACED, and later
        legalizations in the clock-tree and routing stages move cells: 11 of
@@ -603,7 +608,9 @@ release run.
        and fails on a spare that is not FIXED or lies more than 2 um from
        its planned site.
      - The floorplan check on the routed layouts of both grades, and its
-       self-test case with a spare moved 3 um, which must fail.
+       self-test case with a spare moved 3 um, which must fail. Status: all
+       spares FIXED within 2 um of their sites at both levels of both
+       grades (R20, R21).
 
 2. Checks That Held
 ===================

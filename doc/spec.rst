@@ -587,7 +587,12 @@ reads every clock-tree pin of the final layouts of both levels and fails on
 any pin over 60 ps. The trees are built to the same figure. The tree builder
 aims at the register clock pins alone, so the flow sizes up the driver of
 every clock net whose pins are over 50 ps on estimated wires (55 ps on
-extracted wires in the detailed route stage).
+extracted wires in the detailed route stage). A routed net can reach some
+of its loads over a detour, so that they stay over the aim with the driver
+at its largest size. In the top's detailed route stage such a net gets a
+BUFx12f ahead of the loads over the aim, placed at their centre and routed
+incrementally; the 1,250 MHz top of run R20 has one, ahead of five clock
+gates of the output collector that had reached 62.7 ps at SS.
 
 An SRAM clock pin is 25 fF, about 56 register clock pins, and only a strong
 buffer right at the pin keeps it under 60 ps at SS. Such a buffer is 40 to
@@ -611,6 +616,10 @@ still short, a delay cell ahead of its clock pin moves the gate and its
 registers later, by no more than 25 ps past the mean register arrival. The
 gates and their slacks before and after are reported in
 ``clock_tree_gates.txt``.
+At 1,250 MHz these choices leave some enables short at the clock tree
+stage's estimate (five of the eight output gates, by up to 88 ps, in run
+R20); the setup repair on the global routes meets them, and sign-off's
+worst setup path of that top does not end at a clock gate.
 
 6.5 Floorplan tolerances
 ------------------------
@@ -809,18 +818,26 @@ ends at most 1.1 ps worse than the tile alone (``func`` mode, FF), and none
 under 12.1 ps, so the 10 ps keep about 4 ps more than these layouts need.
 
 With these margins, sign-off and flat timing found the hold slack at FF
-given in the table below, each the worse of the two modes. Setup at SS was
-unchanged at the tile and the 1,060 MHz top. At 1,250 MHz the hold buffers
-on the extracted wires took the top's setup slack at SS from 27.0 to
-10.7 ps in the layout's report (15.5 ps at sign-off), on a path from
-``s_axis_tvalid``.
+given in the table below (run R20), each the worse of the two modes.
 
 =========  ========  =======  ==============  ===============
 Grade      Tile, ps  Top, ps  Flat func, ps   Flat shift, ps
 =========  ========  =======  ==============  ===============
-1,060 MHz  10.1      3.3      3.5             8.1
-1,250 MHz  10.9      6.9      7.4             8.0
+1,060 MHz  10.8      7.0      8.0             8.1
+1,250 MHz  8.8       4.9      8.1             8.1
 =========  ========  =======  ==============  ===============
+
+The hold buffers on the extracted wires cost the 1,250 MHz top setup slack
+on the paths from ``s_axis_tvalid`` to the feeder's beat registers, and
+flat timing reads those paths 9.3 ps worse than sign-off: it launches the
+stream inputs from the mean register arrival with the tiles' registers
+counted, and reads the capturing clock a few ps earlier on the flow's
+extraction. The 1,250 MHz layout therefore repairs setup on the stream
+inputs against 482 ps of input delay instead of the budget's 470 ps (its
+flow constraints only), which gave +6.0 ps in flat timing where 470 ps had
+given -0.4 ps (R20). The buffer at every signal port of the top carries
+dont_touch from the clock tree stage on, so that no setup repair removes it
+together with the delay cells ahead of it.
 
 Stream data is held for no time after the mean clock arrival, so a path
 from ``s_axis_tdata`` to its port register needs about 40 ps at FF (8 ps of
