@@ -9,12 +9,161 @@ beat on a 512-bit AXI4-Stream, computes the running product of n/d over
 batches of 2,048 rows on eight hardened ``gpe_tile`` partitions with 16
 SRAMs, and returns eight fully reduced results per beat on a 256-bit
 AXI4-Stream. An AHB-Lite register block on the fabric clock holds the seed,
-the batch count and the sticky flags. Its function and ports are specified
+the batch count, the sticky flags and the interrupt. Its function and ports are specified
 in the Ventotene-GPE Specification and the Ventotene-GPE Interface
 Specification, and its use on the die in the Ventotene-GPE Integration
 Notes.
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is a revision of the base layers of both levels in both speed
+grades, and a drop-in replacement for release 1.2: the same outlines, pins,
+ports, port budgets, function and registers. The interrupt of release 1.2
+is part of the RTL instead of an ECO, both levels carry spare cells so that
+a later fix can be made in the metal layers alone, every clock pin is held
+to 60 ps of slew, and hold is repaired with a margin. The design is in the
+Ventotene-GPE Specification, sections 6.4, 8.3, 12.3 and 13, and what
+changes for the chip in the Ventotene-GPE Integration Notes, section 12.
+
+1.1 Release
+-----------
+
+Release 1.3 is commit 27c8919. Run R21 built it from a clean clone with an
+empty build folder and the installed tools, and ran the steps listed in the
+table below.
+
+===================================================  ==========================================
+Step                                                 Result
+===================================================  ==========================================
+``make signoff SIGNOFF_FLAGS=--release``             SIGNOFF PASS for ``gpe_tile`` and
+                                                     ``gpe_top``, every own check passing
+``make signoff-1250 SIGNOFF_FLAGS=--release``        SIGNOFF PASS for ``gpe_tile_1250`` and
+                                                     ``gpe_top_1250``, every own check passing
+``make handoff``                                     Both grades with their spare cell lists
+                                                     and the manifest
+===================================================  ==========================================
+
+The final DEFs of all four levels are byte for byte those of run R20, on
+which ``runs/signoff.csv`` was renewed with ``--record``. Nothing is listed
+in ``signoff/pending``.
+
+1.2 Changes from release 1.2
+----------------------------
+
+The changes are listed in the table below.
+
+================================================  ==============================================
+Change                                            Reason and run
+================================================  ==============================================
+Interrupt merged into ``rtl/gpe_ahb_regs.sv``,    The next tape-out takes all layers, so the
+``rtl/gpe_top.sv``, the testbench, the            interrupt is built from the RTL; proved equal
+four-state test and the constraints; the ECO's    to release 1.2's patched sources
+patches, scripts and configurations removed       (``make rtl-equivalence``, R20)
+Spare cells: 17 groups in the tile, 27 regular    A later fix in the metal layers alone; the
+and 6 control-band groups at the top, from        band is sized by mapping release 1.2's
+committed plan tables in ``flow/spares``          interrupt onto its types (R20)
+``set_max_transition 60 -clock_path`` in all      Every clock pin at most 60 ps at SS and FF;
+constraints; two-stage SRAM clock branches; a     release 1.2's SRAM clock pins reached 117.8 ps
+clock-net sizing repair in both trees             and their buffers 157.0 ps (R20)
+Hold repaired to 8 ps at the top and 10 ps in     Sign-off hold at FF at least +2 ps at every
+the tile on the flow's extracted wires            level and in flat timing (R20)
+Pin tables from release 1.2 in ``flow/pins``,     Drop-in pins and outlines, checked on every
+read by the top's pin step                        layout (floorplan check)
+Clock gates of the output collector: LVT cell     The 1,250 MHz enable path from ``m_axis_tready``
+or a delay cell ahead of the gate when the        (R20)
+enable is short after setup repair
+Port buffers kept through the top's repairs       A setup repair removed one and left
+                                                  ``s_axis_tdata[511]`` on a gate (R20)
+1,250 MHz top: stream inputs repaired against     Flat timing read ``s_axis_tvalid`` 9.3 ps worse
+12 ps more input delay in the layout              than sign-off (R20)
+Own checks: clock slew of every clock-tree pin,   Each with a self-test that it fails on a bad
+SRAM clock offset window, floorplan check with    input, run by ``make signoff``; the floorplan
+spares and pin tables (placed and routed), RTL    check's placed run is in CI
+equivalence against release 1.2
+``make handoff``: a spare cell list of each       How a metal-only ECO finds the spares
+level and grade
+================================================  ==============================================
+
+1.3 Figures
+-----------
+
+The figures of both grades are given in the table below, from run R20 on
+the layouts that R21 rebuilt byte for byte. Slack is sign-off's, at SS for
+setup and FF for hold. Release 1.2's figures are those of R15 and R19, and
+for the clock pins and the SRAM offsets those of release 1.2's layouts built
+again in R20.
+
+=========================================  ==================  ==================  ==================
+Figure                                     Limit               1,060 MHz           1,250 MHz
+=========================================  ==================  ==================  ==================
+Tile setup / hold                          >= 0 / >= +2 ps     +34.3 / +10.8 ps    +30.4 / +8.8 ps
+Top setup / hold                           >= 0 / >= +2 ps     +66.7 / +7.0 ps     +17.0 / +4.9 ps
+Top hold in release 1.2                    (for comparison)    +1.8 ps             +0.2 ps
+Flat timing, setup SS / hold FF            >= 0 / >= +2 ps     +22.4 / +8.0 ps     +6.0 / +8.1 ps
+Worst clock-tree pin, SS / FF              <= 60 ps            52.7 / 42.5 ps      50.0 / 46.0 ps
+Worst clock-tree pin in release 1.2, SS    (for comparison)    106.6 ps            157.0 ps
+SRAM clock pins, SS                        <= 60 ps            26.3 ps             26.2 ps
+SRAM clock early at SS / FF                80 to 100 / >= 40   84.4 to 94.3 /      88.5 to 96.5 /
+                                                               >= 47.4 ps          >= 48.2 ps
+Top hold buffers                           (release 1.2: 210   616                 671
+                                           and 234)
+Spare groups, tile / top                   about 1%            17 / 33             17 / 33
+Spare gates and flops per logic cell       about 1%            1.05% / 1.75%       0.99% / 1.69%
+Logic cells, tile / top own                (spares apart)      16,127 / 23,323     17,109 / 24,087
+Cell area, tile / top own (with spares)    (reported)          2,090.4 / 3,486.0   2,194.9 / 3,540.9
+                                                               um²                 um²
+Power on the workload at TT                (estimate)          174.3 mW            209.0 mW
+Static IR drop, top                        <= 2.5% / <= 2.3%   1.270%              1.821%
+Pins and outlines against release 1.2      equal               equal               equal
+Scan chain 32                              394 flops           394                 394
+=========================================  ==================  ==================  ==================
+
+1.4 Hand-off
+------------
+
+``make handoff`` writes both grades into ``build/handoff`` in the folders
+``gpe_tile``, ``gpe_top``, ``gpe_tile_1250`` and ``gpe_top_1250``, each with
+its database, DEF, GDS, LEF, Liberty at SS and FF, netlist, SPEF, the
+constraints of each mode and corner, and the list of its spare cells
+(``gpe_tile_spares.csv``, ``gpe_top_spares.csv``: name, type, place,
+orientation, status and group, written from the final DEF by
+``scripts/spare_list.py``). The ECO's folder of release 1.2 is gone: the
+interrupt is in the netlists.
+
+1.5 Known limitations and open items
+------------------------------------
+
+The limitations of release 1.2 (section 2.5) stand, with the changes below.
+
+======================================  ==============================================================
+Item                                    State and reason
+======================================  ==============================================================
+Hold buffers at the top                 616 (1,060 MHz) and 671 (1,250 MHz), against 210 and 234 in
+                                        release 1.2. Most are delay cells on the stream inputs,
+                                        where the 8 ps margin on the layout's extraction needs one or
+                                        two a path; they cost the 1,250 MHz stream inputs setup,
+                                        which the layout repairs against 12 ps more input delay (R20).
+Spare coverage at the top               The farthest logic cell is 30.9 um from a regular group,
+                                        against a goal of about 30 um: the output port buffers on
+                                        the east edge at mid-lane.
+Control band                            Sized by a trial mapping of release 1.2's interrupt, counted
+                                        by type (62 gates and 6 flops of 138 cells). No change was
+                                        placed or routed on the spares.
+DRC                                     Sign-off's draw of 107 of the top's 533 windows in each grade;
+                                        no further draw was run on release 1.3.
+SRAM figures                            Typical-only models, no layout, no LVS deck in the kit: the
+                                        SRAM clock offsets and SRAM paths are estimates.
+Mutants                                 Survivors 8, 27, 94 and 107 at the top and 13, 17 and 26 in
+                                        the tile, as in release 1.2, each analysed in the design
+                                        review.
+Core reset near a batch's end           As in release 1.2 (section 2.5).
+Earlier releases                        Releases 1.0 to 1.2 stay buildable from their commits; their
+                                        sign-off now fails only the lock check, because the lock
+                                        holds release 1.2's testbench with the interrupt tests merged.
+======================================  ==============================================================
+
+2. Release 1.2
 ==============
 
 Release 1.2 adds an interrupt to the register block in both speed grades:
@@ -24,10 +173,10 @@ It was made as a functional ECO on the routed top of release 1.1, because
 the prover die's integration had already placed four copies of that top.
 The tile, the SRAMs and every ``clk`` cell are as released, and the frozen
 design still rebuilds release 1.1's final DEF byte for byte. The method is
-in the Ventotene-GPE Specification, section 12, and what changes for the
+in the Ventotene-GPE Specification, section 12.2, and what changes for the
 chip in the Ventotene-GPE Integration Notes, section 11.
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.2 is commit e22cf73. Run R19 built it from a clean clone with an
@@ -55,7 +204,7 @@ Nothing is listed in ``signoff/pending``. A first release run, of commit
 3c3b172, failed the ECO's four-state run on the build folder's link; the
 fix is the only change in e22cf73 (R19).
 
-1.2 Changes from release 1.1
+2.2 Changes from release 1.1
 ----------------------------
 
 The changes are listed in the table below.
@@ -77,13 +226,13 @@ four-state test and constraints                   a copy)
 ``make handoff``                                  The ECO top is delivered as ``gpe_top``
 ================================================  ==============================================
 
-1.3 Figures of the ECO
+2.3 Figures of the ECO
 ----------------------
 
 The ECO's figures in both grades are given in the table below, from the
 release run R19 unless another run is named. Slack is sign-off's, at SS
 for setup and FF for hold. The figures of the tiles and of everything the
-ECO did not touch are those of release 1.1 (section 2.3).
+ECO did not touch are those of release 1.1 (section 3.3).
 
 =========================================  ======================  ======================  ======================
 Figure                                     Limit                   1,060 MHz               1,250 MHz
@@ -99,20 +248,20 @@ Scan chain 32                              394 flops               394          
 Power on the workload at TT                (estimate)              174.7 mW                207.9 mW
 =========================================  ======================  ======================  ======================
 
-1.4 Hand-off
+2.4 Hand-off
 ------------
 
 ``make handoff`` writes both grades into ``build/handoff`` as for release
-1.1 (section 2.4), with the ECO top in the folders ``gpe_top`` and
+1.1 (section 3.4), with the ECO top in the folders ``gpe_top`` and
 ``gpe_top_1250``: database, DEF, GDS, LEF with ``irq``, Liberty at SS and
 FF with its arcs, netlist, SPEF and the constraints of each mode and corner
 with the ``irq`` budget. The tiles are those of release 1.1. The folder
 ``eco`` holds the ECO's patches and the frozen top's checksums.
 
-1.5 Known limitations and open items
+2.5 Known limitations and open items
 ------------------------------------
 
-The limitations of release 1.1 (section 2.5) stand, with the changes below.
+The limitations of release 1.1 (section 3.5) stand, with the changes below.
 
 ======================================  ==============================================================
 Item                                    State and reason
@@ -132,7 +281,7 @@ Mutants                                 The ECO tops' survivors are 8, 27, 94 an
                                         release 1.1's 7, 27, 94 and 107. None is in the new logic.
 ======================================  ==============================================================
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 adds a 1,250 MHz speed grade (``clk`` at 800 ps, a batch in
@@ -142,7 +291,7 @@ SRAMs, ``fclk``, shift mode and port budgets in ns. The grade's derivation
 is in the Ventotene-GPE Specification, section 11, and its integration in
 the Ventotene-GPE Integration Notes, section 10.
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 is commit d521c0f. Run R16 built it from a clean clone with an
@@ -168,7 +317,7 @@ The figures were recorded by run R15 (``--record``) on the layouts of commit
 final layouts were the same files, and every figure the same. Nothing is
 listed in ``signoff/pending``.
 
-2.2 Changes from release 1.0
+3.2 Changes from release 1.0
 ----------------------------
 
 The changes are listed in the table below, each with the run that
@@ -201,7 +350,7 @@ Endpoint list by class and port shares            Before any fix of the grade (R
 At 1,060 MHz the tile is the release 1.0 tile bit for bit, and the top
 gains 27.6 ps of setup slack (+23.0 to +50.6 ps) from the feeder change.
 
-2.3 Figures of both grades
+3.3 Figures of both grades
 --------------------------
 
 The figures of both grades are given in the table below, from run R15 and
@@ -226,12 +375,12 @@ Hold buffers at the top                    (none)                  210          
 Slice registers within 2 um                >= 95%                  99.9%                   99.0%
 =========================================  ======================  ======================  ======================
 
-2.4 Hand-off
+3.4 Hand-off
 ------------
 
 ``make handoff`` writes both grades into ``build/handoff``: the folders
 ``gpe_tile`` and ``gpe_top`` (1,060 MHz) and ``gpe_tile_1250`` and
-``gpe_top_1250`` (1,250 MHz), each with the views of section 3.3, the slice
+``gpe_top_1250`` (1,250 MHz), each with the views of section 4.3, the slice
 script and map, the run records and one ``MANIFEST.txt``. The constraints
 are now written from the final layouts, one file for each mode and corner
 (``gpe_top_1250_func_SS.sdc`` and so on), with every port budget a plain
@@ -239,10 +388,10 @@ number, and need no file outside the hand-off. Each was timed alone against
 the sign-off constraints at its corner, within 0.5 ps at every clock, port
 and port group.
 
-2.5 Known limitations and open items
+3.5 Known limitations and open items
 ------------------------------------
 
-The limitations of release 1.0 (section 3.4) stand, with the changes below.
+The limitations of release 1.0 (section 4.4) stand, with the changes below.
 
 ======================================  ==============================================================
 Item                                    State and reason
@@ -266,10 +415,10 @@ Databases                               The .odb files are the layout tool's; th
 Constraints                             Solved: the hand-off constraints source nothing.
 ======================================  ==============================================================
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 is commit 46d6d54. Run R13 built it from a clean clone
@@ -282,14 +431,14 @@ Step                                              Result
 ``make signoff SIGNOFF_FLAGS=--record``           Both levels from RTL to GDS, the whole
                                                   sign-off run of each, and the project's own
                                                   checks, all passing
-``make handoff``                                  Every view of section 3.3 and its manifest
+``make handoff``                                  Every view of section 4.3 and its manifest
 ``signoff run signoff/gpe_tile.toml --release``   SIGNOFF PASS, 28 checks passed
 ``signoff run signoff/gpe_top.toml --release``    SIGNOFF PASS, 30 checks passed
 ================================================  ==========================================
 
 Nothing is listed in ``signoff/pending``.
 
-3.2 Figures Against the Targets
+4.2 Figures Against the Targets
 -------------------------------
 
 The targets of the statement of work are given in the table below with the
@@ -327,7 +476,7 @@ Mutants caught, top / tile                 85% of 30, 70% of 20        28 of 30,
 The SRAM models are typical only and are derated by 10%, so the power, the
 IR drop and every figure that rests on the SRAM timing are estimates.
 
-3.3 Hand-off Contents
+4.3 Hand-off Contents
 ---------------------
 
 ``make handoff`` writes the views listed in the table below into
@@ -357,7 +506,7 @@ Run records                     ``runs/``                                   ``ru
 The SDC files source the sign-off command's helper ``/opt/signoff/sdc.tcl``
 for the mean clock arrival, from which the port budgets count.
 
-3.4 Known Limitations and Open Items
+4.4 Known Limitations and Open Items
 ------------------------------------
 
 The limitations that stand in this release are listed in the table below,

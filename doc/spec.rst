@@ -1166,7 +1166,9 @@ abutted rows, the flops and the low tie in the lower one. It is put on the
 legal row sites nearest its point on the pitch, clear of well taps, macro
 keep-outs and the slice sites of section 6.2 by at least one site. The
 figures are given in the table below, with the distances measured from the
-placed logic of the 1,060 MHz grade.
+placed logic of the 1,060 MHz grade when the plan tables were written
+(commit e755543). On the layouts of run R20 the farthest logic cells are
+11.6 um and 30.9 um from a group.
 
 ==================================  ==================  ==================
 Figure                              Tile                Top

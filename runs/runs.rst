@@ -39,6 +39,8 @@ it say so.
    "R17", "d521c0f", "top of the 1,250 MHz grade, DRC under further seeds", "", "", "", "", "", "", "0", "`r17_top_1250_drc_seeds.rst`_"
    "R18", "da8ddf7", "interrupt ECO on the routed top of both grades, whole sign-off of each ECO top with --record (PASS but levels), DRC over the new cells", "23,225 own (+42); 23,941 own (+40)", "3,406.0 / 3,475.3", "+50.6 / +22.5", "0.0", "+1.8 / +0.2 (FF)", "none", "0", "`r18_interrupt_eco.rst`_"
    "R19", "e22cf73", "release 1.2: make signoff, make signoff-1250 (tile, frozen top and ECO top of each grade) and make handoff from a clean clone, release bars on all six configurations (PASS)", "as R15 and R18", "as R15 and R18", "as R15 and R18", "0.0", "as R15 and R18", "none", "0", "`r19_release.rst`_"
+   "R20", "ff84b45, 7dd81b3, 4a6da86", "release 1.3 revision: both levels of both grades with the interrupt in the RTL and spare cells, whole sign-off of each with --record (PASS), own checks", "16,127 / 23,323 own; 17,109 / 24,087 own (spares apart: 204 and 474 a level)", "2,090.4; 3,486.0 / 2,194.9; 3,540.9", "+34.3, +66.7 / +30.4, +17.0", "0.0", "+10.8, +7.0 / +8.8, +4.9 (FF)", "none", "0", "`r20_revision.rst`_"
+   "R21", "27c8919", "release 1.3: make signoff, make signoff-1250 and make handoff from a clean clone, release bars on all four configurations (PASS)", "as R20", "as R20", "as R20", "0.0", "as R20", "none", "0", "`r21_release.rst`_"
 
 Area: the placed tile covers 2,766 um\ :sup:`2` of core (67.608 x 42.120 um
 die, after R02's 67.554 um) at 72.6% utilization after scan swap and port buffers (R03). The top's
@@ -61,3 +63,5 @@ die is 121.392 x 402.570 um (R04).
 .. _r17_top_1250_drc_seeds.rst: r17_top_1250_drc_seeds.rst
 .. _r18_interrupt_eco.rst: r18_interrupt_eco.rst
 .. _r19_release.rst: r19_release.rst
+.. _r20_revision.rst: r20_revision.rst
+.. _r21_release.rst: r21_release.rst
