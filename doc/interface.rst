@@ -204,10 +204,10 @@ updates came between the two reads.
 3.5 Interrupt
 -------------
 
-The interrupt registers and the ``irq`` output were added in release 1.2.
-Firmware can wait on ``irq`` instead of polling STATUS. The fields of
-INT_ENABLE are listed in the table below. Bits 31 to 4 read 0 and ignore
-writes.
+The interrupt registers and the ``irq`` output were added in release 1.2, and
+JOB_DONE with its enable in release 1.4. Firmware can wait on ``irq`` instead
+of polling STATUS. The fields of INT_ENABLE are listed in the table below.
+Bits 31 to 5 read 0 and ignore writes.
 
 ===  ==================  ======  =====  ================================================
 Bit  Field               Access  Reset  Description
@@ -216,10 +216,12 @@ Bit  Field               Access  Reset  Description
 1    NONCANON_ENABLE     RW      0      STATUS bit 1 (NONCANON) drives ``irq``
 2    FRAMING_ENABLE      RW      0      STATUS bit 2 (FRAMING) drives ``irq``
 3    BATCH_DONE_ENABLE   RW      0      INT_STATUS bit 0 (BATCH_DONE) drives ``irq``
+4    JOB_DONE_ENABLE     RW      0      INT_STATUS bit 1 (JOB_DONE) drives ``irq``,
+                                        release 1.4
 ===  ==================  ======  =====  ================================================
 
-INT_STATUS has one field, which is given in the table below. Bits 31 to 1
-read 0 and ignore writes.
+The fields of INT_STATUS are given in the table below. Bits 31 to 2 read 0
+and ignore writes.
 
 ===  ==============  ======  =====  ======================================================
 Bit  Field           Access  Reset  Description
@@ -227,18 +229,32 @@ Bit  Field           Access  Reset  Description
 0    BATCH_DONE      W1C     0      Sticky. Set in the ``fclk`` cycle in which the report
                                     registers (section 3.4) take an update, once for
                                     every completed batch
+1    JOB_DONE        W1C     0      Sticky. Set in the ``fclk`` cycle in which the report
+                                    registers take the update of a job's last batch,
+                                    release 1.4
 ===  ==============  ======  =====  ======================================================
 
-BATCH_DONE is cleared only by a write of 1 to bit 0 of INT_STATUS or by the
-fabric reset. A set and a clear in the same ``fclk`` cycle leave it set, as
-for the STATUS flags.
+A job's last batch is the batch loaded when the core's own count of loaded
+batches reaches the JOB_BATCHES value that the core took at the job's start.
+The core marks that batch at its last input beat, and the mark travels with
+the batch's report (section 5.2). BATCH_DONE is set for every batch, the last
+one included, so the update of a job's last batch sets both bits at the same
+edge. A job started with JOB_BATCHES 0 has no last batch and never sets
+JOB_DONE. It runs until a core reset, which sets nothing. A write to
+JOB_BATCHES during a job leaves the job's last batch where it was, because the
+core counts against its own copy from the job's start, and the new value
+applies to the next job.
+
+Each bit of INT_STATUS is cleared only by a write of 1 to it or by the fabric
+reset. A set and a clear of a bit in the same ``fclk`` cycle leave it set, as
+for the STATUS flags. A write of 1 to one bit leaves the other as it is.
 
 ``irq`` is the output of a register on ``fclk``. At every rising edge it
-loads the OR, over the four sources, of the source AND its enable bit, so it
-follows a change of a flag, of BATCH_DONE or of INT_ENABLE one ``fclk`` cycle
-later. After a write of 1 that clears the only active source, ``irq`` falls
-one cycle after the source does. The latency bounds are given in the table
-below, counted in ``fclk`` cycles.
+loads the OR, over the five sources (the three flags, BATCH_DONE and
+JOB_DONE), of the source AND its enable bit, so it follows a change of a
+source or of INT_ENABLE one ``fclk`` cycle later. After a write of 1 that
+clears the only active source, ``irq`` falls one cycle after the source does.
+The latency bounds are given in the table below, counted in ``fclk`` cycles.
 
 ==================================================  ==============================
 From                                                ``irq`` is 1 within
@@ -246,6 +262,8 @@ From                                                ``irq`` is 1 within
 The accepted input beat that sets an enabled flag   17 cycles (16 to STATUS, plus 1)
 The accepted last output beat of a batch, with      17 cycles (16 to BATCH_DONE,
 BATCH_DONE_ENABLE set                               plus 1)
+The accepted last output beat of a job's last       17 cycles (16 to JOB_DONE,
+batch, with JOB_DONE_ENABLE set (release 1.4)       plus 1)
 ==================================================  ==============================
 
 A write to INT_ENABLE or INT_STATUS takes effect at the ``fclk`` rising edge
@@ -254,11 +272,13 @@ that ends its data phase, and ``irq`` follows at the next rising edge.
 A core reset from two ``clk`` cycles before the last output beat of a batch is
 accepted until that batch's report transfer completes can lose the report.
 BATCHES_DONE, the carry and BATCH_DONE of that batch are then never updated,
-although all 256 output beats were taken. Release 1.1 behaves the same way.
-Firmware must treat a core reset as the end of the job and must not wait for
-BATCH_DONE of a batch that was in flight at the core reset. Outside that
-window each batch's report and its BATCH_DONE arrive whole, or, for a batch
-that the core reset abandoned, not at all.
+although all 256 output beats were taken. Because the job-end mark travels in
+the report, JOB_DONE of a job's last batch is lost with it. Release 1.1
+behaves the same way for the report. Firmware must treat a core reset as the
+end of the job and must not wait for BATCH_DONE or JOB_DONE of a batch that
+was in flight at the core reset. Outside that window each batch's report, its
+BATCH_DONE and, for a job's last batch, its JOB_DONE arrive whole, or, for a
+batch that the core reset abandoned, not at all.
 
 4. Resets
 =========
@@ -298,9 +318,10 @@ Core alone       The batch in progress is abandoned. ``s_axis_tready`` and
                  dropped. The core's configuration copy is cleared and the core
                  asks the fabric side for it again, which sets CONFIG_PENDING. The
                  next accepted beat is beat 0 of a new job. The fabric side keeps
-                 its registers, INT_ENABLE, BATCH_DONE and ``irq`` included.
+                 its registers, INT_ENABLE, BATCH_DONE, JOB_DONE and ``irq``
+                 included.
 Fabric alone     The registers return to their reset values, INT_ENABLE,
-                 BATCH_DONE and ``irq`` included. CONFIG_PENDING is
+                 BATCH_DONE, JOB_DONE and ``irq`` included. CONFIG_PENDING is
                  1 and the configuration SEED = 1, JOB_BATCHES = 0 is sent to the
                  core. A running job continues with its latched values and its
                  output. No new job starts until the core holds the reset
@@ -345,10 +366,12 @@ CONFIG_PENDING reads 0.
 --------------------
 
 The report crosses from ``clk`` to ``fclk`` as one word through a second
-four-phase handshake. The word holds, from its top bit down, an update bit,
-the ZERO_DEN, NONCANON and FRAMING events gathered since the last transfer,
-BATCHES_DONE and the carry. It is sent when the last output beat of a batch
-is accepted and whenever a flag event is pending. A word with the update bit
+four-phase handshake. The word holds, from its top bit down, the job-end mark
+(release 1.4), an update bit, the ZERO_DEN, NONCANON and FRAMING events
+gathered since the last transfer, BATCHES_DONE and the carry. The output side
+takes the mark of a batch while its output beat 0 is offered, and JOB_DONE is
+set only by a word whose update bit and mark are both 1. The word is sent when
+the last output beat of a batch is accepted and whenever a flag event is pending. A word with the update bit
 at 0 carries flag events only and leaves the report registers as they are.
 An event that arrives in the cycle of a send stays pending for the next one.
 BUSY crosses through a two-flop synchronizer.
@@ -542,15 +565,15 @@ must accept either.
    * - ``m_axis_tready`` low on the beat that carries ``m_axis_tlast``
      - The beat and tlast are held. The report update waits for the
        acceptance of that beat.
-   * - A report update and a write of 1 to INT_STATUS bit 0 in the same
-       ``fclk`` cycle
-     - Set wins. BATCH_DONE reads 1 afterwards and ``irq`` stays 1 if
-       enabled.
+   * - A report update and a write of 1 to INT_STATUS bit 0, or for a job's
+       last batch bit 1, in the same ``fclk`` cycle
+     - Set wins. BATCH_DONE or JOB_DONE reads 1 afterwards and ``irq`` stays 1
+       if enabled.
    * - A write to INT_ENABLE followed at once by a read of it
-     - The read returns the new value (bits 3 to 0).
+     - The read returns the new value (bits 4 to 0).
    * - A core reset in the window of section 3.5 around a batch's last output
        beat
-     - Order free. The report and BATCH_DONE of that batch both arrive or
-       neither does.
+     - Order free. The report, BATCH_DONE and, for a job's last batch,
+       JOB_DONE of that batch all arrive or none does.
    * - A pair or prefix SRAM address written and read in the same cycle
      - Does not occur (section 7.3). The macro would return the old word.
