@@ -15,12 +15,21 @@ check-slvt:
 	done; \
 	exit $$status
 
-# The same on the routed netlists, after the layout's threshold swaps
+# The same on the routed netlists, after the layout's threshold swaps. The
+# spares that an ECO's mapping table names are logic cells of the top.
+SLVT_SPARE_MAP ?= $(FPCHECK_SPARE_MAP)
+
 check-slvt-final:
-	@$(MAKE) --no-print-directory check-slvt SLVT_NETLISTS='$(TILE_BUILD)/final.v $(CHECK_TOP_BUILD)/final.v'
+	@status=0; \
+	$(PYTHON) scripts/slvt_share.py $(TILE_BUILD)/final.v || status=1; \
+	$(PYTHON) scripts/slvt_share.py $(CHECK_TOP_BUILD)/final.v $(if $(SLVT_SPARE_MAP),--spare-map $(SLVT_SPARE_MAP)) \
+	  || status=1; \
+	exit $$status
 
 # The script must fail on a netlist over the limit, and on one that is under
-# it only if its spare cells are counted
+# it only if its spare cells are counted. With two RVT spares in use the
+# second is under it (25%), and a table of spares that the netlist does not
+# hold is refused.
 check-slvt-selftest:
 	@for netlist in tests/cases/slvt_over_limit.v tests/cases/slvt_spares.v; do \
 	  $(PYTHON) scripts/slvt_share.py $$netlist; \
@@ -32,6 +41,25 @@ check-slvt-selftest:
 	    exit 1; \
 	  fi; \
 	done
+	@mkdir -p $(CHECKS_BUILD)
+	@$(PYTHON) scripts/slvt_share.py tests/cases/slvt_spares.v --spare-map tests/cases/slvt_spare_map.csv \
+	  > $(CHECKS_BUILD)/slvt_spare_map.log; \
+	status=$$?; \
+	cat $(CHECKS_BUILD)/slvt_spare_map.log; \
+	if [ $$status -eq 0 ] && grep -q '^SLVT PASS share 25.00 %' $(CHECKS_BUILD)/slvt_spare_map.log; then \
+	  echo "check-slvt-selftest PASS: used spares counted as logic cells"; \
+	else \
+	  echo "check-slvt-selftest FAIL: expected 25.00 % with the two used spares"; \
+	  exit 1; \
+	fi
+	@$(PYTHON) scripts/slvt_share.py tests/cases/slvt_spares.v --spare-map tests/cases/fpcheck_top_spare_map.csv; \
+	status=$$?; \
+	if [ $$status -eq 2 ]; then \
+	  echo "check-slvt-selftest PASS: table of absent spares refused"; \
+	else \
+	  echo "check-slvt-selftest FAIL: exit status $$status, expected 2"; \
+	  exit 1; \
+	fi
 
 # ============================================================================
 # Floorplan check and four-state simulation
@@ -54,6 +82,11 @@ FPCHECK_TOP_DEF     ?= $(TOP_BUILD)/6_scan_stitch.def
 .PHONY: fpcheck-tile fpcheck-top fpcheck-selftest fourstate fourstate-selftest \
         fourstate-gate-selftest fourstate-irq-selftest
 
+# A metal-only ECO of the routed top names its used spares in a mapping
+# table, which holds them to their nets in place of the tie and open-output
+# items. The placed top is checked without it.
+FPCHECK_SPARE_MAP   ?=
+
 # The checks read what the flow left and build nothing: a missing DEF fails.
 # After routing, the same checks on the final layouts
 .PHONY: fpcheck-tile-routed fpcheck-top-routed
@@ -61,7 +94,8 @@ fpcheck-tile-routed:
 	@$(MAKE) --no-print-directory fpcheck-tile FPCHECK_TILE_DEF=$(TILE_BUILD)/final.def FPCHECK_TILE_ROUTED=--routed
 
 fpcheck-top-routed:
-	@$(MAKE) --no-print-directory fpcheck-top FPCHECK_TOP_DEF=$(CHECK_TOP_BUILD)/final.def
+	@$(MAKE) --no-print-directory fpcheck-top FPCHECK_TOP_DEF=$(CHECK_TOP_BUILD)/final.def \
+	  FPCHECK_TOP_ROUTED='$(if $(FPCHECK_SPARE_MAP),--spare-map $(FPCHECK_SPARE_MAP))'
 
 fpcheck-tile:
 	@$(PYTHON) scripts/fp_check.py tile \
@@ -80,7 +114,7 @@ fpcheck-top:
 	  --lef        $(FPCHECK_KIT_LEFS) $(FPCHECK_TILE_LEF) \
 	  --flow       $(wildcard flow/top/*.tcl) \
 	  --pin-table  $(FPCHECK_TOP_PINS) \
-	  --spare-plan $(FPCHECK_TOP_SPARES)
+	  --spare-plan $(FPCHECK_TOP_SPARES) $(FPCHECK_TOP_ROUTED)
 
 # Every item must fail once on a bad input, and the good inputs must pass
 fpcheck-selftest:
@@ -157,13 +191,19 @@ SCAN_RUN           := SCAN_BUILD=$(SCAN_BUILD) tests/scan/run.sh
 # Chain lengths of release 1.2, chain 0 first, which the traced chains must
 # keep: the tile's four, and the top's 33 with chain 32 on fclk.
 SCAN_TILE_LENGTHS := 566 567 566 567
-SCAN_TOP_LENGTHS  := 714 715 714 714 714 714 714 714 714 715 714 714 714 714 714 714 \
+SCAN_TOP_LENGTHS  ?= 714 715 714 714 714 714 714 714 714 715 714 714 714 714 714 714 \
                      714 715 714 714 714 714 714 714 714 715 714 714 714 714 714 714 394
+SCAN_TOP_RELEASE  ?= release 1.2
 
-# $(call scan_lengths,NAME,EXPECTED LENGTHS)
+# A metal-only ECO that stitches used spares into the top's chains gives
+# their mapping table here, with its own lengths and release above. Spare
+# flops that the table does not list must stay off the chains.
+SCAN_TOP_SPARE_MAP ?=
+
+# $(call scan_lengths,NAME,EXPECTED LENGTHS,RELEASE)
 scan_lengths = traced=$$(sed -n 's/^trace chain *[0-9]*: \([0-9]*\) flops.*/\1/p' $(SCAN_BUILD)/$(1)/trace.log 2>/dev/null | tr '\n' ' '); \
   if [ "$$(echo $$traced)" = "$(strip $(2))" ]; then \
-    echo "scan lengths PASS ($(1)): $(words $(2)) chains as in release 1.2"; \
+    echo "scan lengths PASS ($(1)): $(words $(2)) chains as in $(strip $(3))"; \
   else \
     echo "scan lengths FAIL ($(1)): traced $${traced:-nothing}, expected $(strip $(2))"; \
     exit 1; \
@@ -171,16 +211,19 @@ scan_lengths = traced=$$(sed -n 's/^trace chain *[0-9]*: \([0-9]*\) flops.*/\1/p
 
 scan-tile:
 	@SCAN_NAME=tile $(SCAN_RUN) $(SCAN_TILE_NETLIST) gpe_tile 4
-	@$(call scan_lengths,tile,$(SCAN_TILE_LENGTHS))
+	@$(call scan_lengths,tile,$(SCAN_TILE_LENGTHS),release 1.2)
 
 # The tile's netlist supplies the body of every tile instance
 scan-top:
-	@SCAN_NAME=top $(SCAN_RUN) $(SCAN_TOP_NETLIST) gpe_top 33 \
+	@SCAN_NAME=top SCAN_SPARE_MAP='$(SCAN_TOP_SPARE_MAP)' $(SCAN_RUN) $(SCAN_TOP_NETLIST) gpe_top 33 \
 	  $(SCAN_TILE_NETLIST) $(SCAN_SRAM_MODELS)
-	@$(call scan_lengths,top,$(SCAN_TOP_LENGTHS))
+	@$(call scan_lengths,top,$(SCAN_TOP_LENGTHS),$(SCAN_TOP_RELEASE))
 
 # The run must fail on a moved scan input, on a spare flop in a chain, on a
-# truncated netlist and on a scan_en change inside its settling time
+# truncated netlist and on a scan_en change inside its settling time. A spare
+# flop that a mapping table lists as used shifts as a chain flop, one that it
+# does not list still fails, and a table of spares that the netlist lacks is
+# refused.
 scan-selftest:
 	@mkdir -p $(SCAN_BUILD)/cases
 	@python3 tests/cases/scan_spare_on_chain.py $(SCAN_TILE_NETLIST) $(SCAN_BUILD)/cases/tile_spare_on_chain.v
@@ -195,6 +238,34 @@ scan-selftest:
 	else \
 	  cat $$log; \
 	  echo "scan-selftest FAIL: exit status $$status, expected 1 with chain 1 alone failing"; \
+	  exit 1; \
+	fi
+	@python3 tests/cases/scan_spare_stitched.py $(SCAN_TILE_NETLIST) $(SCAN_BUILD)/cases/tile_spare_stitched.v
+	@SCAN_NAME=tile_spare_stitched SCAN_SPARE_MAP=tests/cases/scan_spare_map.csv \
+	  $(SCAN_RUN) $(SCAN_BUILD)/cases/tile_spare_stitched.v gpe_tile 4 \
+	  > $(SCAN_BUILD)/cases/tile_spare_stitched.log 2>&1; \
+	status=$$?; \
+	log=$(SCAN_BUILD)/cases/tile_spare_stitched.log; \
+	if [ $$status -eq 1 ] \
+	   && grep -q "^trace chain  1: $$(( $(word 2,$(SCAN_TILE_LENGTHS)) + 1 )) flops" $$log \
+	   && grep -q '^trace chain  2: .* is driven by spare spare_t98_sdff0' $$log \
+	   && grep -q '^trace spare map: .*, used spares 1, scan flops among them 1: spare_t99_sdff0 on chain 1$$' $$log \
+	   && [ $$(grep -c 'chain  [013]  length .* PASS' $$log) -eq 6 ]; then \
+	  echo "scan-selftest PASS: listed spare flop shifted in chain 1, unlisted one found in chain 2"; \
+	else \
+	  cat $$log; \
+	  echo "scan-selftest FAIL: exit status $$status, expected 1 with chain 2 alone failing"; \
+	  exit 1; \
+	fi
+	@SCAN_NAME=tile_spare_map_absent SCAN_SPARE_MAP=tests/cases/fpcheck_top_spare_map.csv \
+	  $(SCAN_RUN) $(SCAN_TILE_NETLIST) gpe_tile 4 > $(SCAN_BUILD)/cases/tile_spare_map_absent.log 2>&1; \
+	status=$$?; \
+	log=$(SCAN_BUILD)/cases/tile_spare_map_absent.log; \
+	if [ $$status -eq 1 ] && grep -q '^scan: .* is not in gpe_tile' $$log; then \
+	  echo "scan-selftest PASS: table of spares that the tile lacks refused"; \
+	else \
+	  cat $$log; \
+	  echo "scan-selftest FAIL: exit status $$status, expected 1 with the spare map refused"; \
 	  exit 1; \
 	fi
 	@python3 tests/cases/scan_si_moved.py $(SCAN_TILE_NETLIST) $(SCAN_BUILD)/cases/tile_si_moved.v

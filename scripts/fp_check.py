@@ -10,6 +10,7 @@ import subprocess
 import sys
 
 import pin_table
+import spare_list
 
 # ============================================================================
 # Targets
@@ -762,17 +763,29 @@ def read_spare_plan(path, level):
         name = f"spare_{group}_{cell}"
         if name in cells:
             raise InputError(f"{path}:{number}: {name} planned twice")
-        cells[name] = {"group": group, "master": master, "site": site}
+        cells[name] = {"group": group, "master": master, "site": site, "orient": orient}
     if not cells:
         raise InputError(f"{path}: no spare cells")
     return cells
 
 
+def read_spare_map(path):
+    try:
+        return spare_list.read_spare_map(path)
+    except ValueError as error:
+        raise InputError(str(error))
+
+
+# With an ECO's mapping table, the spares that it names are held to their
+# rows and the tie, output, chain and clock items judge the others.
 class SpareSet:
-    def __init__(self, design, library, plan):
+    def __init__(self, design, library, plan, spare_map=None, map_path=None):
         self.design = design
         self.library = library
         self.plan = plan
+        self.map = spare_map or {}
+        self.map_path = map_path
+        self.mapped = spare_map is not None
         self.pin_net = {}
         self.net_pins = {}
         for net_name, net in design.nets.items():
@@ -802,8 +815,14 @@ class SpareSet:
         return owner in self.design.components \
             and re.fullmatch(TIE_MASTER, self.design.components[owner]["master"]) is not None
 
+    def unused(self):
+        return [name for name in self.present if name not in self.map]
+
     def gates(self):
-        return [name for name in self.present if not self.is_tie(name)]
+        return [name for name in self.unused() if not self.is_tie(name)]
+
+    def kind(self):
+        return "unused gates and flops" if self.mapped else "gates and flops"
 
     def repeater_output(self, owner, pin, clock_gates=False):
         master = self.master(owner)
@@ -910,7 +929,7 @@ def check_spare_inputs(report, spares):
             if fault:
                 offenders.append(fault)
     report.item("spare inputs", not offenders and count > 0,
-                f"{count - len(offenders)} of {count} inputs of {len(spares.gates())} gates and flops "
+                f"{count - len(offenders)} of {count} inputs of {len(spares.gates())} {spares.kind()} "
                 f"driven by spare tie cells" + listed(offenders))
 
 
@@ -926,7 +945,7 @@ def check_spare_outputs(report, spares):
             if loads:
                 offenders.append(f"{name} {pin} drives {' '.join(loads[:2])}")
     report.item("spare outputs", not offenders and count > 0,
-                f"{count - len(offenders)} of {count} outputs of {len(spares.gates())} gates and flops "
+                f"{count - len(offenders)} of {count} outputs of {len(spares.gates())} {spares.kind()} "
                 f"unloaded" + listed(offenders))
 
 
@@ -948,7 +967,7 @@ def check_spare_scan(report, spares):
                         offenders.append(f"{name} {pin} reaches {unescape(owner)} {sink}")
 
     # Scan inputs from a port, a block or a scan flop, back through buffers
-    for name in spares.present:
+    for name in spares.unused():
         if "SI" not in spares.master(name).pins:
             continue
         net_name = spares.pin_net.get((name, "SI"))
@@ -967,8 +986,8 @@ def check_spare_scan(report, spares):
                 break
             net_name = spares.pin_net.get((owner, inputs[0]))
     report.item("spare scan", not offenders,
-                f"{len(spares.present)} spare cells, {len(offenders)} connections to a scan chain"
-                + listed(offenders))
+                f"{len(spares.unused())} {'unused ' if spares.mapped else ''}spare cells, "
+                f"{len(offenders)} connections to a scan chain" + listed(offenders))
 
 
 def check_spare_clocks(report, spares):
@@ -981,19 +1000,86 @@ def check_spare_clocks(report, spares):
         clock_nets |= spares.forward(spares.pin_net[("PIN", port)], clock_gates=True)
     offenders = []
     clock_pins = 0
+    used_clocks = 0
     for name in spares.present:
+        used = name in spares.map
         for pin, lef in spares.master(name).pins.items():
             net_name = spares.pin_net.get((name, pin))
-            if net_name in clock_nets:
+            if used and lef["use"] == "CLOCK" and net_name in clock_nets:
+                used_clocks += 1
+            elif net_name in clock_nets:
                 offenders.append(f"{name} {pin} on {unescape(net_name)}")
             elif lef["use"] == "CLOCK":
                 clock_pins += 1
                 fault = spares.untied(name, pin)
                 if fault:
                     offenders.append(fault)
+    if not spares.mapped:
+        report.item("spare clocks", not offenders,
+                    f"{len(clock_nets)} clock nets from {' '.join(ports)}, {clock_pins} spare clock pins, "
+                    f"{len(offenders)} spare pins on a clock net or untied" + listed(offenders))
+        return
     report.item("spare clocks", not offenders,
-                f"{len(clock_nets)} clock nets from {' '.join(ports)}, {clock_pins} spare clock pins, "
-                f"{len(offenders)} spare pins on a clock net or untied" + listed(offenders))
+                f"{len(clock_nets)} clock nets from {' '.join(ports)}, {used_clocks} used and {clock_pins} "
+                f"other spare clock pins, {len(offenders)} spare pins on a clock net (other than a used "
+                f"clock pin) or untied" + listed(offenders))
+
+
+def check_spare_map(report, spares):
+    spares.require_present()
+    design = spares.design
+    offenders = []
+    pins = 0
+    matched = 0
+    for name, row in sorted(spares.map.items()):
+        planned = spares.plan.get(name)
+        component = design.components.get(name)
+        if planned is None:
+            offenders.append(f"{name} is no planned spare")
+            continue
+        if component is None:
+            offenders.append(f"{name} is not in {os.path.basename(design.path)}")
+            continue
+        faults = []
+        if not row["master"] == planned["master"] == component["master"]:
+            faults.append(f"{component['master']}, {row['master']} in the table, "
+                          f"{planned['master']} in the plan")
+
+        # Cells stay where the plan put them
+        x, y = planned["site"]
+        site = (round(x * design.units), round(y * design.units), planned["orient"])
+        if component["status"] != "FIXED" or (component["x"], component["y"], component["orient"]) != site:
+            where = "nowhere"
+            if component["x"] is not None:
+                where = f"{um(design, component['x']):.3f} {um(design, component['y']):.3f} {component['orient']}"
+            faults.append(f"{component['status']} at {where}, not FIXED at {x:.3f} {y:.3f} {planned['orient']}")
+
+        # Every signal pin on the table's net
+        master = spares.master(name)
+        signal = [pin for pin, lef in master.pins.items() if lef["use"] not in ("POWER", "GROUND")]
+        for pin in signal:
+            pins += 1
+            net_name = spares.pin_net.get((name, pin))
+            have = unescape(net_name) if net_name is not None else None
+            if pin not in row["pins"]:
+                faults.append(f"{pin} not in the table")
+            elif row["pins"][pin] != have:
+                faults.append(f"{pin} on {have or 'no net'}, not {row['pins'][pin] or 'no net'}")
+            elif have is None and master.pins[pin]["direction"] == "INPUT":
+                faults.append(f"input {pin} open")
+            else:
+                matched += 1
+        unknown = sorted(set(row["pins"]) - set(signal))
+        if unknown:
+            faults.append(f"no pin {' '.join(unknown)} on {component['master']}")
+        if faults:
+            offenders.append(f"{name} {', '.join(faults)}")
+    held = len(spares.map) - len(offenders)
+    report.item("spare map", not offenders,
+                f"{held} of {len(spares.map)} used spares in {os.path.basename(spares.map_path)} held to "
+                f"the table (planned master, FIXED on the planned site, {matched} of {pins} pins on the "
+                f"table's nets)"
+                + (f", {len(offenders)} not: {'; '.join(offenders)}" if offenders else ""))
 
 
 SPARE_ITEMS = [
@@ -1006,16 +1092,21 @@ SPARE_ITEMS = [
 ]
 
 
-def check_spares(report, design, library, plan_path, level):
+def check_spares(report, design, library, plan_path, level, map_path=None):
+    items = SPARE_ITEMS
+    if map_path is not None:
+        items = SPARE_ITEMS[:2] + [("spare map", check_spare_map)] + SPARE_ITEMS[2:]
     try:
         if isinstance(design, InputError):
             raise design
-        spares = SpareSet(design, library, read_spare_plan(plan_path, level))
+        plan = read_spare_plan(plan_path, level)
+        spare_map = read_spare_map(map_path) if map_path is not None else None
+        spares = SpareSet(design, library, plan, spare_map, map_path)
     except InputError as error:
-        for name, _ in SPARE_ITEMS:
+        for name, _ in items:
             report.item(name, False, str(error))
         return
-    for name, check in SPARE_ITEMS:
+    for name, check in items:
         report.run(name, check, spares)
 
 
@@ -1512,13 +1603,20 @@ def check_top(arguments):
                top_layer)
     report.run("routing layers (supply)", check_supply_layers, design, library, supply_layer)
     report.run("pin table", check_pin_table, arguments.placed_def, arguments.pin_table)
-    check_spares(report, design, library, arguments.spare_plan, "top")
+    check_spares(report, design, library, arguments.spare_plan, "top", arguments.spare_map)
     return report.close()
 
 
 # ============================================================================
 # Self-test on bad inputs
 # ============================================================================
+
+# Each set of good inputs with the level it is checked at. A case edits the
+# set of its level, or the set that it names.
+INPUT_SETS = {"tile":    ("tile", {"def", "flow", "slices", "pins", "spares"}),
+              "top":     ("top",  {"def", "flow", "lef", "pins", "spares"}),
+              "top_eco": ("top",  {"def", "flow", "lef", "pins", "spares", "map"})}
+
 
 def read_cases(path):
     try:
@@ -1536,17 +1634,19 @@ def read_cases(path):
         if words[0] == "good" and len(words) == 4:
             good.setdefault(words[1], {})[words[2]] = words[3]
         elif words[0] == "case" and len(words) == 2:
-            case = {"name": words[1], "level": None, "fails": None, "edits": [], "removed": [],
-                    "options": []}
+            case = {"name": words[1], "inputs": None, "fails": None, "passes": False, "edits": [],
+                    "removed": [], "options": []}
             cases.append(case)
         elif case is None:
             raise InputError(f"{path}:{number}: '{line}' before the first case")
-        elif words[0] == "level":
-            case["level"] = words[1]
+        elif words[0] in ("level", "inputs") and len(words) == 2:
+            case["inputs"] = words[1]
         elif words[0] == "option" and len(words) == 2:
             case["options"].append("--" + words[1])
         elif words[0] == "fails":
             case["fails"] = line.split(None, 1)[1].strip()
+        elif words[0] == "passes" and len(words) == 1:
+            case["passes"] = True
         elif words[0] == "remove":
             case["removed"].append(words[1])
         elif words[0] == "edit":
@@ -1573,10 +1673,6 @@ def apply_edit(path, edit):
     open(path, "w").write("\n".join(lines) + "\n")
 
 
-LEVEL_INPUTS = {"tile": {"def", "flow", "slices", "pins", "spares"},
-                "top":  {"def", "flow", "lef", "pins", "spares"}}
-
-
 def level_command(level, inputs, lef, options=()):
     script = os.path.abspath(__file__)
     tables = ["--pin-table", inputs["pins"], "--spare-plan", inputs["spares"]]
@@ -1586,8 +1682,10 @@ def level_command(level, inputs, lef, options=()):
                 "--slice-map", inputs["slices"],
                 "--slice-figure", os.path.join(os.path.dirname(script), "slice_figure.py"), *tables,
                 *options]
+    if "map" in inputs:
+        tables += ["--spare-map", inputs["map"]]
     return [sys.executable, script, "top", "--placed-def", inputs["def"],
-            "--lef", *lef, inputs["lef"], "--flow", inputs["flow"], *tables]
+            "--lef", *lef, inputs["lef"], "--flow", inputs["flow"], *tables, *options]
 
 
 def selftest(arguments):
@@ -1607,29 +1705,31 @@ def selftest(arguments):
         else:
             failed += 1
 
-    for level, keys in LEVEL_INPUTS.items():
-        missing = sorted(keys - set(good.get(level, {})))
+    for name, (level, keys) in INPUT_SETS.items():
+        missing = sorted(keys - set(good.get(name, {})))
         if missing:
-            outcome(False, f"{level}: no good {' '.join(missing)} in {arguments.cases}")
-            good.pop(level, None)
+            outcome(False, f"{name}: no good {' '.join(missing)} in {arguments.cases}")
+            good.pop(name, None)
             continue
-        result = subprocess.run(level_command(level, good[level], arguments.lef),
+        result = subprocess.run(level_command(level, good[name], arguments.lef),
                                 capture_output=True, text=True, timeout=600)
         last = (result.stdout.strip().splitlines() or ["no output"])[-1]
-        outcome(result.returncode == 0, f"good {level}: exit {result.returncode}, {last}")
+        outcome(result.returncode == 0, f"good {name}: exit {result.returncode}, {last}")
         if result.returncode != 0:
             print(result.stdout, end="")
 
     for case in cases:
         name = case["name"]
-        if case["level"] not in good or not case["fails"]:
-            outcome(False, f"{name}: no level or expected item")
+        if case["inputs"] not in good or case["inputs"] not in INPUT_SETS \
+                or bool(case["fails"]) == case["passes"]:
+            outcome(False, f"{name}: no inputs, or not one of an expected item and passes")
             continue
+        level = INPUT_SETS[case["inputs"]][0]
         folder = os.path.join(arguments.build, name)
         os.makedirs(folder, exist_ok=True)
         inputs = {}
         try:
-            for key, path in good[case["level"]].items():
+            for key, path in good[case["inputs"]].items():
                 inputs[key] = os.path.join(folder, os.path.basename(path))
                 with open(path) as source, open(inputs[key], "w") as copy:
                     copy.write(source.read())
@@ -1642,11 +1742,17 @@ def selftest(arguments):
         except (InputError, OSError) as error:
             outcome(False, f"{name}: {error}")
             continue
-        result = subprocess.run(level_command(case["level"], inputs, arguments.lef, case["options"]),
+        result = subprocess.run(level_command(level, inputs, arguments.lef, case["options"]),
                                 capture_output=True, text=True, timeout=600)
         with open(os.path.join(folder, "fp_check.log"), "w") as log:
             log.write(result.stdout + result.stderr)
-        expected = f"FAIL {case['level']} {case['fails']}:"
+        if case["passes"]:
+            faults = [line for line in result.stdout.splitlines() if line.startswith("FAIL ")]
+            last = (result.stdout.strip().splitlines() or ["no output"])[-1]
+            outcome(result.returncode == 0 and not faults,
+                    f"{name}: exit {result.returncode}, " + (faults[0] if faults else last))
+            continue
+        expected = f"FAIL {level} {case['fails']}:"
         seen = [line for line in result.stdout.splitlines() if line.startswith(expected)]
         outcome(result.returncode == 1 and bool(seen),
                 f"{name}: exit {result.returncode}, "
@@ -1682,6 +1788,8 @@ def main():
     top.add_argument("--flow", nargs="+", required=True)
     top.add_argument("--pin-table", required=True)
     top.add_argument("--spare-plan", required=True)
+    top.add_argument("--spare-map",
+                     help="mapping table of an ECO: the spares it uses are held to their rows")
 
     test = levels.add_parser("selftest")
     test.add_argument("--cases", required=True)

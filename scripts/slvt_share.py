@@ -8,6 +8,8 @@ import re
 import sys
 from collections import Counter
 
+import spare_list
+
 LIMIT_PERCENT = 28.0
 
 # ASAP7 masters end in the flavour suffix
@@ -17,6 +19,7 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)", re.IGNORECASE)
 
 # Spare cells are tied off until an ECO uses them, and are counted apart.
+# The spares that an ECO's mapping table names are logic cells.
 SPARE = "spare_"
 
 VERILOG_KEYWORDS = {
@@ -36,7 +39,7 @@ def strip_comments(text):
     return re.sub(r"//[^\n]*", " ", text)
 
 
-def read_verilog(path):
+def read_verilog(path, used):
     text = strip_comments(open(path, encoding="utf-8", errors="replace").read())
     modules = {}
     for match in re.finditer(r"\bmodule\s+(\\\S+|\w+)(.*?)\bendmodule\b", text, flags=re.DOTALL):
@@ -55,7 +58,10 @@ def read_verilog(path):
                 continue
             if "(" not in statement:
                 raise NetlistError(f"module {name}: unparsed statement '{' '.join(words[:4])}'")
-            if words[1].lstrip("\\").startswith(SPARE):
+            instance = words[1].lstrip("\\")
+            if instance in used:
+                used[instance].append(master)
+            elif instance.startswith(SPARE):
                 master = SPARE + master
             masters[master] += 1
         modules[name] = masters
@@ -88,7 +94,7 @@ def flatten(modules, name, factor, leaves, stack):
 
 # DEF
 
-def read_def(path):
+def read_def(path, used):
     leaves = Counter()
     inside = False
     declared = None
@@ -105,7 +111,9 @@ def read_def(path):
         if inside and words[0] == "-":
             if len(words) < 3:
                 raise NetlistError(f"unparsed component line '{line.strip()}'")
-            spare = SPARE if words[1].startswith(SPARE) else ""
+            if words[1] in used:
+                used[words[1]].append(words[2])
+            spare = SPARE if words[1].startswith(SPARE) and words[1] not in used else ""
             leaves[spare + words[2]] += 1
     if declared is None:
         raise NetlistError("no COMPONENTS section")
@@ -121,15 +129,22 @@ def main():
     parser.add_argument("netlist", help="Verilog netlist (.v) or DEF (.def)")
     parser.add_argument("--top", help="top module of a Verilog netlist")
     parser.add_argument("--limit", type=float, default=LIMIT_PERCENT, help="largest share in percent")
+    parser.add_argument("--spare-map", help="mapping table of the spares that an ECO uses")
     arguments = parser.parse_args()
 
     try:
+        table = spare_list.read_spare_map(arguments.spare_map) if arguments.spare_map else {}
+        used = {name: [] for name in table}
         if arguments.netlist.endswith(".def"):
-            leaves = read_def(arguments.netlist)
+            leaves = read_def(arguments.netlist, used)
         else:
-            modules = read_verilog(arguments.netlist)
+            modules = read_verilog(arguments.netlist, used)
             leaves = Counter()
             flatten(modules, top_module(modules, arguments.top), 1, leaves, [])
+        wrong = [f"{name} is {' '.join(found) or 'missing'}, not {table[name]['master']}"
+                 for name, found in sorted(used.items()) if found != [table[name]["master"]]]
+        if wrong:
+            raise NetlistError(f"used spares of {arguments.spare_map}: {'; '.join(wrong)}")
     except (OSError, ValueError, NetlistError) as error:
         print(f"SLVT FAIL {arguments.netlist}: {error}")
         return 2
@@ -161,6 +176,8 @@ def main():
         print(f"  {flavour:<14} {flavours[flavour]:>8}  {100.0 * flavours[flavour] / cells:6.2f} %")
     print(f"physical cells   {physical} (fill, tap, decap; not counted)")
     print(f"spare cells      {spares} (tie cells included; not counted)")
+    if used:
+        print(f"used spares      {len(used)} (in the logic cells, from {arguments.spare_map})")
     for master, count in sorted(macros.items()):
         print(f"macro            {master} x {count} (not counted)")
 

@@ -111,27 +111,109 @@ proc create_spares {table} {
   puts "spares: [dict size $groups] groups, $flops flops, $gates gates, [expr {2 * [dict size $groups]}] tie cells from [file tail $table]"
 }
 
-# Count and area of the spares, which the design area above includes
+# Count and area of the spares, which the design area above includes. With
+# a mapping table in SPARE_MAP, the spares that an ECO uses are counted apart
+# by function.
 proc report_spares {} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
-  set cells 0
-  set flops 0
+
+  # Used spares from the mapping table
+  set table ""
+  if {[info exists ::env(SPARE_MAP)]} {
+    set table $::env(SPARE_MAP)
+  }
+  set used {}
+  if {$table ne ""} {
+    if {![file readable $table]} {
+      utl::error FLW 97 "spare map $table cannot be read"
+    }
+    set handle [open $table]
+    set header 0
+    while {[gets $handle line] >= 0} {
+      if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+      }
+      # Quoted fields may hold commas
+      set fields {}
+      set parsed ""
+      foreach {whole field} [regexp -all -inline {(?:^|,)("(?:[^"]|"")*"|[^,"]*)} $line] {
+        append parsed $whole
+        if {[string match {"*"} $field]} {
+          set field [string map {{""} {"}} [string range $field 1 end-1]]
+        }
+        lappend fields [string trim $field]
+      }
+      if {!$header} {
+        if {$fields ne {spare master function pin net}} {
+          utl::error FLW 98 "spare map $table: unexpected header '$line'"
+        }
+        set header 1
+        continue
+      }
+      if {$parsed ne $line || [llength $fields] != 5 || "" in $fields} {
+        utl::error FLW 98 "spare map $table: unparsed row '$line'"
+      }
+      lassign $fields name master_name function
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
+        utl::error FLW 99 "spare map $table: $name is not a $master_name of the block"
+      }
+      dict set used $name $function
+    }
+    close $handle
+    if {!$header || [dict size $used] == 0} {
+      utl::error FLW 98 "spare map $table lists no used spare"
+    }
+  }
+
+  # Counts, used and unused apart
+  set counts [dict create]
+  foreach kind {all used unused} {
+    dict set counts $kind [dict create cells 0 flops 0 area 0.0]
+  }
   set loose 0
-  set area  0.0
+  set functions [dict create]
   foreach inst [$block getInsts] {
-    if {![string match "spare_*" [$inst getName]]} {
+    set name [$inst getName]
+    if {![string match "spare_*" $name]} {
       continue
     }
     set master [$inst getMaster]
-    incr cells
-    if {[string match "SDF*" [$master getName]]} {
-      incr flops
+    set flop  [string match "SDF*" [$master getName]]
+    set size  [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set kinds [list all [expr {[dict exists $used $name] ? "used" : "unused"}]]
+    foreach kind $kinds {
+      dict with counts $kind {
+        incr cells
+        incr flops $flop
+        set area [expr {$area + $size}]
+      }
+    }
+    if {[dict exists $used $name]} {
+      dict lappend functions [dict get $used $name] $name
     }
     if {[$inst getPlacementStatus] ne "LOCKED"} {
       incr loose
     }
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
-  puts [format "spares: %d cells (%d flops), %.1f um^2, %d not fixed" $cells $flops $area $loose]
+
+  dict with counts all {
+    puts [format "spares: %d cells (%d flops), %.1f um^2, %d not fixed" $cells $flops $area $loose]
+  }
+  if {$table eq ""} {
+    return
+  }
+  foreach kind {used unused} {
+    dict with counts $kind {
+      puts [format "spares %-6s %4d cells (%d flops), %.1f um^2" $kind $cells $flops $area]
+    }
+  }
+  puts "spares used by function, from $table"
+  set width [tcl::mathfunc::max 8 {*}[lmap function [dict keys $functions] {string length $function}]]
+  puts [format "  %-*s %5s  %s" $width function cells spares]
+  foreach function [lsort [dict keys $functions]] {
+    set names [lsort [dict get $functions $function]]
+    puts [format "  %-*s %5d  %s" $width $function [llength $names] [join $names " "]]
+  }
 }

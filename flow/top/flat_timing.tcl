@@ -94,6 +94,16 @@ report_checks -path_delay min -group_path_count 20 -format end \
 report_checks -path_delay min_max -group_path_count 2 -fields {slew cap} \
   > [report_file flat_${mode}_${corner}.paths.rpt]
 
+# Named paths: the stream handshake's ready input and the ends that make
+# lists in FLAT_ENDPOINTS (the D pins of an ECO's new registers)
+set named [report_file flat_${mode}_${corner}.named.rpt]
+report_checks -path_delay max -through [get_ports m_axis_tready] -fields {slew cap} > $named
+foreach pin [stage_env FLAT_ENDPOINTS] {
+  foreach delay {max min} {
+    report_checks -path_delay $delay -to [get_pins $pin] -format end >> $named
+  }
+}
+
 set channel [open [report_file flat_${mode}_${corner}.txt] w]
 puts $channel $line
 close $channel

@@ -21,13 +21,20 @@ name=${SCAN_NAME:-$(basename "$netlist" .v)}
 build=${SCAN_BUILD:-build/scan}/$name
 bench=${SCAN_BENCH:-tests/scan/scan_tb.sv}
 threads=${SCAN_THREADS:-2}
+spare_map=${SCAN_SPARE_MAP:-}
 
 fail() {
   echo "scan FAIL ($name): $1"
   exit 1
 }
 
-for file in "$netlist" "$bench" "${extra[@]}"; do
+# A mapping table of an ECO names the used spares, which may sit in a chain
+map_options=()
+if [ -n "$spare_map" ]; then
+  map_options=(--spare-map "$spare_map")
+fi
+
+for file in "$netlist" "$bench" ${spare_map:+"$spare_map"} "${extra[@]}"; do
   [ -r "$file" ] || fail "cannot read $file"
 done
 rm -rf "$build"
@@ -38,7 +45,7 @@ mkdir -p "$build"
 # ----------------------------------------------------------------------------
 
 # Behaviour is the same at every corner, so the typical libraries serve.
-# Yosys leaves out the clock gate, whose model is sim/ICGx1_ASAP7_75t_R.v.
+# Yosys leaves out the clock gates, whose models are sim/ICG*.v.
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 lib_dir=$flow_home/platforms/asap7/lib/NLDM
 libs=()
@@ -65,14 +72,14 @@ TMPDIR=/tmp yosys -q -l "$build/cells.log" -p "$script" > /dev/null 2>&1 \
 # Chains from the netlist and testbench files
 # ----------------------------------------------------------------------------
 
-models=(sim/ICGx1_ASAP7_75t_R.v)
+models=(sim/ICG*_ASAP7_75t_*.v)
 python3 tests/scan/scan_bench.py \
   --netlist "$netlist" --top "$top" --chains "$chains" \
   --liberty "${libs[@]}" \
   --models "$build/asap7_cells.v" \
   --extra "${models[@]}" "${extra[@]}" \
-  --build "$build" | tee "$build/trace.log"
-[ "${PIPESTATUS[0]}" -eq 0 ] || fail "netlist not read, see $build/trace.log"
+  --build "$build" "${map_options[@]}" | tee "$build/trace.log"
+[ "${PIPESTATUS[0]}" -eq 0 ] || fail "netlist${spare_map:+ or spare map} not read, see $build/trace.log"
 
 # ----------------------------------------------------------------------------
 # Build
@@ -111,4 +118,8 @@ for seed in 1 2; do
 done
 
 [ $status -eq 0 ] || fail "see $build/shift_1.log and $build/shift_2.log"
-echo "scan PASS ($name): $chains chains"
+if [ -n "$spare_map" ]; then
+  echo "scan PASS ($name): $chains chains, used spares from $spare_map"
+else
+  echo "scan PASS ($name): $chains chains"
+fi

@@ -8,6 +8,10 @@ import os
 import re
 import sys
 
+# The mapping table reader of the spare list
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import spare_list
+
 
 class NetlistError(Exception):
     pass
@@ -432,9 +436,11 @@ def bit_range(width):
 
 
 class Design:
-    def __init__(self, modules, cells):
+    def __init__(self, modules, cells, top=None, used=()):
         self.modules = modules
         self.cells = cells
+        self.top = top
+        self.used = set(used)
         self.kinds = {name: classify(cell) for name, cell in cells.items()}
         self.drivers = {}
         self.loads = {}
@@ -504,13 +510,20 @@ class Design:
         self.loads[name] = loads
         return drivers, loads
 
-    def trace(self, top, port, index, through):
+    def spare(self, name, instance):
+        """A spare cell of module name that the mapping table does not use."""
+        if not is_spare(instance):
+            return False
+        return name != self.top or instance.lstrip("\\") not in self.used
+
+    def trace(self, top, port, index, through, used_flops=None):
         """Walk back from a port bit of the top to an input port of the top.
 
         through is 'scan' (buffers, inverters, scan flops) or 'clock'
         (buffers, inverters, clock gates). Returns (source port bit, flops,
         inversions, last cell seen) and raises NetlistError where the walk
-        stops on anything else.
+        stops on anything else. The used spare flops met are appended to
+        used_flops.
         """
         path = []
         module = self.modules[top]
@@ -553,13 +566,15 @@ class Design:
             kind = self.kinds.get(cell)
             if kind is None:
                 raise NetlistError(f"{self.describe(path, bit)} is driven by {instance} ({cell})")
-            if is_spare(instance):
+            if self.spare(module.name, instance):
                 raise NetlistError(f"{self.describe(path, bit)} is driven by spare {instance}")
             if kind[0] == "buffer":
                 inversions ^= kind[2]
                 source_pin = kind[1]
             elif kind[0] == "flop" and through == "scan":
                 flops += 1
+                if used_flops is not None and is_spare(instance):
+                    used_flops.append(instance.lstrip("\\"))
                 inversions ^= kind[1]
                 source_pin = "SI"
             elif kind[0] == "clock_gate" and through == "clock":
@@ -628,7 +643,7 @@ class Design:
         for cell, instance, _ in self.modules[name].instances:
             if cell in self.hierarchy:
                 count += self.scan_flops(cell, memo, spares)
-            elif (self.kinds.get(cell) or (None,))[0] == "flop" and is_spare(instance) == spares:
+            elif (self.kinds.get(cell) or (None,))[0] == "flop" and self.spare(name, instance) == spares:
                 count += 1
         memo[name] = count
         return count
@@ -745,6 +760,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--extra", nargs="*", default=[])
     parser.add_argument("--build", required=True)
+    parser.add_argument("--spare-map")
     arguments = parser.parse_args()
 
     try:
@@ -759,10 +775,26 @@ def main():
                 modules.setdefault(name, module)
         if arguments.top not in modules:
             raise NetlistError(f"no module {arguments.top} in {arguments.netlist}")
-        design = Design(modules, cells)
         top = modules[arguments.top]
         if top.behavioural:
             raise NetlistError(f"{arguments.top} is not a gate-level netlist")
+
+        # Used spares of an ECO, which must be cells of the top with the
+        # table's masters
+        used = {}
+        if arguments.spare_map:
+            try:
+                used = spare_list.read_spare_map(arguments.spare_map)
+            except ValueError as error:
+                raise NetlistError(str(error))
+            masters = {instance.lstrip("\\"): cell for cell, instance, _ in top.instances}
+            for name, spare in sorted(used.items()):
+                if name not in masters:
+                    raise NetlistError(f"{arguments.spare_map}: {name} is not in {arguments.top}")
+                if masters[name] != spare["master"]:
+                    raise NetlistError(f"{arguments.spare_map}: {name} is {masters[name]}, "
+                                       f"not {spare['master']}")
+        design = Design(modules, cells, arguments.top, used)
 
         # Every instance needs a model. Cells without pins (fill, decap,
         # taps) get an empty one.
@@ -808,14 +840,18 @@ def main():
 
     # Chains from the netlist
     traces = []
+    chained = {}
     for chain in range(arguments.chains):
         index = bit_range(top.ranges.get("scan_out"))[::-1][chain]
+        used_flops = []
         try:
-            port, source, flops, inversions = design.trace(arguments.top, "scan_out", index, "scan")
+            port, source, flops, inversions = design.trace(arguments.top, "scan_out", index, "scan",
+                                                           used_flops)
             expected = ("scan_in", bit_range(top.ranges.get("scan_in"))[::-1][chain])
             if (port, source) != expected:
                 raise NetlistError(f"starts at {port}[{source}] after {flops} flops")
             traces.append((flops, inversions))
+            chained.update((name, chain) for name in used_flops)
             print(f"trace chain {chain:2d}: {flops} flops, parity {inversions}")
         except NetlistError as error:
             traces.append((-1, -1))
@@ -824,6 +860,12 @@ def main():
     write_bench(design, arguments.top, arguments.chains, traces, clocks, arguments.build)
     print(f"trace clocks: {' '.join(clocks)}, scan flops {design.scan_flops(arguments.top)}, "
           f"spare flops {design.scan_flops(arguments.top, spares=True)} (off the chains)")
+    if arguments.spare_map:
+        flops = sorted(name for name in used if (design.kinds.get(masters[name]) or (None,))[0] == "flop")
+        places = [f"{name} on chain {chained[name]}" if name in chained else f"{name} on no chain"
+                  for name in flops]
+        print(f"trace spare map: {arguments.spare_map}, used spares {len(used)}, "
+              f"scan flops among them {len(flops)}{': ' if places else ''}{', '.join(places)}")
     return 0
 
 
