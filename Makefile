@@ -69,7 +69,7 @@ ci-checks: tile-place tile-views top-scan
 	$(MAKE) --no-print-directory scan-tile scan-selftest scan-noise-selftest
 	$(MAKE) --no-print-directory fourstate fourstate-selftest fourstate-gate-selftest fourstate-irq-selftest
 	$(MAKE) --no-print-directory handoff-manifest-selftest sram-offset-selftest rtl-equivalence-selftest
-	$(MAKE) --no-print-directory eco-sources-selftest eco-mask-diff-selftest eco-fourstate eco-fourstate-selftest
+	$(MAKE) --no-print-directory eco-sources-selftest eco-mask-diff-selftest eco-drc-windows-selftest eco-fourstate eco-fourstate-selftest
 
 # The 1,250 MHz grade: its lock and batch goal on the bench, its placed
 # levels with the floorplan and SLVT checks, and early sign-off of both

@@ -411,6 +411,7 @@ CLOCK_SLEW_LIMIT  ?= 60
 CLOCK_SLEW_DIR    := $(CHECKS_BUILD)/clock_slew
 CLOCK_SLEW_MODES  := func shift
 CLOCK_SLEW_LEVELS ?= tile top
+CLOCK_SLEW_NAMED  ?=
 CLOCK_SLEW_LIBS_tile_SS = $(LIBS_SS)
 CLOCK_SLEW_LIBS_tile_FF = $(LIBS_FF)
 CLOCK_SLEW_LIBS_top_SS  = $(TOP_LIBS)
@@ -427,7 +428,7 @@ clock_slew_run = $(call stage_run,flow/common/clock_slew.tcl,$(6), \
   $(call kit_vars,$(CLOCK_SLEW_LIBS_$(1)_$(2)),) STAGE_IN='$(4)' \
   STAGE_SDC='$(CHECK_SDC_DIR)/gpe_$(1)$(GRADE_SUFFIX)_$(3).sdc' SLEW_SPEF='$(CLOCK_SLEW_SPEF_$(1))_$(2).spef' \
   SLEW_LABEL='gpe_$(1)$(GRADE_SUFFIX) $(2) $(3)' SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
-  SLEW_CLASSES='$(CLOCK_SLEW_CLASSES_$(1))' SLEW_REPORT='$(5)')
+  SLEW_CLASSES='$(CLOCK_SLEW_CLASSES_$(1))' SLEW_REPORT='$(5)' SLEW_NAMED='$(CLOCK_SLEW_NAMED)')
 
 .PHONY: clock-slew clock-slew-one clock-slew-selftest
 clock-slew:

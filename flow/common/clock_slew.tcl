@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] stage.tcl]
 
 # One level, corner and mode a session, on the final database with that
 # corner's parasitics. Paths come from make: STAGE_IN, KIT_LIBS, STAGE_SDC,
-# SLEW_SPEF, SLEW_LABEL, SLEW_LIMIT (ps), SLEW_CLASSES and SLEW_REPORT.
+# SLEW_SPEF, SLEW_LABEL, SLEW_LIMIT (ps), SLEW_CLASSES and SLEW_REPORT, and
+# SLEW_NAMED, clock pins to list with their leaf.
 set label   [stage_env SLEW_LABEL]
 set limit   [stage_env SLEW_LIMIT]
 set report  [stage_env SLEW_REPORT]
@@ -129,6 +130,25 @@ foreach class [dict keys $count] {
 foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
   lassign $item slew class pin
   lappend lines [format "%-28s over %.0f ps: %-12s %8.1f ps  %s" $label $limit $class $slew $pin]
+}
+
+# Named clock pins (an ECO's new sinks) with their leaf and its worst sink
+foreach name [stage_env SLEW_NAMED] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend lines [format "%-28s named %s: no such pin: FAIL" $label $name]
+    set failed 1
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set leaf_worst 0.0
+  set sinks 0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set leaf_worst [tcl::mathfunc::max $leaf_worst [pin_slew $load]]
+    incr sinks
+  }
+  lappend lines [format "%-28s named %-22s %8.1f ps  leaf %s, %d sinks, worst %.1f ps" \
+    $label $name [pin_slew $pin] [get_full_name $net] $sinks $leaf_worst]
 }
 
 file mkdir [file dirname $report]

@@ -16,7 +16,7 @@ ECO_TOP_FILES    := final.odb final.def final.v final_SS.spef final_TT.spef fina
 # 397) and the clk chain of the hop that the spare map names takes the three
 # clk flops.
 ECO_SCAN_CHAIN_CLK_1060 := 1
-ECO_SCAN_CHAIN_CLK_1250 := 19
+ECO_SCAN_CHAIN_CLK_1250 := 2
 ECO_SCAN_CHAIN_CLK       = $(ECO_SCAN_CHAIN_CLK_$(GRADE))
 ECO_SCAN_LENGTHS = $(shell echo '$(SCAN_TOP_LENGTHS)' | awk -v clk=$(ECO_SCAN_CHAIN_CLK) \
   '{ for (i = 1; i <= NF; i++) { n = $$i; if (i == 33 || i == clk + 1) n += 3; printf "%s%d", (i > 1 ? " " : ""), n } }')
@@ -31,7 +31,7 @@ ECO_MAKE = $(MAKE) --no-print-directory CHECK_TOP_BUILD=$(TOP_ECO_BUILD) \
 
 ECO_CHECKS := eco-start-check eco-map-check eco-top-files eco-flat-timing eco-scan-top eco-fourstate \
               eco-fourstate-selftest eco-fpcheck-top eco-clock-slew eco-view-check eco-hold-classes \
-              eco-slvt-final eco-sram-offset eco-mask-diff
+              eco-slvt-final eco-sram-offset eco-mask-diff eco-drc-windows
 
 .PHONY: eco-checks eco-views $(ECO_CHECKS)
 
@@ -138,8 +138,9 @@ eco-fourstate-selftest: eco-sources
 eco-fpcheck-top:
 	@$(ECO_MAKE) fpcheck-top-routed FPCHECK_SPARE_MAP=$(ECO_MAP)
 
+# The used spare flops' clock pins are listed with their leaves
 eco-clock-slew: eco-sources
-	@$(ECO_MAKE) clock-slew CLOCK_SLEW_LEVELS=top
+	@$(ECO_MAKE) clock-slew CLOCK_SLEW_LEVELS=top CLOCK_SLEW_NAMED='$(subst /D,/CLK,$(ECO_ENDPOINTS))'
 
 eco-view-check: eco-sources
 	@$(ECO_MAKE) top-view-check
@@ -152,3 +153,53 @@ eco-slvt-final:
 
 eco-sram-offset:
 	@$(ECO_MAKE) sram-offset
+
+# ----------------------------------------------------------------------------
+# DRC on every window with a changed shape
+# ----------------------------------------------------------------------------
+
+# Sign-off's DRC checks a draw of the die's windows. The windows that hold a
+# changed shape of the mask XOR must each be in the whole run's draw or in
+# that of one of the further seeds below, each run alone with its own
+# output folder. The seeds are those that the ECO layouts needed (run
+# record R22).
+ECO_DRC_SEEDS_1060 ?= 1 2
+ECO_DRC_SEEDS_1250 ?= 1 2
+ECO_DRC_SEEDS       = $(ECO_DRC_SEEDS_$(GRADE))
+ECO_DRC_BUILD      := $(BUILD)/drc_seeds$(GRADE_SUFFIX)_eco
+ECO_DRC_DEFAULT    := $(BUILD)/signoff/gpe_top$(GRADE_SUFFIX)_eco/drc
+
+.PHONY: eco-drc-windows eco-drc-windows-selftest
+eco-drc-windows:
+	@status=0; \
+	for seed in $(ECO_DRC_SEEDS); do \
+	  signoff run signoff/gpe_top$(GRADE_SUFFIX)_eco.toml --only drc --seed $$seed -j 4 --out $(ECO_DRC_BUILD)/seed$$seed \
+	    > $(TOP_ECO_LOGS)/drc_seed$$seed.log 2>&1; \
+	  if grep -q '^PASS  drc' $(TOP_ECO_LOGS)/drc_seed$$seed.log; then \
+	    echo "eco drc seed $$seed: PASS"; \
+	  else \
+	    grep -E '^(FAIL|ERROR) ' $(TOP_ECO_LOGS)/drc_seed$$seed.log; echo "eco drc seed $$seed: FAIL"; status=1; \
+	  fi; \
+	done; \
+	$(PYTHON) scripts/drc_windows.py --regions $(MASK_REGIONS) --def $(TOP_ECO_BUILD)/final.def \
+	  --draw default=$(ECO_DRC_DEFAULT) $(foreach seed,$(ECO_DRC_SEEDS),seed$(seed)=$(ECO_DRC_BUILD)/seed$(seed)/drc) \
+	  --report $(TOP_ECO_REPORTS)/drc_windows.txt || status=1; \
+	exit $$status
+
+# The script must pass a case whose changed windows are all drawn and name
+# the one window left out of the other
+eco-drc-windows-selftest:
+	@rm -rf $(BUILD)/eco/drc_windows_selftest; mkdir -p $(BUILD)/eco/drc_windows_selftest
+	@$(PYTHON) tests/cases/drc_windows_cases.py $(BUILD)/eco/drc_windows_selftest
+	@cd $(BUILD)/eco/drc_windows_selftest && \
+	$(PYTHON) $(ROOT)/scripts/drc_windows.py --regions covered.csv --def die.def --draw default=drc --report covered.txt > covered.log 2>&1; \
+	covered=$$?; \
+	$(PYTHON) $(ROOT)/scripts/drc_windows.py --regions uncovered.csv --def die.def --draw default=drc --report uncovered.txt > uncovered.log 2>&1; \
+	uncovered=$$?; \
+	if [ $$covered -eq 0 ] && [ $$uncovered -eq 1 ] && grep -q 'not drawn: 1: 1/0$$' uncovered.log; then \
+	  echo "eco-drc-windows-selftest PASS: window 1/0 found undrawn, the drawn case passed"; \
+	else \
+	  cat covered.log uncovered.log; \
+	  echo "eco-drc-windows-selftest FAIL: exit statuses $$covered and $$uncovered, expected 0 and 1 with window 1/0"; \
+	  exit 1; \
+	fi

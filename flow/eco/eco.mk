@@ -123,7 +123,7 @@ eco-map-check: $(TOP_BUILD)/final.def
 # session with every other wire held, splice their wiring into the
 # connected DEF, then write the database, netlist and parasitics.
 .PHONY: eco-top
-eco-top: $(TOP_ECO_BUILD)/final.def $(TOP_ECO_BUILD)/final.gds
+eco-top: $(TOP_ECO_BUILD)/final.def $(TOP_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/eco_spares.png
 
 ECO_STAGE_VARS = $(call kit_vars,$(TOP_LIBS),$(TOP_LEFS)) STAGE_SDC='$(ECO_TOP_SDC)' \
                  STAGE_REPORTS='$(TOP_ECO_REPORTS)' $(TOP_CORNER_VARS)
@@ -173,3 +173,17 @@ $(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_BUILD)/final.def $(TOP_FLOW)/gds.py $(TOP_
 	  || { tail -20 $(TOP_ECO_LOGS)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(TOP_ECO_LOGS)/gds.log
 include flow/eco/checks.mk
+
+# ----------------------------------------------------------------------------
+# Picture of the used spares
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-picture
+eco-picture: $(TOP_ECO_BUILD)/eco_spares.png
+
+$(TOP_ECO_BUILD)/eco_spares.png: $(TOP_ECO_BUILD)/final.def flow/eco/picture.tcl $(ECO_MAP)
+	@echo "eco: picture of the used spares"
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF='$<' PICTURE='$@' PICTURE_MAP='$(ECO_MAP)' \
+	  PICTURE_NETS='$(TOP_ECO_BUILD)/touched.txt' $(call kit_vars,,$(TOP_LEFS)) \
+	  $(OPENROAD) -gui -no_init -no_splash flow/eco/picture.tcl > $(TOP_ECO_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_ECO_LOGS)/picture.log; exit 1; }
