@@ -612,6 +612,130 @@ release run.
        spares FIXED within 2 um of their sites at both levels of both
        grades (R20, R21).
 
+1.4 Job-done ECO
+----------------
+
+The findings on the job-done ECO of release 1.4 (Ventotene-GPE
+Specification, section 14) are listed in the table below. Run record R22
+holds the ECO layouts of both grades. A check that is defined but has not
+yet run on them has the status open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 28 7 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and status
+   * - ME-1
+     - Bit 100 of the report word crosses from ``clk`` to ``fclk`` in two
+       spare flops that keep their spare names. The constraints find the
+       destination word of the crossing by the name
+       ``*u_report_cdc*dst_data*``, and the sign-off configuration finds
+       the held word by ``u_report_cdc.held*``. Neither matches
+       ``spare_b05_sdff0`` or ``spare_b04_sdff0``, so the path into the
+       new destination flop would be timed as a synchronous path between
+       the asynchronous clocks, hold included, and sign-off would not take
+       the new held bit for part of the qualified crossing.
+     - high
+     - The constraint patch adds ``spare_b05_sdff0`` to the
+       ``clk``-to-``fclk`` crossing list of the ``func``, ``shift`` and
+       flow constraints of both grades, with a maximum delay of one ``clk``
+       period and no hold relation. The ECO's sign-off configurations add
+       ``spare_b04_sdff0`` to the qualified crossing of the held words
+       (Ventotene-GPE Specification, section 14.2).
+     - Sign-off's crossings check and timing of both ECO tops, and the
+       report tests of the ECO testbench (``test=job_done_sources``,
+       ``job_done_jobs`` and ``job_done_resets``), in run record R22.
+       Status: passes in both grades (R22): crossings 5 of 5 items, slack
+       36 of 36, and the bench on RTL and netlist.
+   * - ME-2
+     - The six used flops are scan flops. Left with their scan pins tied,
+       they would be off every chain and untested. Joined after a chain's
+       ``scan_en`` gate, they would drive ``scan_out`` in the functional
+       mode. The scan shift checks hold every chain to release 1.2's
+       lengths and fail on a spare flop in a chain, so a stitched spare
+       fails them unless they know it.
+     - high
+     - SE of each flop is on the nearest ``scan_en`` net. The three
+       ``fclk`` flops go at the end of chain 32, between its last flop and
+       the repeaters to its ``scan_en`` gate, in the order destination
+       mark, JOB_DONE, JOB_DONE_ENABLE, and chain 32 grows from 394 to 397
+       flops. The three ``clk`` flops go
+       into the ``clk`` chain hop whose ends are nearest the band (ahead of
+       ``u_report_cdc.held[7]`` in the 1,060 MHz top), and that chain
+       grows by three. The scan checks take the new lengths and shift the
+       flops that the mapping table lists (Ventotene-GPE Specification,
+       section 14.4).
+     - The scan shift runs of both ECO tops at the new lengths, and flat
+       hold in the shift mode at FF, in run record R22. Status: passes
+       (R22): chain 32 at 397 and chain 1 (1,060 MHz) at 718 or chain 2
+       (1,250 MHz) at 717 flops shift in both grades, and flat hold in
+       ``shift`` at FF is +6.6 and +6.9 ps.
+   * - ME-3
+     - The spare rule renamed a used spare without the prefix, so that the
+       chain checks and the cell counts would take it as logic. The frozen
+       check compares cells by name, so each renamed spare counts as one
+       cell removed and one added, and the 34 used spares fail the goals
+       of no cell added and none removed.
+     - high
+     - Used spares keep their names (Ventotene-GPE Specification, section
+       13.4). The ECO's mapping table is the list of used spares. The
+       floorplan check holds each of them to its rows (planned master,
+       FIXED at its planned site, every signal pin on the table's net),
+       and the spare lists, the scan checks and the SLVT count read the
+       same table.
+     - The frozen check and the goals of both ECO tops, and the floorplan
+       check on the routed ECO tops with the mapping table, with its
+       self-test case ``top_eco_used_input_off_its_net`` (a used spare's
+       input on a net other than the table's), which must fail. Status:
+       passes (R22). The frozen check passed 7 of 7 items and the goals
+       counted 0 cells added, removed, moved and resized in both grades,
+       with 89 and 90 nets rerouted and the clock tree allowing the 6
+       listed sinks. The routed floorplan check held all 34 used spares to
+       the table in both grades, and the self-test case fails as it
+       must.
+   * - ME-4
+     - ``output_first_of_job`` is taken on ``out_accept`` with
+       ``out_first``. Taking the job-end mark in the same way puts
+       ``m_axis_tready`` into the new flop's cone, with a new load on the
+       port's net and a new endpoint behind it. The collector's load from
+       ``m_axis_tready`` was the binding path of the 1,250 MHz grade
+       (SG-1), and a metal-only change can resize or add no cell to win
+       the time back.
+     - medium
+     - ``output_last_of_job`` takes the mark while the collector's
+       registered ``out_first`` is high. The load-side mark holds over that
+       span, because the next batch is loaded only after beat 0 is
+       accepted (Ventotene-GPE Specification, section 14.2).
+     - Sign-off setup in ``func`` at SS of both ECO tops with the new
+       endpoints, and the ``m_axis_tready`` path before and after, in run
+       record R22. ``test=job_done_jobs`` holds each last output beat while
+       the next batch loads. Status: passes (R22). Sign-off setup at SS is
+       +66.7 and +18.5 ps (release 1.3: +66.7 and +17.0 ps), the worst new
+       end +202.7 and +29.7 ps, and the ``m_axis_tready`` path is the same
+       path as in release 1.3.
+   * - ME-5
+     - The router moves neighbouring wires and clock trunks of any net
+       that it may route. Routing the ECO's nets in release 1.3's database
+       would also move wires of nets that the ECO does not touch, clock
+       trunks among them, so that changed shapes would spread beyond the
+       ECO's nets, and the clock slew and hold of release 1.3 would no
+       longer hold for the wires that moved.
+     - medium
+     - The pins are moved in release 1.3's database and the wires of every
+       net whose pins changed are deleted. A scratch session makes every
+       other signal net special, with its wires copied as special wires,
+       and routes the touched nets alone. Only those nets' wiring is
+       spliced into the connected DEF, so every other net's DEF text stays
+       as released (Ventotene-GPE Specification, section 14.5).
+     - The mask XOR's list of changed shapes, DRC on every window with a
+       changed shape, and the clock-slew and hold checks of both ECO tops,
+       in run record R22. Status: open. The route of the 89 touched nets
+       of the first 1,060 MHz ECO layout left 0 violations.
+
 2. Checks That Held
 ===================
 

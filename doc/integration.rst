@@ -40,7 +40,9 @@ DEF                         tile, top        Routed layout with its supply wirin
 Database                    tile, top        The final stage's layout database (.odb)
 Slice-placement script      tile             The script and its committed map of register sites
 Spare-cell list             tile, top        Every spare cell with its name, type, place and
-                                             group (release 1.3, section 12.2)
+                                             group (release 1.3, section 12.2), and at the
+                                             top the use of each spare that the ECO of
+                                             release 1.4 takes (section 13.2)
 Run records                 tile, top        The run table and a record of each run that
                                              decided something
 Manifest                    both             Every delivered file with its SHA-256 checksum and
@@ -53,8 +55,8 @@ The views of the 1,060 MHz grade are in the folders ``gpe_tile`` and
 outline, pin sides and layers, floorplan and supply grid, so sections 3,
 4.1, 4.2, 7 and 8 hold for both, apart from the pin places. Section 10
 gives the figures in which the second grade differs, section 11 the
-interrupt of release 1.2 and section 12 the base-layer revision of release
-1.3.
+interrupt of release 1.2, section 12 the base-layer revision of release
+1.3 and section 13 the job-done interrupt of release 1.4.
 
 The die must merge the SRAM layouts into the empty ``fakeram_256x64`` and
 ``fakeram7_256x32`` cells of the GDS. The databases (.odb) are written by
@@ -407,8 +409,11 @@ Chains       Clock  Ports                  Flops      Notes
 
 No chain mixes clocks. ``scan_en`` is common to all chains and is the test
 enable of every clock gate, which it holds open while it is 1. The spare
-flops of release 1.3 are on no chain (section 12.2), so the chains keep
-the lengths given here.
+flops of release 1.3 are on no chain (section 12.2), so in that release the
+chains keep the lengths given here. Release 1.4 stitches six spare flops
+into two chains, so that chain 32 holds 397 flops and one ``clk`` chain
+(chain 1 at 1,060 MHz, chain 2 at 1,250 MHz) three more than here
+(section 13.3).
 
 8.2 Shift protocol
 ------------------
@@ -716,6 +721,9 @@ x, y     Placement origin of the cell in um from the level's lower left
 Orient   Orientation, as in the DEF
 Status   Placement status, FIXED
 Group    Group name
+Use      Function of a spare that an ECO uses, empty for every other spare.
+         Only in the list of a level that an ECO has changed, the top of
+         release 1.4 (section 13.2)
 =======  ====================================================================
 
 The spares are created after scan stitching and placed with FIXED status,
@@ -725,7 +733,8 @@ the spare flops are tied low, so no spare flop is a sink of a clock tree,
 and a flop put to use must be connected to a clock leaf of its domain. No
 spare is on a scan chain, and a flop put to use stays off the chains
 unless the change stitches it in. The spares are not timed while they are
-tied, and they are counted apart from the logic cells in all figures.
+tied, and they are counted apart from the logic cells in all figures until
+a change uses them.
 
 12.3 What stays as it was
 -------------------------
@@ -754,3 +763,117 @@ The top's signal pins are placed from tables written from release 1.2's
 final DEF of each grade, and the pins of both levels are compared with such
 tables, so a pin that differs in any of these items fails the floorplan
 check (Ventotene-GPE Specification, section 12.3).
+
+13. Release 1.4: Job-Done Interrupt
+===================================
+
+Release 1.4 adds a fifth interrupt source to ``gpe_top`` in both grades,
+JOB_DONE, which is set when the report of a job's last batch reaches the
+register block, so that firmware can wait for the end of a job. The change
+is a metal-only ECO on the routed top of release 1.3, made from the spare
+cells of the control band (Ventotene-GPE Specification, section 14). In
+each grade release 1.4 is a drop-in replacement for release 1.3. The die
+keeps its floorplan, its wiring to the block, its port budgets and the
+block's base layers, and takes new masks of the block's metal and via
+layers only.
+
+13.1 What changes for the chip
+------------------------------
+
+The changes seen by the chip are listed in the table below.
+
+==========================  ==============================================================
+Item                        Change
+==========================  ==============================================================
+Masks                       The metal and via layers named in the hand-off's changed-mask
+                            list, which a layer-by-layer XOR of the top GDS of releases
+                            1.3 and 1.4 gives. Only M1 to M9 and V1 to V8 can differ. The
+                            base layers are those of release 1.3
+Registers                   INT_ENABLE bit 4 (JOB_DONE_ENABLE) and INT_STATUS bit 1
+                            (JOB_DONE), both 0 after the fabric reset, and ``irq`` as the
+                            OR of five sources (Ventotene-GPE Interface Specification,
+                            section 3.5)
+``hrdata[1]``,              Each passes two more gates ahead of its port buffer, which
+``hrdata[4]``               carry the read terms of the new bits
+Scan chains                 Chain 32 holds 397 flops, and chain 1 (1,060 MHz) or chain 2
+                            (1,250 MHz) three more than in release 1.3 (section 13.3)
+Views of ``gpe_top``        The netlist, DEF, SPEF, GDS, database and Liberty models are
+                            written again from the ECO layout. The die must time the block
+                            with the views of release 1.4
+Spare-cell list             The top's list has the column ``use`` (section 13.2)
+==========================  ==============================================================
+
+With JOB_DONE_ENABLE at 0, ``irq`` behaves as in release 1.3, but
+INT_STATUS bit 1 still reads 1 after the update of a job's last batch, until
+firmware clears it. Firmware that compares the whole of INT_STATUS with a
+value must mask bit 1 or clear it. A write to INT_ENABLE now sets or clears
+JOB_DONE_ENABLE from bit 4, which release 1.3 ignored, so firmware that
+writes all ones to INT_ENABLE enables JOB_DONE as well.
+
+13.2 Spare cells in use
+-----------------------
+
+The ECO uses 6 flops and 28 gates of the control band's groups b00 to b05.
+Every other spare of both levels stays tied, FIXED and unused, as in
+release 1.3 (section 12.2). A used spare keeps its name,
+``spare_<group>_<cell>``, because the sign-off's frozen check compares cells
+by name and would count a renamed spare as one cell removed and one added.
+A later change that finds spares by a name query for ``spare_*`` therefore
+finds the used ones too, and must read the spare-cell list to tell them
+apart.
+
+The top's spare-cell list of release 1.4 is written by
+``scripts/spare_list.py`` from the final DEF and the ECO's mapping table.
+Its last column, ``use``, holds the function of each used spare, for example
+``u_ahb_regs.job_done register (fclk)``, and is empty for every other spare.
+The tile's lists have no such column, because no ECO changed the tile. The
+SLVT share and the floorplan check count the used spares as logic cells.
+
+13.3 Scan chains
+----------------
+
+The chain lengths that change for the test program are given in the table
+below. The other chains keep the lengths of section 8.1.
+
+=====  =====  =========  ===========  ===========
+Chain  Clock  Grade      Release 1.3  Release 1.4
+=====  =====  =========  ===========  ===========
+1      clk    1,060 MHz  715          718
+2      clk    1,250 MHz  714          717
+32     fclk   Both       394          397
+=====  =====  =========  ===========  ===========
+
+The three new flops of chain 32 sit at its end, ahead of ``scan_out[32]``,
+in the order of the report's job-end mark, JOB_DONE and JOB_DONE_ENABLE.
+The three ``clk`` flops sit between two flops of the chain that passes the
+control band, chain 1 in the 1,060 MHz top and chain 2 in the 1,250 MHz
+top. Each added flop passes the chain on from its inverted output, so both
+chains return their data in the opposite polarity to release 1.3. The shift
+protocol of section 8.2 is unchanged.
+
+13.4 What stays as it was
+-------------------------
+
+The items listed in the table below are those of release 1.3 in each grade.
+
+==========================  ==============================================================
+Item                        Release 1.4 against release 1.3
+==========================  ==============================================================
+Outlines                    Tile 67.608 x 42.120 um, top 121.392 x 402.570 um (section 3)
+Signal pins                 The same names, edges, layers, places, shapes and order at
+                            both levels, each grade with its own places
+Ports and port budgets      The same ports and the budgets of section 6
+Layers and cells            Every layer but M1 to M9 and V1 to V8, and every cell of the
+                            top, none added, removed, moved or resized
+Tile, SRAMs and fill        As released in 1.3, with the tile's views unchanged
+Clock trees                 The same cells at the same places. Six leaves gain one spare
+                            flop each as a sink and are routed again
+Clocks and modes            Section 5.1
+Reset and configuration     Section 7
+==========================  ==============================================================
+
+The sign-off's frozen check compares each release 1.4 top with release
+1.3's final DEF of its grade. It keeps the ports, base layers, outline,
+pins, pin order and clock tree, with the six used spare flops alone
+excepted as new clock sinks, and its goals allow no cell added, removed,
+moved or resized.

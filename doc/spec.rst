@@ -861,10 +861,12 @@ full pass of both levels to GDS and sign-off called for no further RTL
 change: the inputs without a reader (bit 31 of canonical words, the n half
 of the pair word read back, htrans[0]) are listed in the sign-off
 configurations with their reasons. A later RTL change must cite the report,
-review finding or failing test that calls for it. There are two since: the
-pair of changes of section 11.6 (commit 22e1182), which timing at 800 ps
-called for (run R14), and the interrupt of section 12, added by ECO in
-release 1.2 and merged into the RTL in release 1.3.
+review finding or failing test that calls for it. There are three since:
+the pair of changes of section 11.6 (commit 22e1182), which timing at 800 ps
+called for (run R14), the interrupt of section 12, added by ECO in release
+1.2 and merged into the RTL in release 1.3, and the job-done source of
+section 14, a patch of release 1.3's locked RTL that release 1.4 builds from
+spare cells.
 
 10. Estimates and Measured Figures
 ==================================
@@ -1058,7 +1060,8 @@ logic is on ``fclk`` in ``gpe_ahb_regs``: six flops (four enables,
 BATCH_DONE and ``irq``) with their decode, set and read terms. It adds no
 crossing, because BATCH_DONE is set from the report word that the existing
 handshake has already delivered on ``fclk``. The six flops are scan flops
-on chain 32, which holds 394 flops.
+on chain 32, which holds 394 flops. Release 1.4 adds a fifth source,
+JOB_DONE, by a metal-only change made of spare cells (section 14).
 
 ``irq`` is placed on the north edge one pitch (0.096 um) east of the last
 AHB-Lite pin (``hwrite``), on M5 with the shape of the AHB-Lite pins
@@ -1260,8 +1263,9 @@ The spares are created after scan stitching, so that no stitcher takes a
 spare flop. In the tile they are created ahead of the legalization of
 detailed placement, and at the top at the end of the scan stitch, before
 the clock tree stage's legalization. Each is FIXED at its site, so that no
-later legalization moves it. The stitchers and the scan chain checks skip
-every cell named ``spare_*``, and every chain keeps its length (the tile's
+later legalization moves it. The stitchers skip every cell named
+``spare_*``, and so do the scan chain checks, unless an ECO's mapping table
+lists the cell as used. Every chain keeps its length (the tile's
 566, 567, 566 and 567 flops, the top's chain 32 with 394). The SLVT share
 and the threshold swap count the logic cells without the spares, and the
 SLVT check reports the spares on a line of their own.
@@ -1275,7 +1279,337 @@ numbered from 0. The tie nets of a group are ``spare_<group>_low`` and
 
 A metal-only ECO finds the spares of a function by instance name and
 master (for example ``spare_b*_nandt*`` for the band's NAND3 cells), takes
-the free cell nearest to the logic that it joins, and moves its inputs from
-the tie net to the new nets. A used spare is renamed without the prefix,
-so that the chain checks and the cell counts take it as logic, and a used
-flop is hung on a clock leaf and, if it is scanned, stitched into a chain.
+a free cell of a group near the logic that it joins, and moves its inputs
+from the tie net to the new nets. A used spare keeps its name, because the
+sign-off's frozen check compares cells by name and counts a renamed cell as
+one cell removed and one added. The ECO's mapping table lists the spares
+that it uses, and the floorplan check, the scan chain checks, the spare
+lists and the SLVT count read it to take those spares as logic. A used flop
+is hung on a clock leaf and, if it is scanned, stitched into a chain.
+Section 14 gives the first such change.
+
+14. Job-Done ECO
+================
+
+14.1 Function and method
+------------------------
+
+Release 1.4 adds a fifth interrupt source, JOB_DONE, which is set when the
+report of a job's last batch reaches the register block. JOB_DONE
+(INT_STATUS bit 1), its enable JOB_DONE_ENABLE (INT_ENABLE bit 4) and the
+``irq`` output, now the OR of five sources, are specified in the
+Ventotene-GPE Interface Specification, section 3.5. The change is a
+metal-only ECO on release 1.3's routed top of each grade, built from release
+1.3's spare cells alone. No cell of the top is added, removed, moved or
+resized, and the tile, the SRAMs and the fill stay as released.
+
+Release 1.3's RTL, testbench, tests and constraints stay locked. The ECO's
+changes are patches in ``eco/job_done``, which ``make eco-sources`` applies
+to a copy in ``build/eco/src``. A patch that does not apply exactly, with no
+fuzz or offset, stops the build. The steps for each grade are listed in the
+table below.
+
+====  ========================  ======================================================
+Step  Target                    Work
+====  ========================  ======================================================
+1     ``make eco-sources``      Locked RTL, testbench, tests and constraints copied
+                                and patched
+2     ``make eco-synth``        Patched RTL synthesized with release 1.3's top script,
+                                libraries and tile views, the reference of the
+                                sign-off equivalence
+3     ``make eco-map-check``    Mapping tables written again from the spare logic and
+                                release 1.3's final netlist and DEF, and compared with
+                                the committed ones (section 14.3)
+4     ``make eco-top``          Release 1.3's final DEF checked against its checksum,
+                                then connect, route, splice, final database, netlist,
+                                parasitics, reports and GDS (section 14.5)
+5     ``make eco-mask-diff``    Layer-by-layer XOR of release 1.3's top GDS and the
+                                ECO's (section 14.6)
+====  ========================  ======================================================
+
+14.2 Job-end mark and report bit 100
+------------------------------------
+
+The core marks the last batch of a job in ``gpe_ctrl`` on ``clk``.
+``batch_last_of_job`` is loaded at each batch's last loaded input beat with
+the term that ends the job, which is true when ``job_active`` falls at that
+beat, that is when the core's count of loaded batches reaches its own copy
+of a non-zero JOB_BATCHES. A job starts at a batch's first beat, so
+``job_active`` is always set at a batch's last beat, and its fall there
+marks the job's end.
+
+``output_last_of_job`` takes ``batch_last_of_job`` while the output
+collector's registered ``out_first`` is high, that is while beat 0 of the
+batch's output is offered. It is not taken on ``out_accept``, as
+``output_first_of_job`` is, because ``out_accept`` contains
+``m_axis_tready``, which would then gain a load and a new endpoint
+(Ventotene-GPE Design Review, finding ME-4). The load-side mark holds over that span, because the
+next batch is loaded only after beat 0 is accepted.
+
+``output_last_of_job`` becomes bit 100 of the report word, which grows from
+100 to 101 bits. The report handshake carries the bit as it carries the
+others. ``u_report_cdc.held[100]`` on ``clk`` takes it when the handshake
+loads its held word, and ``u_report_cdc.dst_data[100]`` on ``fclk``
+captures it on the synchronized request. Like the rest of both words, the
+two flops have no reset (section 5.2). The crossing keeps its qualified
+scheme. The constraints find the destination word by name, and the spare
+flop does not match, so the constraint patch adds ``spare_b05_sdff0`` to
+the ``clk``-to-``fclk`` crossing list of the ``func``, ``shift`` and flow
+constraints of both grades, with a maximum delay of one ``clk`` period
+without clock latency and no hold relation. The ECO's sign-off configurations add
+``spare_b04_sdff0`` to the qualified crossing of the held words (ME-1).
+
+In ``gpe_ahb_regs`` on ``fclk``, JOB_DONE is set by a report update whose
+bit 100 is 1, in the same cycle as BATCH_DONE, and is cleared by a write of
+1 to INT_STATUS bit 1. A set wins over a clear in the same cycle.
+JOB_DONE_ENABLE is written with INT_ENABLE bit 4. The fabric reset clears
+both. The next state of ``irq`` gains JOB_DONE AND JOB_DONE_ENABLE, and the
+read terms of both bits are ORed into ``hrdata[1]`` and ``hrdata[4]`` ahead
+of their port buffers.
+
+The six registers of the patched RTL and the spare flops that hold them are
+listed in the table below.
+
+================================  =====  ====================  ===============
+Register of the patched RTL       Clock  Spare flop            Reset
+================================  =====  ====================  ===============
+``u_ctrl.batch_last_of_job``      clk    ``spare_b02_sdff0``   ``core_rst_n``
+``u_ctrl.output_last_of_job``     clk    ``spare_b03_sdff0``   ``core_rst_n``
+``u_report_cdc.held[100]``        clk    ``spare_b04_sdff0``   None
+``u_report_cdc.dst_data[100]``    fclk   ``spare_b05_sdff0``   None
+``u_ahb_regs.job_done``           fclk   ``spare_b00_sdff0``   Fabric reset
+``u_ahb_regs.job_done_enable``    fclk   ``spare_b01_sdff0``   Fabric reset
+================================  =====  ====================  ===============
+
+14.3 Mapping onto spares
+------------------------
+
+``eco/job_done/spare_logic.py`` writes the next-state functions of the six
+registers in the types of the control band (section 13.3). The spare flops
+have only an inverted output, so every register is read inverted and its D
+pin takes the true next state. The logic takes 6 flops and 28 gates, all
+from the band's groups, with the register block in ``b00`` and ``b01``, the
+control in ``b02`` and ``b03`` and the crossing in ``b04`` and ``b05``.
+
+Each signal of release 1.3 that the logic reads is named by its function,
+either as a pin of a named register (``job_active`` and its D pin,
+``port_valid`` and ``port_expect_last`` of the feeder, the D pin of
+``irq``) or as an expression of register outputs and ports (``out_first``,
+the core and fabric resets, the handshake's load and capture terms, the AHB
+write, read and address registers, ``hwdata[1]``, ``hwdata[4]`` and
+``scan_en``). ``scripts/eco_spare_map.py`` simulates release 1.3's final
+netlist on 32,768 patterns of register and port values, takes the nets
+that equal the expression on every pattern, and connects the one nearest
+to the spare that reads it. A constant comes from the group's tie-high net.
+For each function the generator picks the first free cell of the type in
+the group that the logic names.
+
+Three pins of release 1.3's cells move to new nets (cuts), listed in the
+table below. The net that a pin leaves keeps its name and is read by the
+spare logic, so each released term reaches its pin through the new gate.
+
+==============================  ====================  ====================  =====================
+Cut pin                         1,060 MHz cell        1,250 MHz cell        New driver
+==============================  ====================  ====================  =====================
+``irq`` register, D             ``u_ahb_regs.irq``    ``u_ahb_regs.irq``    ``spare_b00_mux0``
+``hrdata[1]`` port buffer, A    ``output609``         ``output609``         ``spare_b00_nand0``
+``hrdata[4]`` port buffer, A    ``rebuffer4800``      ``output624``         ``spare_b01_nand1``
+==============================  ====================  ====================  =====================
+
+The generator writes two tables for each grade. The mapping table
+(``spare_map.csv``, ``spare_map_1250.csv``) holds one row for each pin of
+each used spare, with its master, function and net. The reconnection table
+(``reconnect.csv``, ``reconnect_1250.csv``) holds each pin of a released
+cell that moves, with its old and new net, which are the three cuts and the
+two scan stitches of section 14.4. Both grades use the same spares, which are listed
+in the table below by group and function.
+
+=====  ==========  =======  ========================================================
+Group  Cell        Type     Function
+=====  ==========  =======  ========================================================
+b00    ``sdff0``   SDFH     JOB_DONE register
+b00    ``ao0``     AO21     JOB_DONE not held (cleared, or low)
+b00    ``oa0``     OA21     JOB_DONE set, inverted
+b00    ``oai0``    OAI22    JOB_DONE next state, with the fabric reset
+b00    ``nor0``    NOR2     JOB_DONE and its enable
+b00    ``mux0``    AO22     ``irq`` next state with the fifth source
+b00    ``inv0``    INV      JOB_DONE, true polarity
+b00    ``nandt0``  NAND3    INT_STATUS bit 1 read term, inverted
+b00    ``inv1``    INV      ``hrdata[1]`` of release 1.3, inverted
+b00    ``nand0``   NAND2    ``hrdata[1]`` with the INT_STATUS term
+b01    ``sdff0``   SDFH     JOB_DONE_ENABLE register
+b01    ``inv0``    INV      JOB_DONE_ENABLE, true polarity
+b01    ``mux0``    AO22     JOB_DONE_ENABLE next state
+b01    ``nandt0``  NAND3    Address bits 5 to 3 not all 0
+b01    ``nort0``   NOR3     Address bits 2 to 0 all 1
+b01    ``nor0``    NOR2     A read with address bits 5 to 3 at 0
+b01    ``nor1``    NOR2     A read with JOB_DONE_ENABLE set
+b01    ``nand0``   NAND2    INT_ENABLE bit 4 read term, inverted
+b01    ``inv1``    INV      ``hrdata[4]`` of release 1.3, inverted
+b01    ``nand1``   NAND2    ``hrdata[4]`` with the INT_ENABLE term
+b02    ``sdff0``   SDFH     ``batch_last_of_job`` register
+b02    ``nor0``    NOR2     Batch's last input beat loaded
+b02    ``inv0``    INV      The same, inverted
+b02    ``oa0``     OA21     Job-end term (``job_active`` falls), inverted
+b02    ``mux0``    AO22     ``batch_last_of_job`` load multiplexer, inverted
+b02    ``nor1``    NOR2     ``batch_last_of_job`` next state, with the core reset
+b03    ``sdff0``   SDFH     ``output_last_of_job`` register
+b03    ``inv0``    INV      ``out_first``
+b03    ``mux0``    AO22     ``output_last_of_job`` load multiplexer, inverted
+b03    ``nor0``    NOR2     ``output_last_of_job`` next state, with the core reset
+b04    ``sdff0``   SDFH     ``held[100]`` register
+b04    ``aoi0``    AOI22    ``held[100]`` next state
+b05    ``sdff0``   SDFH     ``dst_data[100]`` register
+b05    ``aoi0``    AOI22    ``dst_data[100]`` next state
+=====  ==========  =======  ========================================================
+
+The ECO uses 34 of the band's 138 logic cells. The count of each type is
+given in the table below.
+
+======  ====  =======
+Type    Used  In band
+======  ====  =======
+SDFH    6     12
+INV     6     30
+NAND2   3     18
+NOR2    6     18
+NAND3   2     12
+NOR3    1     12
+AOI22   2     6
+OAI22   1     6
+MUX     4     6
+AO21    1     6
+OA21    2     6
+BUF     0     6
+======  ====  =======
+
+The used spares keep their names (section 13.4 and ME-3), and the mapping
+table is the list of them. The floorplan check
+(``scripts/fp_check.py --spare-map``) holds each used spare to its rows,
+which give the planned master, FIXED at its planned site, and the net of
+every signal pin. The unused spares are judged by the tie, output, chain and
+clock items of release 1.3. ``scripts/spare_list.py`` writes each used
+spare's function into the spare list's ``use`` column, the scan shift
+simulation shifts the listed flops as chain flops, and the SLVT share
+counts the used spares as logic cells. ``make eco-map-check`` writes both
+tables again and fails on any difference from the committed ones.
+
+14.4 Clocks and scan
+--------------------
+
+The clock pin of each used flop leaves its group's tie-low net for the leaf
+of its domain whose driving buffer is nearest. No clock cell is added or
+resized, so each of these leaves gains one sink and is routed again with
+the other touched nets (section 14.5). The leaves are given in the table
+below.
+
+=====================  =====  ========================  ========================
+Spare flop             Clock  Leaf, 1,060 MHz           Leaf, 1,250 MHz
+=====================  =====  ========================  ========================
+``spare_b02_sdff0``    clk    ``clknet_leaf_49_clk``    ``clknet_leaf_44_clk``
+``spare_b03_sdff0``    clk    ``clknet_leaf_45_clk``    ``clknet_leaf_29_clk``
+``spare_b04_sdff0``    clk    ``clknet_leaf_48_clk``    ``clknet_leaf_43_clk``
+``spare_b05_sdff0``    fclk   ``clknet_leaf_6_fclk``    ``clknet_leaf_7_fclk``
+``spare_b00_sdff0``    fclk   ``clknet_leaf_5_fclk``    ``clknet_leaf_5_fclk``
+``spare_b01_sdff0``    fclk   ``clknet_leaf_8_fclk``    ``clknet_leaf_8_fclk``
+=====================  =====  ========================  ========================
+
+The six flops are stitched into the chains of their clocks (ME-2). The SE
+pin of each takes the nearest ``scan_en`` net. The three ``fclk`` flops go
+at the end of chain 32, in the order destination mark (``b05``), JOB_DONE
+(``b00``) and JOB_DONE_ENABLE (``b01``), so chain 32 grows from 394 to 397
+flops. Release 1.3's last flop of that chain sits near the band and reaches
+the chain's ``scan_en`` gate at the south edge through a string of
+repeaters, so the spare flops go between that flop and the first repeater
+(``load_slew8502`` in the 1,060 MHz top, ``load_slew8897`` in the 1,250 MHz
+top), which then drives the long wire from the last spare flop. The three ``clk``
+flops, in the order batch mark (``b02``), output mark (``b03``) and held
+mark (``b04``), go into the hop of a ``clk`` chain whose ends are nearest
+the band, ahead of ``u_report_cdc.held[7]`` on chain 1 in the 1,060 MHz top (715 to
+718 flops) and of ``u_ctrl.carry_report[63]`` on chain 2 in the 1,250 MHz
+top (714 to 717 flops). Each added flop passes the chain on from its inverted output, so both
+chains return their data in the opposite polarity to release 1.3.
+
+The three flops of each chain hang on three different leaves, so the hops
+between them cross clock nets, where the chains of section 5.4 keep to one
+clock net as long as they can. Hold in the shift mode on these hops is
+checked by sign-off and by flat timing at FF.
+
+14.5 Routing
+------------
+
+The layout change starts from release 1.3's final top DEF of the grade,
+which must match the SHA-256 that the release run R21 gave
+(``eco/job_done/release_top.sha256``) byte for byte, because a different
+start means that the released flow has changed. The router moves
+neighbouring wires and clock trunks of any net that it may route, so the
+ECO routes its own nets in a session where every other wire is a fixed
+shape (ME-5):
+
+1. ``flow/eco/1_connect.tcl`` reads release 1.3's final database, moves each
+   mapped spare pin and each pin of the reconnection table onto its net,
+   creates the new nets (named ``eco_*``) and deletes the wires of every
+   net whose pins changed, because those wires reach pins that left the
+   net. These are the new nets, the tapped and cut nets (the clock leaves
+   and ``scan_en`` nets of section 14.4 among them) and the spare tie
+   nets, 89 nets in the 1,060 MHz top. The step writes a DEF and the list
+   of touched nets.
+2. ``flow/eco/2_route.tcl`` reads that DEF in a scratch session, makes every
+   other signal net special with its wires copied as special wires (26,454
+   nets in the 1,060 MHz top) and routes the touched nets on M2 to M7. A
+   violation left fails the step. The 89 nets of the 1,060 MHz top routed
+   with 0 violations in a few seconds.
+3. ``scripts/def_splice.py`` takes only the touched nets' wiring from the
+   scratch session's DEF into the connected DEF. It fails if a net's pins
+   differ between the two or if a net of more than one pin is unrouted.
+   Every other net's DEF text stays as released.
+4. ``flow/eco/3_final.tcl`` writes the database, the netlist and the
+   parasitics at SS, TT and FF, and reports the stage's timing summary, hold
+   ends, clock skew, the paths into and out of each used spare flop at each
+   corner, the path through ``m_axis_tready`` and the used spares by
+   function. The GDS is streamed from the final DEF as for release 1.3.
+
+14.6 Sign-off
+-------------
+
+Each grade's ECO is signed off by its own configuration,
+``signoff/gpe_top_eco.toml`` and ``gpe_top_1250_eco.toml``, with the
+grade's locked limits, the patched RTL and testbench and the patched
+``func`` and ``shift`` constraints. The equivalence check proves the ECO
+netlist against the resynthesized patched RTL of step 2. The qualified
+crossing includes ``spare_b04_sdff0`` (section 14.2). The testbench adds
+the tests ``job_done_sources``, ``job_done_jobs`` and ``job_done_resets``,
+chained onto three of its runs.
+The three faults of the job-done logic, listed in the table below, are
+fault entries of both configurations, and the testbench must fail on each.
+
+=======================================  ===================================================
+Fault patch (``tests/cases``)            Change
+=======================================  ===================================================
+``job_done_fault_every_batch.patch``     JOB_DONE is set by the report of every batch
+``job_done_fault_wrong_enable.patch``    JOB_DONE drives ``irq`` through INT_ENABLE bit 3
+                                         instead of bit 4
+``job_done_fault_next_batch.patch``      The report word takes the load-side mark, so a
+                                         batch whose last output beat waits while the next
+                                         batch loads carries that batch's mark
+=======================================  ===================================================
+
+The frozen check compares the ECO's final DEF with release 1.3's final DEF
+of the grade and keeps the ports, base layers, outline, pins, pin order and
+clock tree. Only the six used spare flops are excepted, as new sinks of the
+clock trees. The goals allow no cell added, removed, moved or resized, and
+record the number of nets rerouted. A first run of the frozen check and
+goals alone (``--only frozen,goals``) on the first 1,060 MHz ECO layout
+counted 0 cells added, 0 removed, 0 moved, 0 resized and 89 nets rerouted.
+All seven frozen items passed, and the clock tree allowed the 6 listed
+sinks.
+
+``scripts/mask_diff.py`` lists the changed masks by a layer-by-layer XOR
+of release 1.3's top GDS and the ECO's, with the windows that hold a
+changed shape. Only M1 to M9 and V1 to V8 may differ. A difference in any
+other layer fails, and so do a layer that the kit's layer maps do not name
+and an input that cannot be read. DRC runs on every window that holds a
+changed shape: ``make eco-drc-windows`` runs sign-off's DRC under the
+further seeds that the grade needs, whose draws together with the whole
+run's hold every such window, and ``scripts/drc_windows.py`` fails on a
+changed window that no run drew.

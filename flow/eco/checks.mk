@@ -160,21 +160,26 @@ eco-sram-offset:
 
 # Sign-off's DRC checks a draw of the die's windows. The windows that hold a
 # changed shape of the mask XOR must each be in the whole run's draw or in
-# that of one of the further seeds below, each run alone with its own
-# output folder. The seeds are those that the ECO layouts needed (run
-# record R22).
-ECO_DRC_SEEDS_1060 ?= 1 2
-ECO_DRC_SEEDS_1250 ?= 1 2
+# that of one of the further seeds below, each run with its own output
+# folder, ECO_DRC_PARALLEL at a time. The seeds are those that the ECO
+# layouts needed (run record R22): the fewest whose draws, with the whole
+# run's, hold every such window.
+ECO_DRC_SEEDS_1060 ?= 8 11 14
+ECO_DRC_SEEDS_1250 ?= 2 3 6 9 16 22 31 32
 ECO_DRC_SEEDS       = $(ECO_DRC_SEEDS_$(GRADE))
+ECO_DRC_PARALLEL   ?= 4
+ECO_DRC_THREADS    ?= 4
 ECO_DRC_BUILD      := $(BUILD)/drc_seeds$(GRADE_SUFFIX)_eco
 ECO_DRC_DEFAULT    := $(BUILD)/signoff/gpe_top$(GRADE_SUFFIX)_eco/drc
 
 .PHONY: eco-drc-windows eco-drc-windows-selftest
 eco-drc-windows:
-	@status=0; \
+	@mkdir -p $(ECO_DRC_BUILD) $(TOP_ECO_LOGS)
+	@printf '%s\n' $(ECO_DRC_SEEDS) | xargs -P $(ECO_DRC_PARALLEL) -I{} sh -c \
+	  'signoff run signoff/gpe_top$(GRADE_SUFFIX)_eco.toml --only drc --seed {} -j $(ECO_DRC_THREADS) \
+	   --out $(ECO_DRC_BUILD)/seed{} > $(TOP_ECO_LOGS)/drc_seed{}.log 2>&1'; \
+	status=0; \
 	for seed in $(ECO_DRC_SEEDS); do \
-	  signoff run signoff/gpe_top$(GRADE_SUFFIX)_eco.toml --only drc --seed $$seed -j 4 --out $(ECO_DRC_BUILD)/seed$$seed \
-	    > $(TOP_ECO_LOGS)/drc_seed$$seed.log 2>&1; \
 	  if grep -q '^PASS  drc' $(TOP_ECO_LOGS)/drc_seed$$seed.log; then \
 	    echo "eco drc seed $$seed: PASS"; \
 	  else \
