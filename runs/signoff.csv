@@ -61,32 +61,32 @@ gpe_top_1250,timed_endpoints,26883
 gpe_top_1250,wire_length_um,225741
 gpe_top_1250_eco,batch_ns,654.4
 gpe_top_1250_eco,bench_batch_cycles,818
-gpe_top_1250_eco,cell_area_um2,3475.29
+gpe_top_1250_eco,cell_area_um2,3540.9
 gpe_top_1250_eco,core_area_um2,47741.7
 gpe_top_1250_eco,die_area_um2,48868.8
-gpe_top_1250_eco,excepted_endpoints,758
+gpe_top_1250_eco,excepted_endpoints,762
 gpe_top_1250_eco,exceptions,18
-gpe_top_1250_eco,hold_slack_ns,0.000171
+gpe_top_1250_eco,hold_slack_ns,0.004874
 gpe_top_1250_eco,max_delays_ns,0.8
 gpe_top_1250_eco,multicycles,14
 gpe_top_1250_eco,period_ns,0.8
-gpe_top_1250_eco,power_mw,207.92
-gpe_top_1250_eco,setup_slack_ns,0.022549
-gpe_top_1250_eco,synth_cells,14618
-gpe_top_1250_eco,timed_endpoints,26883
-gpe_top_1250_eco,wire_length_um,228099
+gpe_top_1250_eco,power_mw,208.968
+gpe_top_1250_eco,setup_slack_ns,0.018489
+gpe_top_1250_eco,synth_cells,14576
+gpe_top_1250_eco,timed_endpoints,26907
+gpe_top_1250_eco,wire_length_um,226307
 gpe_top_eco,bench_batch_cycles,818
-gpe_top_eco,cell_area_um2,3406.02
+gpe_top_eco,cell_area_um2,3485.96
 gpe_top_eco,core_area_um2,47741.7
 gpe_top_eco,die_area_um2,48868.8
-gpe_top_eco,excepted_endpoints,758
+gpe_top_eco,excepted_endpoints,762
 gpe_top_eco,exceptions,18
-gpe_top_eco,hold_slack_ns,0.001821
+gpe_top_eco,hold_slack_ns,0.005631
 gpe_top_eco,max_delays_ns,0.943
 gpe_top_eco,multicycles,12
 gpe_top_eco,period_ns,0.943
-gpe_top_eco,power_mw,174.684
-gpe_top_eco,setup_slack_ns,0.050634
-gpe_top_eco,synth_cells,14473
-gpe_top_eco,timed_endpoints,26883
-gpe_top_eco,wire_length_um,222426
+gpe_top_eco,power_mw,174.296
+gpe_top_eco,setup_slack_ns,0.06673
+gpe_top_eco,synth_cells,14489
+gpe_top_eco,timed_endpoints,26907
+gpe_top_eco,wire_length_um,219575
