@@ -617,8 +617,7 @@ release run.
 
 The findings on the job-done ECO of release 1.4 (Ventotene-GPE
 Specification, section 14) are listed in the table below. Run record R22
-holds the ECO layouts of both grades. A check that is defined but has not
-yet run on them has the status open.
+holds the ECO layouts of both grades.
 
 .. list-table::
    :header-rows: 1
@@ -733,8 +732,11 @@ yet run on them has the status open.
        as released (Ventotene-GPE Specification, section 14.5).
      - The mask XOR's list of changed shapes, DRC on every window with a
        changed shape, and the clock-slew and hold checks of both ECO tops,
-       in run record R22. Status: open. The route of the 89 touched nets
-       of the first 1,060 MHz ECO layout left 0 violations.
+       in run record R22. Status: passes (R22). The 89 and 90 touched nets
+       routed with 0 violations, the XOR found only M2 to M7 and V1 to V6
+       changed, DRC passed on all 16 and 32 windows with a changed shape
+       (the whole run's draw and 3 and 8 further seeds), and every clock
+       pin stayed within 60 ps with hold at FF at least +4.9 ps.
 
 2. Checks That Held
 ===================

@@ -1303,17 +1303,18 @@ metal-only ECO on release 1.3's routed top of each grade, built from release
 1.3's spare cells alone. No cell of the top is added, removed, moved or
 resized, and the tile, the SRAMs and the fill stay as released.
 
-Release 1.3's RTL, testbench, tests and constraints stay locked. The ECO's
-changes are patches in ``eco/job_done``, which ``make eco-sources`` applies
-to a copy in ``build/eco/src``. A patch that does not apply exactly, with no
+Release 1.3's RTL and testbench stay locked. The ECO's changes to them, to
+the four-state test and to the constraints are patches in
+``eco/job_done``, which ``make eco-sources`` applies to a copy in
+``build/eco/src``. A patch that does not apply exactly, with no
 fuzz or offset, stops the build. The steps for each grade are listed in the
 table below.
 
 ====  ========================  ======================================================
 Step  Target                    Work
 ====  ========================  ======================================================
-1     ``make eco-sources``      Locked RTL, testbench, tests and constraints copied
-                                and patched
+1     ``make eco-sources``      RTL, testbench, tests and constraints of release 1.3
+                                copied and patched
 2     ``make eco-synth``        Patched RTL synthesized with release 1.3's top script,
                                 libraries and tile views, the reference of the
                                 sign-off equivalence

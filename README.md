@@ -1,5 +1,19 @@
 # Ventotene-GPE
 
+**Release 1.4 is in work: its layouts of both grades are built and signed
+off, its release run is not yet made.** Release 1.4 adds a job-done
+interrupt (INT_ENABLE bit 4, INT_STATUS bit 1, `irq` over five sources) to
+release 1.3's routed top of both grades as a metal-only ECO built from
+release 1.3's spare cells: no cell is added, removed, moved or resized, and
+only metal and via layers change. The change is a set of patches on
+release 1.3's sources (`eco/job_done/`), mapped onto 34 spares of the
+control band by a committed table and routed with every other wire held.
+Run R22 (commit @R22COMMIT@) signed off all six configurations of both
+grades whole (tile, release 1.3's top and the ECO top, each SIGNOFF PASS)
+and passed every own check of the ECO tops. Open for release 1.4: the
+release run from a clean clone with `--release`, its hand-off and its
+release notes. Until then the release is 1.3.
+
 **Release 1.3 is commit 27c8919.** It is a revision of the base layers of
 both levels in both speed grades, and a drop-in replacement for release 1.2:
 the same outlines, pins (places, layers, shapes and order), ports, port
@@ -39,7 +53,37 @@ edge.
 
 ## Status
 
-Closed:
+Release 1.4 (job-done ECO, in work). Closed, from run R22 on the ECO layouts
+of commit c22851b:
+- The function as patches on release 1.3's sources (`eco/job_done/`): RTL,
+  testbench (tests of the source, its enable and clear, one-batch,
+  back-to-back and JOB_BATCHES 0 jobs, a JOB_BATCHES write during a job, a
+  fabric reset with `irq` high and the core reset window), four-state test
+  and constraints; interface specification section 3.5, specification
+  section 14, integration notes section 13, design review ME-1 to ME-5.
+- The mapping onto 34 spares of the control band (6 flops, 28 gates, both
+  grades alike), written by `scripts/eco_spare_map.py` into committed tables
+  that the floorplan check, the scan checks, the spare lists and the SLVT
+  count read; used spares keep their names.
+- The ECO layout of each grade from release 1.3's final database (checked
+  against R21's DEF by checksum): 89 and 90 nets rerouted, every other wire
+  held, no cell added, removed, moved or resized, only metal and via masks
+  changed (M2 to M7, V1 to V6).
+- All six configurations (tile, release 1.3's top, ECO top, both grades)
+  SIGNOFF PASS whole, with the three job-done faults caught; every own check
+  of the ECO tops passing, hold at FF at least +4.9 ps and every clock pin
+  within 60 ps.
+
+Open for release 1.4:
+- The release run from a clean clone of a release commit (`make signoff
+  SIGNOFF_FLAGS=--release`, `make signoff-1250 SIGNOFF_FLAGS=--release`,
+  `make handoff`), its run record and release notes.
+- DRC ran on every window with a changed shape (16 at 1,060 MHz, 32 at
+  1,250 MHz, with 3 and 8 further seeds); the other windows rest on the
+  whole runs' draws of 107 windows, as in release 1.3.
+- The items that release 1.3 left open stay open (below).
+
+Release 1.3. Closed:
 - Specification (clock slew and the SRAM clock branch in section 6.4, the
   hold margin in 8.3, the interrupt in 12, the spare cells in 13),
   interface (the interrupt in its section 3.5), integration notes (release
@@ -87,6 +131,25 @@ Open, each with its reason in `doc/release.rst`:
   core reset as the end of the job.
 
 ## Targets and measured results
+
+The ECO tops of release 1.4 against release 1.3's tops are given in the
+first table, every figure from run R22 (ECO layouts of commit c22851b,
+release 1.3's tops rebuilt byte for byte as R21's). The table after it is
+release 1.3's.
+
+| Figure | Limit | 1,060 MHz, 1.3 / ECO | 1,250 MHz, 1.3 / ECO | Run |
+|---|---|---|---|---|
+| Sign-off of tile, release 1.3 top and ECO top | SIGNOFF PASS | PASS, PASS, PASS | PASS, PASS, PASS | R22 |
+| Cells added, removed, moved, resized (frozen check) | 0 each | 0, 0, 0, 0 | 0, 0, 0, 0 | R22 |
+| Nets rerouted | (recorded) | 89 | 90 | R22 |
+| Masks changed | metal and via only | M2 to M7, V1 to V6 | M2 to M7, V1 to V6 | R22, `make eco-mask-diff` |
+| Top setup at SS | ≥ 0 | +66.7 / +66.7 ps | +17.0 / +18.5 ps | R22 |
+| Top hold at FF | ≥ +2 ps | +7.0 / +5.6 ps | +4.9 / +4.9 ps | R22 |
+| Flat hold at FF, func and shift | ≥ +2 ps | +6.6 ps (ECO) | +6.9 ps (ECO) | R22, `make eco-flat-timing` |
+| New ends, worst setup SS / hold FF | ≥ 0 / ≥ +2 ps | +202.7 / +27.1 ps | +29.7 / +23.4 ps | R22 |
+| Clock pins, SS / FF (own check) | ≤ 60 ps | 49.0 / 42.5 ps | 50.0 / 46.0 ps | R22, `make eco-clock-slew` |
+| Chains that changed | traced and shifted | 1: 718, 32: 397 | 2: 717, 32: 397 | R22, `make eco-scan-top` |
+| Job-done faults | each fails the bench | 3 of 3 | 3 of 3 | R22 |
 
 Slack is sign-off's, at SS for setup and FF for hold, with 5% OCV and 28 ps
 setup uncertainty. Every figure is from run R20 on the layouts of commit
