@@ -8,9 +8,9 @@ release 1.3's spare cells: no cell is added, removed, moved or resized, and
 only metal and via layers change. The change is a set of patches on
 release 1.3's sources (`eco/job_done/`), mapped onto 34 spares of the
 control band by a committed table and routed with every other wire held.
-Run R22 (commit @R22COMMIT@) signed off all six configurations of both
-grades whole (tile, release 1.3's top and the ECO top, each SIGNOFF PASS)
-and passed every own check of the ECO tops. Open for release 1.4: the
+Run R22 (ECO layouts of commit c22851b, record 29cdb9b) signed off all
+six configurations of both grades whole (tile, release 1.3's top and the
+ECO top, each SIGNOFF PASS) and passed every own check of the ECO tops. Open for release 1.4: the
 release run from a clean clone with `--release`, its hand-off and its
 release notes. Until then the release is 1.3.
 
