@@ -42,17 +42,23 @@ include flow/eco/masks.mk
 
 CI_BUILD := $(BUILD)/ci$(GRADE_SUFFIX)
 
-.PHONY: ci-model ci-function ci-early ci-checks ci-grade ci-grade-function
+.PHONY: ci-model ci-function ci-layout ci-early ci-checks ci-grade ci-grade-function
 
-ci: ci-model ci-function tile-gpl tile-equivalence ci-early ci-checks ci-grade
+# The function runs (simulation) and the layout checks share no files once
+# the ECO's sources are patched, so the two run side by side, each in order.
+ci: ci-model eco-sources
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 	@echo "ci: every landing check passed"
+
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 tile-gpl tile-equivalence ci-early ci-checks ci-grade
 
 # Reference model against a direct product
 ci-model:
 	@$(PYTHON) model/test_gpe_model.py
 
 # Sources, bench, mutants and coverage; the tile's bench is the top's, seen at tile 0
-ci-function: eco-sources
+ci-function:
 	signoff run signoff/gpe_top.toml --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/function_top
 	signoff run signoff/gpe_tile.toml --only lock,design,bench --out $(CI_BUILD)/function_tile
 	signoff run signoff/gpe_top_eco.toml --only lock,design,bench --out $(CI_BUILD)/function_top_eco

@@ -9,12 +9,12 @@ source, target = sys.argv[1], sys.argv[2]
 lines = open(source).read().splitlines(keepends=True)
 
 # First context line of the first hunk, changed as a later edit of the
-# frozen file would change it
+# released file would change it
 for index, line in enumerate(lines):
     if line.startswith("@@"):
         for context in range(index + 1, len(lines)):
             if lines[context].startswith(" ") and lines[context].strip():
-                lines[context] = " " + lines[context][1:].replace("logic", "wire", 1)
+                lines[context] = lines[context].rstrip("\n") + " // changed\n"
                 break
         break
 else:

@@ -215,11 +215,12 @@ Test command (what CI runs): `make ci`
 
 | Command | What it does |
 |---|---|
-| `make ci` | model self-test; sign-off lock, design, bench, mutants and coverage; tile flow with landing checks and equivalence; early sign-off of both levels of both grades and the 1,250 MHz grade's bench and batch goal; floorplan (spare groups and pin tables included), SLVT, slice, scan, scan-noise, four-state and hand-off manifest checks, the SRAM offset check and the RTL equivalence, each with its self-test |
-| `make signoff` | the 1,060 MHz grade from RTL to GDS: tile and top, the whole sign-off run of each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), and the own checks on the layouts: SLVT, floorplan on the placed and the routed layouts (spares and pin tables included), scan shift through every chain, four-state (`irq` known and 0 after reset), flat timing, slice figure, the views' read-back with `irq`, hold classes, clock slew of every clock pin, SRAM offset and the RTL equivalence against release 1.2 |
+| `make ci` | model self-test; sign-off lock, design, bench, mutants and coverage; tile flow with landing checks and equivalence; early sign-off of both levels of both grades and the 1,250 MHz grade's bench and batch goal; floorplan (spare groups and pin tables included), SLVT, slice, scan, scan-noise, four-state and hand-off manifest checks, the SRAM offset check and the RTL equivalence, each with its self-test; the job-done ECO bench of both grades and the self-tests of the ECO patches, mask XOR, DRC windows and four-state run |
+| `make signoff` | the 1,060 MHz grade from RTL to GDS: tile and top, the whole sign-off run of each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), and the own checks on the layouts: SLVT, floorplan on the placed and the routed layouts (spares and pin tables included), scan shift through every chain, four-state (`irq` known and 0 after reset), flat timing, slice figure, the views' read-back with `irq`, hold classes, clock slew of every clock pin, SRAM offset and the RTL equivalence against release 1.2; then release 1.3's top with the job-done ECO (`make eco-top`), its whole sign-off and every ECO check (`make eco-checks` lists them) |
 | `make signoff-1250` | the same for the 1,250 MHz grade |
-| `make handoff` | both grades: databases, GDS, LEF, Liberty (SS, FF), netlists, SPEF, stand-alone SDC for each mode and corner (checked against the sign-off constraints), a spare cell list of each level, the slice script and map, the run records and `MANIFEST.txt` in `build/handoff/` |
+| `make handoff` | both grades: databases, GDS, LEF, Liberty (SS, FF), netlists, SPEF, stand-alone SDC for each mode and corner (checked against the sign-off constraints), a spare cell list of each level, the slice script and map, the run records and `MANIFEST.txt` in `build/handoff/`; the top is the job-done ECO's, with the spare list's `use` column and the changed-mask list |
 | `make spare-plan`, `make spare-mapping`, `make spare-pictures` | the spare plan tables from a build's placements (the flow reads the committed ones), the trial mapping of release 1.2's interrupt onto the control band, a picture of one group in each level |
+| `make eco-top`, `make eco-checks`, `make eco-map-check` | the job-done ECO of a grade on release 1.3's routed top, its own checks, and the mapping tables written again and compared with the committed ones |
 | `make rtl-equivalence` | the RTL against release 1.2's sources with their patch, rebuilt from commit e22cf73 by git |
 | `make endpoint-list`, `make port-shares` | setup endpoints under a threshold by class, and the tile port shares, on a grade's routed layouts |
 | `make tile`, `make top-final` | one level's flow; add `GRADE=1250` for the second grade; `THREADS` (6 by default) sets the threads of every session, and the layouts repeat exactly only at the same count |
@@ -228,5 +229,6 @@ Layout: `rtl/` (one module per file, the interrupt merged in release 1.3),
 `sim/` (SRAM and clock-gate simulation models), `tb/`, `model/`,
 `constraints/` (one set per grade and mode), `flow/` (the spare plans in
 `flow/spares/`, the pin tables in `flow/pins/`), `tools/`, `scripts/`,
-`signoff/` (one configuration per grade and level), `designs/`, `doc/`,
-`runs/`, `tests/`. `build/` is never committed.
+`signoff/` (one configuration per grade and level, and one per grade for
+the ECO top), `eco/` (the job-done ECO's patches and mapping tables),
+`designs/`, `doc/`, `runs/`, `tests/`. `build/` is never committed.
