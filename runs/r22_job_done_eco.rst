@@ -364,9 +364,11 @@ and SRAMs and are drawn seldom, hence the eight seeds.
 - The DRC of windows without a changed shape rests on the whole runs'
   draws, as for release 1.3. The stopped seed runs that chose the seeds
   checked no rule.
-- The hand-off of release 1.4 (``make handoff``, now written from the ECO
-  tops with the changed-mask list and the spare lists' ``use`` column) and
-  the release run from a clean clone were not run. The figures of release
+- ``make handoff``, now written from the ECO tops with the changed-mask
+  list and the spare lists' ``use`` column, ran once on these layouts at
+  commit 3a68803 (89 files in the manifest, every hand-off constraint file
+  within 0.5 ps of sign-off's); that hand-off is not a release. The release
+  run from a clean clone was not made. The figures of release
   1.3's tops in this record are from its layouts rebuilt here, equal to
   R21's.
 - The output-side mark, like the carry of release 1.3, is read by the
