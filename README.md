@@ -81,6 +81,11 @@ Open for release 1.4:
 - DRC ran on every window with a changed shape (16 at 1,060 MHz, 32 at
   1,250 MHz, with 3 and 8 further seeds); the other windows rest on the
   whole runs' draws of 107 windows, as in release 1.3.
+- The job-end mark, like the carry since release 1.1, relies on the report
+  handshake being free when a batch's last beat is accepted; a flag-only
+  transfer in flight then could let the next batch's mark and carry into
+  the report. The testbench did not meet that case and no proof
+  covers it (R22, section 9).
 - The items that release 1.3 left open stay open (below).
 
 Release 1.3. Closed:
