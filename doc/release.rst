@@ -14,7 +14,156 @@ in the Ventotene-GPE Specification and the Ventotene-GPE Interface
 Specification, and its use on the die in the Ventotene-GPE Integration
 Notes.
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 adds a job-done interrupt to the register block in both speed
+grades: INT_ENABLE bit 4 (JOB_DONE_ENABLE), INT_STATUS bit 1 (JOB_DONE,
+sticky, write 1 to clear) and ``irq`` as the OR over five sources
+(Ventotene-GPE Interface Specification, section 3.5). Firmware that runs a
+job of many batches can wait for one ``irq`` at the job's end instead of
+counting BATCHES_DONE. The base layers of release 1.3 are committed to
+masks, so the change is a metal-only ECO on release 1.3's routed top of
+each grade, built from the spare cells of the control band: no cell of the
+top is added, removed, moved or resized, and the tile, the SRAMs and the
+fill are as released in 1.3. The method is in the Ventotene-GPE
+Specification, section 14, and what changes for the chip in the
+Ventotene-GPE Integration Notes, section 13.
+
+1.1 Release
+-----------
+
+Release 1.4 is commit 83b4e33. Run R23 built it from a clean clone with an
+empty build folder and the installed tools, and ran the steps listed in the
+table below.
+
+===================================================  ==========================================
+Step                                                 Result
+===================================================  ==========================================
+``make signoff SIGNOFF_FLAGS=--release``             SIGNOFF PASS for ``gpe_tile``,
+                                                     ``gpe_top`` (release 1.3) and
+                                                     ``gpe_top_eco``, every own check passing
+``make signoff-1250 SIGNOFF_FLAGS=--release``        SIGNOFF PASS for ``gpe_tile_1250``,
+                                                     ``gpe_top_1250`` (release 1.3) and
+                                                     ``gpe_top_1250_eco``, every own check
+                                                     passing
+``make handoff``                                     Both grades from the ECO tops, with the
+                                                     spare cell lists, the changed-mask lists
+                                                     and the manifest
+===================================================  ==========================================
+
+The final DEFs of all six levels are byte for byte those of run R22, on
+which ``runs/signoff.csv`` was renewed with ``--record``, and release 1.3's
+two tops are byte for byte R21's. Nothing is listed in ``signoff/pending``.
+
+1.2 Changes from release 1.3
+----------------------------
+
+The changes are listed in the table below. No file of the RTL, the
+testbench or the constraints of release 1.3 changed: the change is a set of
+patches in ``eco/job_done/`` that make applies to a copy of the sources in
+the build folder.
+
+================================================  ==============================================
+Change                                            Reason and run
+================================================  ==============================================
+JOB_DONE source, its enable and the job-end       Firmware takes one ``irq`` a job (Interface
+mark on the report word's bit 100, taken on the   Specification, section 3.5); the bench's new
+registered ``out_first`` (patches of the RTL,     tests and three faults pass on the RTL and
+testbench, four-state test and constraints)       both ECO netlists (R22)
+34 spares of the control band used (6 flops, 28   The base layers stay as released; the mapping
+gates), by a committed mapping table written by   table is checked by regenerating it
+``scripts/eco_spare_map.py``                      (``make eco-map-check``)
+ECO layout from release 1.3's final database,     No cell added, removed, moved or resized; 89
+checked against R21's DEF by checksum; only the   and 90 nets rerouted; only M2 to M7 and V1 to
+touched nets routed, every other wire held        V6 changed (R22)
+Six used spare flops on the nearest clock leaf    The new flops are clocked, scanned and traced:
+of their domain and stitched into chain 1 or 2    chain 1 or 2 and chain 32 three flops longer
+and chain 32                                      (R22)
+Sign-off configurations ``gpe_top_eco`` and       Frozen ports, base layers, outline, pins, pin
+``gpe_top_1250_eco``                              order and clock tree against release 1.3, with
+                                                  the six flops excepted by name
+Own checks of the ECO tops: mapping table,        Each runs in ``make signoff``; the mask
+changed-mask list, DRC of every window with a     script fails on a moved cell, the floorplan
+changed shape, and release 1.3's checks on the    check on a used spare off its mapped net
+ECO layout
+================================================  ==============================================
+
+1.3 Figures
+-----------
+
+The figures of both grades are given in the table below, from run R22 on
+the ECO layouts of commit c22851b, which run R23 rebuilt byte for byte.
+Slack is sign-off's, at SS for setup and FF for hold.
+
+=========================================  ==================  ==================  ==================
+Figure                                     Limit               1,060 MHz           1,250 MHz
+=========================================  ==================  ==================  ==================
+Cells added, removed, moved, resized       0 each              0, 0, 0, 0          0, 0, 0, 0
+Nets rerouted                              (recorded)          89                  90
+Masks changed                              metal and via       M2 to M7, V1 to V6  M2 to M7, V1 to V6
+Top setup, release 1.3 / ECO               >= 0                +66.7 / +66.7 ps    +17.0 / +18.5 ps
+Top hold, release 1.3 / ECO                >= +2 ps            +7.0 / +5.6 ps      +4.9 / +4.9 ps
+Flat hold of the ECO top, func and shift   >= +2 ps            +6.6 ps             +6.9 ps
+New ends, worst setup / hold               >= 0 / >= +2 ps     +202.7 / +27.1 ps   +29.7 / +23.4 ps
+``m_axis_tready`` path, release 1.3 / ECO  >= 0                +60.3 / +60.7 ps    +6.0 / +8.3 ps
+Worst clock pin, SS / FF                   <= 60 ps            49.0 / 42.5 ps      50.0 / 46.0 ps
+Chains that changed (length)               traced and shifted  1: 718, 32: 397     2: 717, 32: 397
+Job-done faults                            each fails          3 of 3              3 of 3
+DRC windows with a changed shape           each drawn, clean   16 of 16            32 of 32
+Power on the workload at TT                (estimate)          174.30 mW           208.97 mW
+=========================================  ==================  ==================  ==================
+
+The tile's figures and those of release 1.3's top that the ECO did not
+touch are those of release 1.3 (section 2.3).
+
+1.4 Hand-off
+------------
+
+``make handoff`` writes both grades into ``build/handoff`` in the folders
+``gpe_tile``, ``gpe_top``, ``gpe_tile_1250`` and ``gpe_top_1250``, as
+release 1.3 did (section 2.4), with the top's views written from the ECO
+layout. Each top folder adds the changed-mask list
+(``gpe_top_masks.txt``: layer, XOR area and regions against release 1.3's
+GDS; ``gpe_top_mask_regions.csv``: each changed region), and its spare
+cell list has the column ``use`` with the function of each used spare.
+In run R23 the hand-off held 89 files with its manifest, and all 16
+hand-off constraint files were within 0.5 ps of the sign-off constraints.
+
+1.5 Known limitations and open items
+------------------------------------
+
+The limitations of release 1.3 (section 2.5) stand, with the changes below.
+
+======================================  ==============================================================
+Item                                    State and reason
+======================================  ==============================================================
+Report lifetime of the job-end mark     The mark, like the carry since release 1.1, is read by the
+                                        report handshake at the edge where a batch's held last beat
+                                        is accepted. If a flag-only transfer held the handshake
+                                        then, the next batch's mark and carry could enter the
+                                        report. The bench did not meet that case and no proof
+                                        covers it (R22, section 9).
+DRC                                     Every window with a changed shape was drawn and clean (R22,
+                                        3 and 8 further seeds); the other windows rest on
+                                        sign-off's draw of 107 of 533, as in release 1.3.
+Hold at FF of the 1,060 MHz top         +5.6 ps, down from +7.0: ``hwdata[16]`` into
+                                        ``u_ahb_regs.seed[16]``, on a leaf that gained a spare flop
+                                        and was routed again. It stays above the +2 ps of release
+                                        1.3.
+Control band after the ECO              104 of its 138 spares are left (6 flops, 98 gates); the
+                                        regular groups are all unused.
+Firmware                                INT_STATUS bit 1 and INT_ENABLE bit 4 now read and write;
+                                        firmware that writes all ones to INT_ENABLE enables JOB_DONE
+                                        (Integration Notes, section 13.1).
+Earlier releases                        Release 1.3 is rebuilt byte for byte by this release's
+                                        ``make signoff`` and ``make signoff-1250`` (R23). Releases
+                                        1.0 to 1.2 stay buildable from their commits; the lock now
+                                        holds release 1.3's RTL and testbench, so their sign-off fails
+                                        the lock check, and they were not signed off again under it.
+======================================  ==============================================================
+
+2. Release 1.3
 ==============
 
 Release 1.3 is a revision of the base layers of both levels in both speed
@@ -26,7 +175,7 @@ to 60 ps of slew, and hold is repaired with a margin. The design is in the
 Ventotene-GPE Specification, sections 6.4, 8.3, 12.3 and 13, and what
 changes for the chip in the Ventotene-GPE Integration Notes, section 12.
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.3 is commit 27c8919. Run R21 built it from a clean clone with an
@@ -48,7 +197,7 @@ The final DEFs of all four levels are byte for byte those of run R20, on
 which ``runs/signoff.csv`` was renewed with ``--record``. Nothing is listed
 in ``signoff/pending``.
 
-1.2 Changes from release 1.2
+2.2 Changes from release 1.2
 ----------------------------
 
 The changes are listed in the table below.
@@ -85,7 +234,7 @@ equivalence against release 1.2
 level and grade
 ================================================  ==============================================
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of both grades are given in the table below, from run R20 on
@@ -119,7 +268,7 @@ Pins and outlines against release 1.2      equal               equal            
 Scan chain 32                              394 flops           394                 394
 =========================================  ==================  ==================  ==================
 
-1.4 Hand-off
+2.4 Hand-off
 ------------
 
 ``make handoff`` writes both grades into ``build/handoff`` in the folders
@@ -131,10 +280,10 @@ orientation, status and group, written from the final DEF by
 ``scripts/spare_list.py``). The ECO's folder of release 1.2 is gone: the
 interrupt is in the netlists.
 
-1.5 Known limitations and open items
+2.5 Known limitations and open items
 ------------------------------------
 
-The limitations of release 1.2 (section 2.5) stand, with the changes below.
+The limitations of release 1.2 (section 3.5) stand, with the changes below.
 
 ======================================  ==============================================================
 Item                                    State and reason
@@ -157,13 +306,13 @@ SRAM figures                            Typical-only models, no layout, no LVS d
 Mutants                                 Survivors 8, 27, 94 and 107 at the top and 13, 17 and 26 in
                                         the tile, as in release 1.2, each analysed in the design
                                         review.
-Core reset near a batch's end           As in release 1.2 (section 2.5).
+Core reset near a batch's end           As in release 1.2 (section 3.5).
 Earlier releases                        Releases 1.0 to 1.2 stay buildable from their commits; their
                                         sign-off now fails only the lock check, because the lock
                                         holds release 1.2's testbench with the interrupt tests merged.
 ======================================  ==============================================================
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 adds an interrupt to the register block in both speed grades:
@@ -176,7 +325,7 @@ design still rebuilds release 1.1's final DEF byte for byte. The method is
 in the Ventotene-GPE Specification, section 12.2, and what changes for the
 chip in the Ventotene-GPE Integration Notes, section 11.
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 is commit e22cf73. Run R19 built it from a clean clone with an
@@ -204,7 +353,7 @@ Nothing is listed in ``signoff/pending``. A first release run, of commit
 3c3b172, failed the ECO's four-state run on the build folder's link; the
 fix is the only change in e22cf73 (R19).
 
-2.2 Changes from release 1.1
+3.2 Changes from release 1.1
 ----------------------------
 
 The changes are listed in the table below.
@@ -226,13 +375,13 @@ four-state test and constraints                   a copy)
 ``make handoff``                                  The ECO top is delivered as ``gpe_top``
 ================================================  ==============================================
 
-2.3 Figures of the ECO
+3.3 Figures of the ECO
 ----------------------
 
 The ECO's figures in both grades are given in the table below, from the
 release run R19 unless another run is named. Slack is sign-off's, at SS
 for setup and FF for hold. The figures of the tiles and of everything the
-ECO did not touch are those of release 1.1 (section 3.3).
+ECO did not touch are those of release 1.1 (section 4.3).
 
 =========================================  ======================  ======================  ======================
 Figure                                     Limit                   1,060 MHz               1,250 MHz
@@ -248,20 +397,20 @@ Scan chain 32                              394 flops               394          
 Power on the workload at TT                (estimate)              174.7 mW                207.9 mW
 =========================================  ======================  ======================  ======================
 
-2.4 Hand-off
+3.4 Hand-off
 ------------
 
 ``make handoff`` writes both grades into ``build/handoff`` as for release
-1.1 (section 3.4), with the ECO top in the folders ``gpe_top`` and
+1.1 (section 4.4), with the ECO top in the folders ``gpe_top`` and
 ``gpe_top_1250``: database, DEF, GDS, LEF with ``irq``, Liberty at SS and
 FF with its arcs, netlist, SPEF and the constraints of each mode and corner
 with the ``irq`` budget. The tiles are those of release 1.1. The folder
 ``eco`` holds the ECO's patches and the frozen top's checksums.
 
-2.5 Known limitations and open items
+3.5 Known limitations and open items
 ------------------------------------
 
-The limitations of release 1.1 (section 3.5) stand, with the changes below.
+The limitations of release 1.1 (section 4.5) stand, with the changes below.
 
 ======================================  ==============================================================
 Item                                    State and reason
@@ -281,7 +430,7 @@ Mutants                                 The ECO tops' survivors are 8, 27, 94 an
                                         release 1.1's 7, 27, 94 and 107. None is in the new logic.
 ======================================  ==============================================================
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 adds a 1,250 MHz speed grade (``clk`` at 800 ps, a batch in
@@ -291,7 +440,7 @@ SRAMs, ``fclk``, shift mode and port budgets in ns. The grade's derivation
 is in the Ventotene-GPE Specification, section 11, and its integration in
 the Ventotene-GPE Integration Notes, section 10.
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 is commit d521c0f. Run R16 built it from a clean clone with an
@@ -317,7 +466,7 @@ The figures were recorded by run R15 (``--record``) on the layouts of commit
 final layouts were the same files, and every figure the same. Nothing is
 listed in ``signoff/pending``.
 
-3.2 Changes from release 1.0
+4.2 Changes from release 1.0
 ----------------------------
 
 The changes are listed in the table below, each with the run that
@@ -350,7 +499,7 @@ Endpoint list by class and port shares            Before any fix of the grade (R
 At 1,060 MHz the tile is the release 1.0 tile bit for bit, and the top
 gains 27.6 ps of setup slack (+23.0 to +50.6 ps) from the feeder change.
 
-3.3 Figures of both grades
+4.3 Figures of both grades
 --------------------------
 
 The figures of both grades are given in the table below, from run R15 and
@@ -375,12 +524,12 @@ Hold buffers at the top                    (none)                  210          
 Slice registers within 2 um                >= 95%                  99.9%                   99.0%
 =========================================  ======================  ======================  ======================
 
-3.4 Hand-off
+4.4 Hand-off
 ------------
 
 ``make handoff`` writes both grades into ``build/handoff``: the folders
 ``gpe_tile`` and ``gpe_top`` (1,060 MHz) and ``gpe_tile_1250`` and
-``gpe_top_1250`` (1,250 MHz), each with the views of section 4.3, the slice
+``gpe_top_1250`` (1,250 MHz), each with the views of section 5.3, the slice
 script and map, the run records and one ``MANIFEST.txt``. The constraints
 are now written from the final layouts, one file for each mode and corner
 (``gpe_top_1250_func_SS.sdc`` and so on), with every port budget a plain
@@ -388,10 +537,10 @@ number, and need no file outside the hand-off. Each was timed alone against
 the sign-off constraints at its corner, within 0.5 ps at every clock, port
 and port group.
 
-3.5 Known limitations and open items
+4.5 Known limitations and open items
 ------------------------------------
 
-The limitations of release 1.0 (section 4.4) stand, with the changes below.
+The limitations of release 1.0 (section 5.4) stand, with the changes below.
 
 ======================================  ==============================================================
 Item                                    State and reason
@@ -415,10 +564,10 @@ Databases                               The .odb files are the layout tool's; th
 Constraints                             Solved: the hand-off constraints source nothing.
 ======================================  ==============================================================
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 is commit 46d6d54. Run R13 built it from a clean clone
@@ -431,14 +580,14 @@ Step                                              Result
 ``make signoff SIGNOFF_FLAGS=--record``           Both levels from RTL to GDS, the whole
                                                   sign-off run of each, and the project's own
                                                   checks, all passing
-``make handoff``                                  Every view of section 4.3 and its manifest
+``make handoff``                                  Every view of section 5.3 and its manifest
 ``signoff run signoff/gpe_tile.toml --release``   SIGNOFF PASS, 28 checks passed
 ``signoff run signoff/gpe_top.toml --release``    SIGNOFF PASS, 30 checks passed
 ================================================  ==========================================
 
 Nothing is listed in ``signoff/pending``.
 
-4.2 Figures Against the Targets
+5.2 Figures Against the Targets
 -------------------------------
 
 The targets of the statement of work are given in the table below with the
@@ -476,7 +625,7 @@ Mutants caught, top / tile                 85% of 30, 70% of 20        28 of 30,
 The SRAM models are typical only and are derated by 10%, so the power, the
 IR drop and every figure that rests on the SRAM timing are estimates.
 
-4.3 Hand-off Contents
+5.3 Hand-off Contents
 ---------------------
 
 ``make handoff`` writes the views listed in the table below into
@@ -506,7 +655,7 @@ Run records                     ``runs/``                                   ``ru
 The SDC files source the sign-off command's helper ``/opt/signoff/sdc.tcl``
 for the mean clock arrival, from which the port budgets count.
 
-4.4 Known Limitations and Open Items
+5.4 Known Limitations and Open Items
 ------------------------------------
 
 The limitations that stand in this release are listed in the table below,

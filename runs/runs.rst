@@ -42,6 +42,7 @@ it say so.
    "R20", "ff84b45, 7dd81b3, 4a6da86", "release 1.3 revision: both levels of both grades with the interrupt in the RTL and spare cells, whole sign-off of each with --record (PASS), own checks", "16,127 / 23,323 own; 17,109 / 24,087 own (spares apart: 204 and 474 a level)", "2,090.4; 3,486.0 / 2,194.9; 3,540.9", "+34.3, +66.7 / +30.4, +17.0", "0.0", "+10.8, +7.0 / +8.8, +4.9 (FF)", "none", "0", "`r20_revision.rst`_"
    "R21", "27c8919", "release 1.3: make signoff, make signoff-1250 and make handoff from a clean clone, release bars on all four configurations (PASS)", "as R20", "as R20", "as R20", "0.0", "as R20", "none", "0", "`r21_release.rst`_"
    "R22", "c22851b, 296d5f8", "release 1.4 job-done ECO on release 1.3's top of both grades: six configurations whole with --record (PASS), own checks of the ECO tops, DRC on every window with a changed shape", "release 1.3's, 34 spares in use, none added", "3,486.0 / 3,540.9 (ECO tops)", "+66.7 / +18.5 (ECO tops)", "0.0", "+5.6 / +4.9 (FF, ECO tops)", "none", "0", "`r22_job_done_eco.rst`_"
+   "R23", "83b4e33", "release 1.4: make signoff, make signoff-1250 and make handoff from a clean clone, release bars on all six configurations (PASS); final DEFs equal to R22's", "as R22", "as R22", "as R22", "0.0", "as R22", "none", "0", "`r23_release.rst`_"
 
 Area: the placed tile covers 2,766 um\ :sup:`2` of core (67.608 x 42.120 um
 die, after R02's 67.554 um) at 72.6% utilization after scan swap and port buffers (R03). The top's
@@ -67,3 +68,4 @@ die is 121.392 x 402.570 um (R04).
 .. _r20_revision.rst: r20_revision.rst
 .. _r21_release.rst: r21_release.rst
 .. _r22_job_done_eco.rst: r22_job_done_eco.rst
+.. _r23_release.rst: r23_release.rst

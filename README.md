@@ -1,20 +1,23 @@
 # Ventotene-GPE
 
-**Release 1.4 is in work: its layouts of both grades are built and signed
-off, its release run is not yet made.** Release 1.4 adds a job-done
-interrupt (INT_ENABLE bit 4, INT_STATUS bit 1, `irq` over five sources) to
-release 1.3's routed top of both grades as a metal-only ECO built from
-release 1.3's spare cells: no cell is added, removed, moved or resized, and
-only metal and via layers change. The change is a set of patches on
+**Release 1.4 is commit 83b4e33.** It adds a job-done interrupt
+(INT_ENABLE bit 4, INT_STATUS bit 1, `irq` over five sources) to release
+1.3's routed top of both grades as a metal-only ECO built from release
+1.3's spare cells: no cell is added, removed, moved or resized, and only
+metal and via layers change, so it is a drop-in for release 1.3 with the
+same base layers, pins and outlines. The change is a set of patches on
 release 1.3's sources (`eco/job_done/`), mapped onto 34 spares of the
 control band by a committed table and routed with every other wire held.
-Run R22 (ECO layouts of commit c22851b, record 29cdb9b) signed off all
-six configurations of both grades whole (tile, release 1.3's top and the
-ECO top, each SIGNOFF PASS) and passed every own check of the ECO tops. Open for release 1.4: the
-release run from a clean clone with `--release`, its hand-off and its
-release notes. Until then the release is 1.3.
+Run R23 rebuilt everything from a clean clone of the release commit with an
+empty build folder and passed `make signoff` and `make signoff-1250` with
+`--release` (SIGNOFF PASS on all six configurations: tile, release 1.3's
+top and the ECO top of each grade, and every own check) and `make handoff`;
+its final DEFs are byte for byte those of run R22 (ECO layouts of commit
+c22851b), whose figures stand for the release. `signoff/pending` is empty.
+The release notes are in `doc/release.rst`. The commits after the release
+change documents and run records only.
 
-**Release 1.3 is commit 27c8919.** It is a revision of the base layers of
+Release 1.3 is commit 27c8919. It is a revision of the base layers of
 both levels in both speed grades, and a drop-in replacement for release 1.2:
 the same outlines, pins (places, layers, shapes and order), ports, port
 budgets, function and registers. The interrupt of release 1.2 is now part of
@@ -26,11 +29,12 @@ rebuilt everything from a clean clone of the release commit with an empty
 build folder and passed `make signoff` and `make signoff-1250` with
 `--release` (SIGNOFF PASS on all four configurations and every own check)
 and `make handoff`; `signoff/pending` is empty. The release notes are in
-`doc/release.rst`. Releases 1.0 to 1.2 (commits 46d6d54, d521c0f and
-e22cf73) stay buildable from their commits, and their sign-off now fails
-only the lock check, because the lock holds release 1.2's testbench with
-the interrupt tests merged. The commits after the release change documents
-and run records only.
+`doc/release.rst`. Release 1.4's `make signoff` and `make signoff-1250`
+rebuild release 1.3's tiles and tops byte for byte (R23). Releases 1.0 to
+1.2 (commits 46d6d54, d521c0f and e22cf73) stay buildable from their
+commits; the lock now holds release 1.3's RTL and testbench, so their
+sign-off fails the lock check, and they were not signed off again under
+it.
 
 Ventotene-GPE is a permutation grand-product engine over the BabyBear field
 (p = 15·2^27 + 1) for a zero-knowledge prover. For every row of a job it
@@ -53,8 +57,8 @@ edge.
 
 ## Status
 
-Release 1.4 (job-done ECO, in work). Closed, from run R22 on the ECO layouts
-of commit c22851b:
+Release 1.4 (job-done ECO, commit 83b4e33). Closed, from run R22 on the ECO
+layouts of commit c22851b and the release run R23 on commit 83b4e33:
 - The function as patches on release 1.3's sources (`eco/job_done/`): RTL,
   testbench (tests of the source, its enable and clear, one-batch,
   back-to-back and JOB_BATCHES 0 jobs, a JOB_BATCHES write during a job, a
@@ -73,11 +77,14 @@ of commit c22851b:
   SIGNOFF PASS whole, with the three job-done faults caught; every own check
   of the ECO tops passing, hold at FF at least +4.9 ps and every clock pin
   within 60 ps.
+- The release run R23 from a clean clone of commit 83b4e33 with an empty
+  build folder: `make signoff SIGNOFF_FLAGS=--release` and `make
+  signoff-1250 SIGNOFF_FLAGS=--release` (all six configurations SIGNOFF
+  PASS, every own check passing, final DEFs equal to R22's) and `make
+  handoff` (both grades from the ECO tops, with the spare lists and the
+  changed-mask lists); release notes in `doc/release.rst` section 1.
 
 Open for release 1.4:
-- The release run from a clean clone of a release commit (`make signoff
-  SIGNOFF_FLAGS=--release`, `make signoff-1250 SIGNOFF_FLAGS=--release`,
-  `make handoff`), its run record and release notes.
 - DRC ran on every window with a changed shape (16 at 1,060 MHz, 32 at
   1,250 MHz, with 3 and 8 further seeds); the other windows rest on the
   whole runs' draws of 107 windows, as in release 1.3.
@@ -139,12 +146,13 @@ Open, each with its reason in `doc/release.rst`:
 
 The ECO tops of release 1.4 against release 1.3's tops are given in the
 first table, every figure from run R22 (ECO layouts of commit c22851b,
-release 1.3's tops rebuilt byte for byte as R21's). The table after it is
-release 1.3's.
+release 1.3's tops rebuilt byte for byte as R21's). The release run R23 on
+commit 83b4e33 rebuilt all six final DEFs byte for byte as R22's and signed
+them off with `--release`. The table after it is release 1.3's.
 
 | Figure | Limit | 1,060 MHz, 1.3 / ECO | 1,250 MHz, 1.3 / ECO | Run |
 |---|---|---|---|---|
-| Sign-off of tile, release 1.3 top and ECO top | SIGNOFF PASS | PASS, PASS, PASS | PASS, PASS, PASS | R22 |
+| Sign-off of tile, release 1.3 top and ECO top | SIGNOFF PASS with `--release` | PASS, PASS, PASS | PASS, PASS, PASS | R23, 83b4e33 (R22: PASS with `--record`) |
 | Cells added, removed, moved, resized (frozen check) | 0 each | 0, 0, 0, 0 | 0, 0, 0, 0 | R22 |
 | Nets rerouted | (recorded) | 89 | 90 | R22 |
 | Masks changed | metal and via only | M2 to M7, V1 to V6 | M2 to M7, V1 to V6 | R22, `make eco-mask-diff` |
