@@ -41,11 +41,11 @@
       "+test=backpressure",
       "+test=stalls+irq_latency",
       "+test=core_reset+irq_window",
-      "+test=fabric_reset",
+      "+test=fabric_reset+job_done_resets",
       "+test=both_resets+irq_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=cdc_resets",
-      "+test=zero_den+noncanon_framing+irq_sources",
-      "+test=jobs+irq_regs",
+      "+test=zero_den+noncanon_framing+irq_sources+job_done_sources",
+      "+test=jobs+irq_regs+job_done_jobs",
       "+test=random +seed=3",
       "+test=model_vectors"
     ]

@@ -182,3 +182,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/interrupt_fault_irq_without_reset.patch"
 fails = "bench"
+
+# Faults of the job-done logic, each of which the bench must catch
+[[fault]]
+patch = "tests/cases/job_done_fault_every_batch.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/job_done_fault_wrong_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/job_done_fault_next_batch.patch"
+fails = "bench"

@@ -121,7 +121,8 @@ module gpe_fourstate_tb;
     end
   end
 
-  // No interrupt is enabled in this run, so irq must also stay 0.
+  // No interrupt is enabled in this run, JOB_DONE_ENABLE included, so irq
+  // must also stay 0.
   int irq_high = 0;
 
   always @(negedge fclk) begin
@@ -263,20 +264,36 @@ module gpe_fourstate_tb;
     s_axis_tdata  = '0;
   end
 
-  // One AHB read of STATUS once the fabric side is out of reset
+  // AHB reads of STATUS, INT_ENABLE and INT_STATUS back to back once the
+  // fabric side is out of reset. Each read returns known data, and the
+  // interrupt registers (JOB_DONE_ENABLE and JOB_DONE included) read 0.
+  localparam logic [7:0] READ_ADDRESSES [3] = '{8'h08, 8'h18, 8'h1C};
+  localparam string      READ_NAMES     [3] = '{"STATUS", "INT_ENABLE", "INT_STATUS"};
+
+  int reads_checked = 0;
+  int read_faults   = 0;
+
   initial begin
     wait (fabric_released);
     repeat (8) @(posedge fclk);
-    #0.1;
-    hsel   = 1'b1;
-    htrans = 2'b10;
-    haddr  = 8'h08;
-    hwrite = 1'b0;
-    @(posedge fclk);
-    #0.1;
-    hsel   = 1'b0;
-    htrans = 2'b00;
-    haddr  = 8'h00;
+    for (int index = 0; index <= 3; index++) begin
+      #0.1;
+      hsel   = index < 3;
+      htrans = index < 3 ? 2'b10 : 2'b00;
+      haddr  = index < 3 ? READ_ADDRESSES[index] : 8'h00;
+      hwrite = 1'b0;
+
+      // Data phase of the read before
+      if (index > 0) begin
+        @(negedge fclk);
+        reads_checked++;
+        if ($isunknown(hrdata) || $isunknown(hreadyout) || !hreadyout || (index > 1 && hrdata != 32'd0)) begin
+          read_faults++;
+          $display("fourstate: %t %s read %h, hreadyout %b", $realtime, READ_NAMES[index - 1], hrdata, hreadyout);
+        end
+      end
+      @(posedge fclk);
+    end
   end
 
   // ==========================================================================
@@ -326,9 +343,12 @@ module gpe_fourstate_tb;
     if (irq_high != 0) begin
       $error("fourstate: irq was 1 in %0d fclk samples", irq_high);
     end
+    if (reads_checked != 3 || read_faults != 0) begin
+      $error("fourstate: %0d of 3 register reads checked, %0d unknown or not 0", reads_checked, read_faults);
+    end
     if (gate_count != 0 && gates_armed == gate_count && gate_faults == 0 && unknown_count == 0
-        && irq_high == 0) begin
-      $display("fourstate PASS: no unknown control output after reset, irq 0, every clock gate open in reset and known");
+        && irq_high == 0 && reads_checked == 3 && read_faults == 0) begin
+      $display("fourstate PASS: no unknown control output after reset, irq 0, INT_ENABLE and INT_STATUS 0 with JOB_DONE_ENABLE and JOB_DONE, every clock gate open in reset and known");
     end
     $finish;
   end
