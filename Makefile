@@ -32,9 +32,6 @@ include flow/top/top.mk
 include flow/spares/spares.mk
 include scripts/checks.mk
 include flow/common/handoff.mk
-include tools/rtl_equivalence.mk
-include flow/eco/eco.mk
-include flow/eco/masks.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -44,9 +41,9 @@ CI_BUILD := $(BUILD)/ci$(GRADE_SUFFIX)
 
 .PHONY: ci-model ci-function ci-layout ci-early ci-checks ci-grade ci-grade-function
 
-# The function runs (simulation) and the layout checks share no files once
-# the ECO's sources are patched, so the two run side by side, each in order.
-ci: ci-model eco-sources
+# The function runs (simulation) and the layout checks share no files, so
+# the two run side by side, each in order.
+ci: ci-model
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 	@echo "ci: every landing check passed"
 
@@ -61,7 +58,6 @@ ci-model:
 ci-function:
 	signoff run signoff/gpe_top.toml --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/function_top
 	signoff run signoff/gpe_tile.toml --only lock,design,bench --out $(CI_BUILD)/function_tile
-	signoff run signoff/gpe_top_eco.toml --only lock,design,bench --out $(CI_BUILD)/function_top_eco
 
 # Constraints and taps of the placed tile and the placed top
 ci-early: tile-place tile-views top-gpl
@@ -73,9 +69,9 @@ ci-checks: tile-place tile-views top-scan
 	$(MAKE) --no-print-directory fpcheck-tile fpcheck-top fpcheck-selftest
 	$(MAKE) --no-print-directory check-slvt check-slvt-selftest slice-figure-selftest
 	$(MAKE) --no-print-directory scan-tile scan-selftest scan-noise-selftest
-	$(MAKE) --no-print-directory fourstate fourstate-selftest fourstate-gate-selftest fourstate-irq-selftest
-	$(MAKE) --no-print-directory handoff-manifest-selftest sram-offset-selftest rtl-equivalence-selftest
-	$(MAKE) --no-print-directory eco-sources-selftest eco-mask-diff-selftest eco-drc-windows-selftest eco-fourstate eco-fourstate-selftest
+	$(MAKE) --no-print-directory fourstate fourstate-selftest fourstate-gate-selftest fourstate-irq-selftest \
+	  fourstate-job-done-selftest
+	$(MAKE) --no-print-directory handoff-manifest-selftest sram-offset-selftest
 
 # The 1,250 MHz grade: its lock and batch goal on the bench, its placed
 # levels with the floorplan and SLVT checks, and early sign-off of both
@@ -83,35 +79,32 @@ ci-grade:
 	$(MAKE) --no-print-directory GRADE=1250 ci-grade-function ci-early
 	$(MAKE) --no-print-directory GRADE=1250 top-scan fpcheck-tile fpcheck-top check-slvt
 
-ci-grade-function: eco-sources
+ci-grade-function:
 	signoff run signoff/gpe_top$(GRADE_SUFFIX).toml --only lock,design,bench --out $(CI_BUILD)/function_top
-	signoff run signoff/gpe_top$(GRADE_SUFFIX)_eco.toml --only lock,design,bench --out $(CI_BUILD)/function_top_eco
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 
-# Rebuilds both levels of one grade (GRADE, 1060 by default) to GDS and the
-# job-done ECO on release 1.3's top, then runs the sign-off command on the
-# tile, release 1.3's top and the ECO top, one whole run at a time, and the
-# project's own checks on the layouts. Every step runs; the
+# Rebuilds both levels of one grade (GRADE, 1060 by default) to GDS, then
+# runs the sign-off command on the tile and the top, one whole run at a
+# time, and the project's own checks on the layouts. Every step runs; the
 # target fails if any of them failed. make signoff-1250 does the same for
 # the 1,250 MHz grade.
 SIGNOFF_CHECKS := check-slvt-final fpcheck-tile fpcheck-top fpcheck-tile-routed fpcheck-top-routed scan-tile scan-top \
-                  fourstate fourstate-gate-selftest top-flat-timing top-flat-timing-selftest \
+                  fourstate fourstate-gate-selftest fourstate-irq-selftest fourstate-job-done-selftest \
+                  top-flat-timing top-flat-timing-selftest \
                   slice-figure-routed top-view-check top-view-check-selftest top-hold-classes \
-                  clock-slew clock-slew-selftest sram-offset sram-offset-selftest fourstate-irq-selftest \
-                  rtl-equivalence rtl-equivalence-selftest
+                  clock-slew clock-slew-selftest sram-offset sram-offset-selftest
 
 # SIGNOFF_FLAGS passes options to every run, --record to renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: tile-final tile-views top-final top-views eco-sources eco-synth eco-top eco-views
+signoff: tile-final tile-views top-final top-views
 	@status=0; \
 	signoff run signoff/gpe_tile$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/gpe_top$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/gpe_top$(GRADE_SUFFIX)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(SIGNOFF_CHECKS) $(ECO_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
@@ -134,8 +127,7 @@ HANDOFF := $(BUILD)/handoff
 # layouts with every budget a number, one file for each mode and corner,
 # and each is checked against the sign-off constraints before it is copied.
 # The manifest lists every file with its checksum and the commit, and fails
-# on a missing or empty view. The top is the job-done ECO's, with the list of
-# the masks that it changed against release 1.3's top.
+# on a missing or empty view.
 .PHONY: handoff handoff-grade
 handoff:
 	@rm -rf $(HANDOFF)
@@ -151,23 +143,19 @@ HANDOFF_TILE := $(HANDOFF)/gpe_tile$(GRADE_SUFFIX)
 HANDOFF_JOBS ?= 4
 HANDOFF_TOP  := $(HANDOFF)/gpe_top$(GRADE_SUFFIX)
 
-handoff-grade: tile-final tile-views eco-sources eco-top eco-views
+handoff-grade: tile-final tile-views top-final top-views
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-sdc-check
-	$(MAKE) --no-print-directory eco-mask-diff
 	@mkdir -p $(HANDOFF_TILE) $(HANDOFF_TOP)
 	cp $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(HANDOFF_TILE)/
 	cp $(TILE_BUILD)/final_SS.spef $(TILE_BUILD)/final_FF.spef $(HANDOFF_TILE)/
 	cp $(TILE_BUILD)/views/gpe_tile.lef $(TILE_BUILD)/views/gpe_tile_SS.lib $(TILE_BUILD)/views/gpe_tile_FF.lib $(HANDOFF_TILE)/
 	cp $(TILE_HANDOFF_SDCS) $(HANDOFF_TILE)/
-	cp $(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.gds $(TOP_ECO_BUILD)/final.def $(TOP_ECO_BUILD)/final.v $(HANDOFF_TOP)/
-	cp $(TOP_ECO_BUILD)/final_SS.spef $(TOP_ECO_BUILD)/final_FF.spef $(HANDOFF_TOP)/
-	cp $(TOP_ECO_BUILD)/views/gpe_top.lef $(TOP_ECO_BUILD)/views/gpe_top_SS.lib $(TOP_ECO_BUILD)/views/gpe_top_FF.lib $(HANDOFF_TOP)/
+	cp $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(HANDOFF_TOP)/
+	cp $(TOP_BUILD)/final_SS.spef $(TOP_BUILD)/final_FF.spef $(HANDOFF_TOP)/
+	cp $(TOP_BUILD)/views/gpe_top.lef $(TOP_BUILD)/views/gpe_top_SS.lib $(TOP_BUILD)/views/gpe_top_FF.lib $(HANDOFF_TOP)/
 	cp $(TOP_HANDOFF_SDCS) $(HANDOFF_TOP)/
-	cp $(MASK_REPORT) $(HANDOFF_TOP)/gpe_top_masks.txt
-	cp $(MASK_REGIONS) $(HANDOFF_TOP)/gpe_top_mask_regions.csv
 	$(PYTHON) scripts/spare_list.py --def $(TILE_BUILD)/final.def --level gpe_tile$(GRADE_SUFFIX) --out $(HANDOFF_TILE)/gpe_tile_spares.csv
-	$(PYTHON) scripts/spare_list.py --def $(TOP_ECO_BUILD)/final.def --level gpe_top$(GRADE_SUFFIX) --spare-map $(ECO_MAP) \
-	  --out $(HANDOFF_TOP)/gpe_top_spares.csv
+	$(PYTHON) scripts/spare_list.py --def $(TOP_BUILD)/final.def --level gpe_top$(GRADE_SUFFIX) --out $(HANDOFF_TOP)/gpe_top_spares.csv
 
 # The manifest must be refused for a hand-off with a view removed or empty
 .PHONY: handoff-manifest-selftest

@@ -80,7 +80,7 @@ FPCHECK_TILE_DEF    ?= $(TILE_BUILD)/7_detail_place.def
 FPCHECK_TOP_DEF     ?= $(TOP_BUILD)/6_scan_stitch.def
 
 .PHONY: fpcheck-tile fpcheck-top fpcheck-selftest fourstate fourstate-selftest \
-        fourstate-gate-selftest fourstate-irq-selftest
+        fourstate-gate-selftest fourstate-irq-selftest fourstate-job-done-selftest
 
 # A metal-only ECO of the routed top names its used spares in a mapping
 # table, which holds them to their nets in place of the tie and open-output
@@ -173,6 +173,21 @@ fourstate-irq-selftest:
 	else \
 	  cat $(CHECKS_BUILD)/fourstate_irq_selftest.log; \
 	  echo "fourstate-irq-selftest FAIL: exit status $$status, expected 1 with irq unknown"; \
+	  exit 1; \
+	fi
+
+# The run must fail on JOB_DONE left out of the fabric reset
+fourstate-job-done-selftest:
+	@mkdir -p $(CHECKS_BUILD); \
+	FOURSTATE_BUILD=$(FOURSTATE_BUILD) \
+	$(FOURSTATE_RUN) tests/cases/job_done_fourstate_without_reset.patch \
+	  > $(CHECKS_BUILD)/fourstate_job_done_selftest.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'INT_STATUS read .*X' $(CHECKS_BUILD)/fourstate_job_done_selftest.log; then \
+	  echo "fourstate-job-done-selftest PASS: unknown JOB_DONE found"; \
+	else \
+	  tail -20 $(CHECKS_BUILD)/fourstate_job_done_selftest.log; \
+	  echo "fourstate-job-done-selftest FAIL: exit status $$status, expected 1 with an unknown INT_STATUS read"; \
 	  exit 1; \
 	fi
 

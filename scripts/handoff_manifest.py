@@ -27,9 +27,6 @@ LEVEL_VIEWS = [
     "{level}{suffix}_shift_SS.sdc", "{level}{suffix}_shift_FF.sdc",
     "{level}_spares.csv",
 ]
-# The top is release 1.3's with a metal-only ECO, so it also carries the
-# list of the masks that the ECO changed and their regions.
-TOP_FILES = ["{level}_masks.txt", "{level}_mask_regions.csv"]
 SLICE_FILES = ["4_slices.tcl", "make_slice_map.py", "slice_map.csv"]
 
 
@@ -42,8 +39,7 @@ def expected_files(grades):
     for grade in grades:
         suffix = GRADES[grade]
         for level in LEVELS:
-            names = LEVEL_VIEWS + (TOP_FILES if level == "gpe_top" else [])
-            files += [f"{level}{suffix}/{name.format(level=level, suffix=suffix)}" for name in names]
+            files += [f"{level}{suffix}/{name.format(level=level, suffix=suffix)}" for name in LEVEL_VIEWS]
     files += [f"slices/{name}" for name in SLICE_FILES]
     runs = os.path.join(ROOT, "runs")
     if not os.path.isdir(runs) or not os.listdir(runs):

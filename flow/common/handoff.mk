@@ -15,11 +15,10 @@ HANDOFF_SDC_CORNERS   := SS FF
 HANDOFF_SDC_TOLERANCE ?= 0.5
 TILE_HANDOFF_SDC_DIR  := $(TILE_BUILD)/handoff_sdc
 
-# The delivered top is the job-done ECO's, with its patched constraints
-TOP_HANDOFF_BUILD     := $(TOP_BUILD)_eco
+TOP_HANDOFF_BUILD     := $(TOP_BUILD)
 TOP_HANDOFF_SDC_DIR   := $(TOP_HANDOFF_BUILD)/handoff_sdc
 HANDOFF_CONSTRAINTS_gpe_tile := constraints
-HANDOFF_CONSTRAINTS_gpe_top  := $(BUILD)/eco/src/constraints
+HANDOFF_CONSTRAINTS_gpe_top  := constraints
 
 TILE_HANDOFF_SDC_VARS = HANDOFF_LEVEL=gpe_tile STAGE_IN='$(TILE_BUILD)/final.def' \
   KIT_TECH_LEF='$(TECH_LEF)' KIT_LEFS='$(CELL_LEFS)' \

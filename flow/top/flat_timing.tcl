@@ -7,14 +7,19 @@
 # percent off. Paths come from make: CORNER_LIBS_SS and CORNER_LIBS_FF
 # (cells and SRAM views, no tile view), TOP_NETLIST, TOP_SPEF_SS and
 # TOP_SPEF_FF, TILE_NETLIST, TILE_SPEF_SS and TILE_SPEF_FF, FLAT_MODE (func
-# or shift), FLAT_CORNER (SS or FF), FLAT_SDC and STAGE_REPORTS.
+# or shift), FLAT_CORNER (SS or FF), FLAT_SDC, FLAT_HOLD_BAR (least hold
+# slack in ps) and STAGE_REPORTS.
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 
-set mode    [stage_env FLAT_MODE]
-set corner  [stage_env FLAT_CORNER]
+set mode     [stage_env FLAT_MODE]
+set corner   [stage_env FLAT_CORNER]
+set hold_bar [stage_env FLAT_HOLD_BAR]
 if {$corner ni {SS FF}} {
   error "flat timing: FLAT_CORNER must be SS or FF, not '$corner'"
+}
+if {![string is double -strict $hold_bar]} {
+  error "flat timing: FLAT_HOLD_BAR must be a number of ps, not '$hold_bar'"
 }
 
 foreach name [list TOP_NETLIST TILE_NETLIST TOP_SPEF_$corner TILE_SPEF_$corner FLAT_SDC] {
@@ -84,8 +89,13 @@ set hold_wns  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
 set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
 set line [format "flat %-5s %s: setup wns %8.1f tns %10.1f   hold wns %8.1f tns %10.1f" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-if {$setup_wns < 0 || $hold_wns < 0} {
+if {$setup_wns < 0} {
   set failed 1
+  puts "flat timing $mode $corner: setup slack [format %.1f $setup_wns] ps is negative"
+}
+if {$hold_wns < $hold_bar} {
+  set failed 1
+  puts "flat timing $mode $corner: hold slack [format %.1f $hold_wns] ps is under the bar of $hold_bar ps"
 }
 report_checks -path_delay max -group_path_count 20 -format end \
   > [report_file flat_${mode}_${corner}.setup_end.rpt]

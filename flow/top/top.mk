@@ -203,11 +203,15 @@ CHECK_TOP_LOGS    ?= $(TOP_LOGS)
 CHECK_SDC_DIR     ?= constraints
 FLAT_ENDPOINTS    ?=
 
+# Least hold slack of flat timing in every mode and corner, in ps: the
+# specification's bar (section 8.3), which sign-off's hold goal also holds
+FLAT_HOLD_BAR     ?= 2.0
+
 FLAT_VARS = CORNER_LIBS_SS='$(LIBS_SS) $(SRAM_LIBS)' CORNER_LIBS_FF='$(LIBS_FF) $(SRAM_LIBS)' \
   TOP_NETLIST='$(CHECK_TOP_BUILD)/final.v' TOP_SPEF_SS='$(CHECK_TOP_BUILD)/final_SS.spef' \
   TOP_SPEF_FF='$(CHECK_TOP_BUILD)/final_FF.spef' \
   TILE_NETLIST='$(TILE_FINAL_NETLIST)' TILE_SPEF_SS='$(TILE_FINAL_SPEF)_SS.spef' TILE_SPEF_FF='$(TILE_FINAL_SPEF)_FF.spef' \
-  STAGE_REPORTS='$(CHECK_TOP_REPORTS)' FLAT_ENDPOINTS='$(FLAT_ENDPOINTS)'
+  STAGE_REPORTS='$(CHECK_TOP_REPORTS)' FLAT_ENDPOINTS='$(FLAT_ENDPOINTS)' FLAT_HOLD_BAR='$(FLAT_HOLD_BAR)'
 
 .PHONY: top-flat-timing
 top-flat-timing: $(CHECK_TOP_BUILD)/final.odb
@@ -223,7 +227,8 @@ top-flat-timing: $(CHECK_TOP_BUILD)/final.odb
 	if [ $$status -ne 0 ]; then echo "top-flat-timing: FAIL"; exit 1; fi; \
 	echo "top-flat-timing: PASS"
 
-# The check must fail on constraints that no layout meets
+# The check must fail on constraints that no layout meets, and on a hold
+# bar that no layout meets
 .PHONY: top-flat-timing-selftest
 top-flat-timing-selftest: $(CHECK_TOP_BUILD)/final.odb
 	@mkdir -p $(CHECK_TOP_LOGS); \
@@ -237,6 +242,19 @@ top-flat-timing-selftest: $(CHECK_TOP_BUILD)/final.odb
 	  echo "top-flat-timing-selftest PASS: 300 ps of uncertainty fails"; \
 	else \
 	  echo "top-flat-timing-selftest FAIL: exit status $$status, expected a failing func run"; \
+	  exit 1; \
+	fi
+	@env $(FLAT_VARS) STAGE_REPORTS=$(CHECK_TOP_REPORTS)/selftest FLAT_MODE=func FLAT_CORNER=FF \
+	  FLAT_SDC=$(CHECK_SDC_DIR)/gpe_top$(GRADE_SUFFIX)_func.sdc FLAT_HOLD_BAR=1000 \
+	  $(STA) -no_init -no_splash -threads $(PNR_THREADS) -exit $(TOP_FLOW)/flat_timing.tcl \
+	  > $(CHECK_TOP_LOGS)/flat_timing_hold_selftest.log 2>&1; \
+	status=$$?; \
+	grep -E '^flat ' $(CHECK_TOP_LOGS)/flat_timing_hold_selftest.log; \
+	if [ $$status -ne 0 ] && grep -q '^flat timing func FF: hold slack .* under the bar of 1000 ps' \
+	     $(CHECK_TOP_LOGS)/flat_timing_hold_selftest.log; then \
+	  echo "top-flat-timing-selftest PASS: a hold bar of 1000 ps fails"; \
+	else \
+	  echo "top-flat-timing-selftest FAIL: exit status $$status, expected a hold slack under the bar"; \
 	  exit 1; \
 	fi
 

@@ -4,15 +4,8 @@
 # ============================================================================
 set -u
 
-# This copy sits in the patched sources and runs from the repository, whose
-# design file lists the patched RTL.
-here=$(cd "$(dirname "$0")" && pwd)
-sources=$(realpath -s --relative-to="$PWD" "$here/../..")
-design=designs/gpe_top_eco.json
-if [ ! -r "$design" ]; then
-  echo "fourstate FAIL: no $design here, run from the repository"
-  exit 2
-fi
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
 
 # A patch (for patch -p1) is applied to a copy of the RTL, for the self-tests.
 patch_file=${1:-}
@@ -26,13 +19,13 @@ rm -rf "$build"
 mkdir -p "$build"
 
 # RTL in the order of the design file
-rtl_root=$sources
+rtl_root=.
 if [ -n "$patch_file" ]; then
   if [ ! -f "$patch_file" ]; then
     echo "fourstate FAIL: no patch $patch_file"
     exit 2
   fi
-  cp -r "$sources/rtl" "$build/rtl"
+  cp -r rtl "$build/rtl"
   if ! patch -s -p1 -d "$build" < "$patch_file"; then
     echo "fourstate FAIL: $patch_file does not apply"
     exit 2
@@ -40,23 +33,21 @@ if [ -n "$patch_file" ]; then
   rtl_root=$build
 fi
 
-if ! python3 - "$design" "$sources" "$rtl_root" > "$build/files.f" <<'EOF'
+if ! python3 - "$rtl_root" > "$build/files.f" <<'EOF'
 import json
 import sys
 
-design, sources, root = sys.argv[1:4]
-files = json.load(open(design))["files"]
+root = sys.argv[1]
+files = json.load(open("designs/gpe_top.json"))["files"]
 for name in ["sim/fakeram_256x64.v", "sim/fakeram7_256x32.v", "sim/ICGx1_ASAP7_75t_R.v"]:
     print(name)
 for name in files:
-    if not name.startswith(f"{sources}/rtl/"):
-        sys.exit(f"{name} is not in {sources}/rtl")
-    print(root + name[len(sources):])
-print(f"{sources}/tests/fourstate/gpe_fourstate_gate.sv")
-print(f"{sources}/tests/fourstate/gpe_fourstate_tb.sv")
+    print(f"{root}/{name}" if name.startswith("rtl/") else name)
+print("tests/fourstate/gpe_fourstate_gate.sv")
+print("tests/fourstate/gpe_fourstate_tb.sv")
 EOF
 then
-  echo "fourstate FAIL: $design unreadable or not on the patched RTL"
+  echo "fourstate FAIL: designs/gpe_top.json unreadable"
   exit 2
 fi
 
