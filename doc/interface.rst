@@ -69,16 +69,20 @@ consecutive beats feed consecutive segments. The batch row is 256t plus the
 tile row.
 
 ``s_axis_tready`` comes from a register. It is 1 in a cycle when, in the
-cycle before, all of the following held: the internal core reset was
-released, the core held a configuration, the tiles were in the load phase of
-a batch, and beat 255 of the batch, by the engine's own count, was not being
-accepted. The first beat of a job is also held off while the core's copy of
-CONFIG_PENDING is 1 (section 5.1). Because the ready is computed one cycle
-ahead, it falls in the cycle after beat 255 is accepted, and it can stay 1 for
-one cycle after the core's copy of CONFIG_PENDING rises. Software must
-therefore wait for CONFIG_PENDING to read 0 before it offers the first beat of
-a job. The lanes take every beat that the port register passes on, so the
-feeder needs no skid entry.
+cycle before, all of the following held: the core reset was released both at
+the output of its synchronizer and inside the core (section 4.2), the core
+held a configuration, the tiles were in the load phase of a batch, and beat
+255 of the batch, by the engine's own count, was not being accepted. The
+first beat of a job is also held off while the core's copy of CONFIG_PENDING
+is 1 (section 5.1). From that beat on the job is started, and CONFIG_PENDING
+no longer affects its loads. Because the ready is computed one cycle ahead, it
+falls in the cycle after beat 255 is accepted, and it can stay 1 for one cycle
+after the core's copy of CONFIG_PENDING rises. Software must therefore wait
+for CONFIG_PENDING to read 0 before it offers the first beat of a job. The
+lanes take every beat that the port register passes on, so the feeder needs
+no skid entry. The first beat of the next batch can be accepted while up to
+six output beats of the previous batch still wait in the collector (five in
+its FIFO and the one offered on ``m_axis_tdata``).
 
 2.2 Output stream
 -----------------
@@ -141,9 +145,10 @@ has no effect. Addresses from 0x20 to 0xFC read 0 and ignore writes, with
 OKAY (from 0x18 up before release 1.2). A read right after a write to the same
 register returns the new value.
 
-``hrdata`` is not registered. In the data phase of a read it is driven from
-the address-phase registers and the register file through the read
-multiplexer, and it is 0 in every other cycle.
+``hrdata`` is not registered. In the data phase of a read that completes
+with OKAY it is driven from the address-phase registers and the register file
+through the read multiplexer. It is 0 in every other cycle, both cycles of an
+ERROR response included.
 
 3.2 Register map
 ----------------
@@ -179,22 +184,32 @@ Bit  Field           Access  Reset  Description
 1    NONCANON        W1C     0      An input word of p or more was accepted
 2    FRAMING         W1C     0      tlast disagreed with the beat count
 3    BUSY            RO      0      A batch is in progress in the core, from its first
-                                    accepted input beat to its last accepted output beat
+                                    accepted input beat to its last accepted output beat.
+                                    A read shows the core's state of at most 2 ``clk``
+                                    and 3 ``fclk`` cycles before
 4    CONFIG_PENDING  RO      1      The core does not yet hold the latest SEED and
                                     JOB_BATCHES (section 5.1)
 ===  ==============  ======  =====  ======================================================
 
 The sticky flags are set in the core at the accepted beat and reach STATUS
 within 16 ``fclk`` cycles of it. They travel in the report word of section
-5.2, which is sent at each batch's last output beat and whenever a flag event
-is pending. In RTL simulation of the testbench the delay from the beat to
-STATUS was 9.9 to 11.5 ``fclk`` cycles.
+5.2, which is sent after each batch's last output beat and whenever a flag
+event is pending. In RTL simulation of the testbench the delay from the beat
+to STATUS was 9.9 to 11.5 ``fclk`` cycles. The core keeps a flag event until a
+report word takes it. A core reset loses the events that the core has not yet
+sent, which belong to work that the reset abandons: those of every beat
+accepted after ``rst_n`` falls and of beats accepted up to 2 ``clk`` cycles
+before it (longer while the report crossing is busy, in its 15-cycle wait
+after an earlier core reset, or held by a fabric reset), as it can lose a
+report (section 3.5).
 
 3.4 Report registers
 --------------------
 
-BATCHES_DONE, CARRY_NUM and CARRY_DEN are updated together, as one word, when
-the last output beat of a batch (the one with ``m_axis_tlast``) is accepted.
+BATCHES_DONE, CARRY_NUM and CARRY_DEN are taken together in the core, as one
+word, when the last output beat of a batch (the one with ``m_axis_tlast``) is
+accepted, and the registers take them together when the word arrives
+(section 5.2).
 BATCHES_DONE counts within the job and is 1 after the first batch of a job.
 The carry is in normal form, as in the Specification, section 1.2. To read a
 consistent carry, CARRY_NUM is read first and CARRY_DEN second. A CARRY_DEN
@@ -227,8 +242,8 @@ and ignore writes.
 Bit  Field           Access  Reset  Description
 ===  ==============  ======  =====  ======================================================
 0    BATCH_DONE      W1C     0      Sticky. Set in the ``fclk`` cycle in which the report
-                                    registers (section 3.4) take an update, once for
-                                    every completed batch
+                                    registers (section 3.4) take an update, which is one
+                                    for every completed batch except as in section 5.3
 1    JOB_DONE        W1C     0      Sticky. Set in the ``fclk`` cycle in which the report
                                     registers take the update of a job's last batch,
                                     release 1.4
@@ -269,16 +284,18 @@ batch, with JOB_DONE_ENABLE set (release 1.4)       plus 1)
 A write to INT_ENABLE or INT_STATUS takes effect at the ``fclk`` rising edge
 that ends its data phase, and ``irq`` follows at the next rising edge.
 
-A core reset from two ``clk`` cycles before the last output beat of a batch is
-accepted until that batch's report transfer completes can lose the report.
-BATCHES_DONE, the carry and BATCH_DONE of that batch are then never updated,
-although all 256 output beats were taken. Because the job-end mark travels in
-the report, JOB_DONE of a job's last batch is lost with it. Release 1.1
-behaves the same way for the report. Firmware must treat a core reset as the
-end of the job and must not wait for BATCH_DONE or JOB_DONE of a batch that
-was in flight at the core reset. Outside that window each batch's report, its
-BATCH_DONE and, for a job's last batch, its JOB_DONE arrive whole, or, for a
-batch that the core reset abandoned, not at all.
+A core reset whose ``rst_n`` falls less than 3 ``clk`` cycles before the last
+output beat of a batch is accepted, or later until that batch's report has
+reached the registers, can lose the report. Every last output beat accepted
+after ``rst_n`` falls is inside this window (section 4.2). BATCHES_DONE, the
+carry and BATCH_DONE of that batch are then never updated, although all 256
+output beats were taken. Because the job-end mark travels in the report,
+JOB_DONE of a job's last batch is lost with it. Firmware must treat a core
+reset as the end of the job and must not wait for BATCH_DONE or JOB_DONE of a
+batch that was in flight at the core reset. Outside that window each batch's
+report, its BATCH_DONE and, for a job's last batch, its JOB_DONE arrive whole,
+merged with later batches only as in section 5.3, or, for a batch that the
+core reset abandoned, not at all.
 
 4. Resets
 =========
@@ -301,7 +318,9 @@ Reset       Minimum low time      Internal reset
                                   after ``frst_n`` rises
 ==========  ====================  ==================================================
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The
+streams take their last transfer one ``clk`` edge before the core logic takes
+its reset values (section 4.2).
 
 4.2 What each reset does
 ------------------------
@@ -312,8 +331,12 @@ The effect of each reset, alone and together, is given in the table below.
 Reset            Effect
 ===============  ===================================================================
 Core alone       The batch in progress is abandoned. ``s_axis_tready`` and
-                 ``m_axis_tvalid`` are 0 while the internal reset is asserted and
-                 stay 0 afterwards until the core holds a configuration. The
+                 ``m_axis_tvalid`` fall at the third ``clk`` edge after ``rst_n``
+                 falls (edge 1 being the first after the fall), which is the last
+                 edge at which either stream can transfer and the one before the
+                 core logic takes its reset values. They stay 0 while the internal
+                 reset is asserted and afterwards until the core holds a
+                 configuration. The
                  collector FIFO is emptied and a partly sent output batch is
                  dropped. The core's configuration copy is cleared and the core
                  asks the fabric side for it again, which sets CONFIG_PENDING. The
@@ -321,11 +344,13 @@ Core alone       The batch in progress is abandoned. ``s_axis_tready`` and
                  its registers, INT_ENABLE, BATCH_DONE, JOB_DONE and ``irq``
                  included.
 Fabric alone     The registers return to their reset values, INT_ENABLE,
-                 BATCH_DONE, JOB_DONE and ``irq`` included. CONFIG_PENDING is
-                 1 and the configuration SEED = 1, JOB_BATCHES = 0 is sent to the
-                 core. A running job continues with its latched values and its
-                 output. No new job starts until the core holds the reset
-                 configuration.
+                 BATCH_DONE, JOB_DONE and ``irq`` included. CONFIG_PENDING is set
+                 at the third ``fclk`` edge after ``frst_n`` falls, and the
+                 configuration SEED = 1, JOB_BATCHES = 0 is sent to the core. A
+                 running job continues with its latched values and its output.
+                 A job whose first beat is accepted up to the third ``clk`` edge
+                 after CONFIG_PENDING is set may start with the old values. No
+                 later job starts until the core holds the reset configuration.
 Both             Both of the above. The first job can start only after the core
                  holds the configuration and CONFIG_PENDING is 0. To run with
                  other values, software writes SEED and JOB_BATCHES after the
@@ -357,10 +382,12 @@ word, through a four-phase handshake. CONFIG_PENDING is set by the fabric
 reset, by every write to SEED or JOB_BATCHES, and whenever the core asks for
 the configuration after a core reset (a level through a two-flop
 synchronizer). It clears when the core has acknowledged a transfer of the
-latest values. The core accepts the first beat of a new job only while it
-holds a configuration and its synchronized copy of CONFIG_PENDING is 0.
-CONFIG_PENDING never stops a running job. Software starts a job only after
-CONFIG_PENDING reads 0.
+latest values. With both clocks running and no reset asserted, CONFIG_PENDING
+reads 0 within 31 ``fclk`` cycles of the last write to SEED or JOB_BATCHES or
+of the release of either reset. The core accepts the first beat of a new job
+only while it holds a configuration and its synchronized copy of
+CONFIG_PENDING is 0. CONFIG_PENDING never stops a job whose first beat has
+been accepted. Software starts a job only after CONFIG_PENDING reads 0.
 
 5.2 Report and state
 --------------------
@@ -369,12 +396,18 @@ The report crosses from ``clk`` to ``fclk`` as one word through a second
 four-phase handshake. The word holds, from its top bit down, the job-end mark
 (release 1.4), an update bit, the ZERO_DEN, NONCANON and FRAMING events
 gathered since the last transfer, BATCHES_DONE and the carry. The output side
-takes the mark of a batch while its output beat 0 is offered, and JOB_DONE is
-set only by a word whose update bit and mark are both 1. The word is sent when
-the last output beat of a batch is accepted and whenever a flag event is pending. A word with the update bit
-at 0 carries flag events only and leaves the report registers as they are.
-An event that arrives in the cycle of a send stays pending for the next one.
-BUSY crosses through a two-flop synchronizer.
+takes the mark of a batch while its output beat 0 is offered. At the accept
+of the batch's last output beat the core takes its BATCHES_DONE, carry and
+mark together and holds them until the handshake loads the word, so a word
+never holds parts of two batches. A batch that completes before the load
+replaces the count and the carry and keeps a mark that is waiting. JOB_DONE is
+set only by a word whose update bit and mark are both 1. The word is sent
+when the handshake is free and a batch's report or a flag event is pending. A
+word with the update bit at 0 carries flag events only and leaves the report
+registers as they are. An event that arrives in the cycle of a send stays
+pending for the next one. BUSY is registered from the core's count of
+batches in flight, which runs one ``clk`` cycle behind both streams, and
+crosses through a two-flop synchronizer.
 
 5.3 Handshake resets
 --------------------
@@ -389,13 +422,23 @@ configuration this gives the core its copy again. For the report it means
 that flag events and a report from before a fabric reset can appear in the
 registers after it.
 
+While a fabric reset is asserted, the report handshake holds the first word
+that the core sends, and the registers take it after the release. The
+reports of batches that complete after that word, until the handshake is free
+again after the release, reach the registers as one update with the newest
+batch's BATCHES_DONE and carry. BATCH_DONE is set, and JOB_DONE if one of
+those batches ended a job. Flag events and reports that the core produces
+while the fabric reset is asserted reach the registers within 14 ``fclk``
+cycles of its release.
+
 6. Flags
 ========
 
 The three sticky flags are set as specified in section 2.4, are cleared only by
 a write of 1 to their bit or by the fabric reset, and are not cleared by the
-core reset. A flag set and a clear of it in the same ``fclk`` cycle leave it
-set.
+core reset. A core reset does lose the flag events that the core has not yet
+sent (section 3.3). A flag set and a clear of it in the same ``fclk`` cycle
+leave it set.
 
 7. Tile-Level Contract
 ======================
@@ -514,7 +557,8 @@ must accept either.
      - Set wins. The flag reads 1 afterwards.
    * - An AHB read of STATUS in the cycle a flag event arrives
      - Order free. The read returns the old or the new value of the flag. A
-       read at least 16 ``fclk`` cycles after the beat returns 1.
+       read at least 16 ``fclk`` cycles after the beat returns 1, unless a
+       core reset lost the event (section 3.3).
    * - One accepted beat with a tlast error, a zero d and a word of p or more
      - Every applicable flag is set (FRAMING, ZERO_DEN and NONCANON).
    * - A report update and a read of BATCHES_DONE, CARRY_NUM or CARRY_DEN in
@@ -532,12 +576,14 @@ must accept either.
    * - A write to SEED or JOB_BATCHES during a running job
      - The job keeps its latched values. The new values apply to the next job,
        which starts only after the core holds them.
-   * - A write to SEED or JOB_BATCHES in the cycles around the first beat of a
-       job
-     - Order free. Until CONFIG_PENDING reaches the core (two ``clk`` edges)
-       and for one more cycle of the registered ``s_axis_tready``, the job
-       may start with the old values. Software must not write the
-       configuration while it offers the first beat of a job.
+   * - A write to SEED or JOB_BATCHES, or a fabric reset, in the cycles
+       around the first beat of a job
+     - Order free. CONFIG_PENDING is set at the ``fclk`` edge that ends the
+       write's data phase, or at the third ``fclk`` edge after ``frst_n``
+       falls. A job whose first beat is accepted up to the third ``clk`` edge
+       after that (two for the synchronizer and one for the registered
+       ``s_axis_tready``) may start with the old values. Software must not
+       write the configuration while it offers the first beat of a job.
    * - A write to a register followed at once by a read of it
      - The read returns the new value.
    * - A write to STATUS that sets BUSY or CONFIG_PENDING bits
@@ -548,6 +594,10 @@ must accept either.
    * - A fabric reset during a report transfer
      - The report word can be delivered again after the reset, so its flag
        events and report values can appear after the reset (section 5.3).
+   * - Batches that complete while a fabric reset keeps a report word in the
+       handshake
+     - Their reports reach the registers as one update with the newest
+       batch's values (section 5.3).
    * - A core reset during a configuration transfer
      - The core can receive the word again after the reset, which gives it
        its configuration.
@@ -575,5 +625,9 @@ must accept either.
        beat
      - Order free. The report, BATCH_DONE and, for a job's last batch,
        JOB_DONE of that batch all arrive or none does.
+   * - A core reset up to 2 ``clk`` cycles after a flagged beat is accepted,
+       or while its event waits for the report crossing
+     - The event can be lost, and it is lost for a beat accepted after
+       ``rst_n`` falls (section 3.3).
    * - A pair or prefix SRAM address written and read in the same cycle
      - Does not occur (section 7.3). The macro would return the old word.

@@ -177,10 +177,14 @@ is given in the last row for comparison.
 
 The throughput figure is printed by the workload run as
 ``FIGURE batch_cycles N``: the cycles from the first accepted input beat of
-its first batch to the last accepted output beat of its last batch, divided by
-the number of batches, with input always valid and output always ready. It
-adds the top's own stream and control registers to the tile batch. The
-measured figures are given in the table below.
+its first batch to the last accepted output beat of its last batch, both
+edges counted, divided by the number of batches and rounded up, with input
+always valid and output always ready. One batch alone therefore gives 818
+cycles (726 at D = 4). At full rate the next batch's first beat is accepted
+at the edge that takes the last output beat of the batch before, so the
+batches start 817 cycles apart (725 at D = 4). The figure adds the top's own
+stream and control registers to the tile batch. The measured figures are
+given in the table below.
 
 =====  ==============  ===================================================
 D      batch_cycles    Run
@@ -367,6 +371,10 @@ Each reset port enters a reset synchronizer of two flops on its clock.
 The core reset is then registered once more in ``gpe_ctrl``, in one register
 for the top's own ``clk`` logic (``core_rst_n``) and one beside each tile
 (``tile_rst_n[7:0]``), so that all ``clk`` flops see it in the same cycle.
+The registers of ``s_axis_tready`` and ``m_axis_tvalid`` also take the
+synchronizer's output, so they fall one edge earlier and no stream transfers
+at the edge at which the core logic takes its reset values (Ventotene-GPE
+Interface Specification, section 4.2).
 Every flop is a scan flop and has a synchronous reset, except that the
 registers listed in the table below have no reset. They are defined by their
 inputs.
