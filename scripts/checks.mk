@@ -203,12 +203,13 @@ SCAN_RUN           := SCAN_BUILD=$(SCAN_BUILD) tests/scan/run.sh
 
 .PHONY: scan-tile scan-top scan-selftest
 
-# Chain lengths of release 1.2, chain 0 first, which the traced chains must
-# keep: the tile's four, and the top's 33 with chain 32 on fclk.
+# Chain lengths, chain 0 first, which the traced chains must keep: the
+# tile's four of release 1.2, and the top's 33 with chain 32 on fclk, as
+# traced in run R24 on the repaired control logic (both grades alike).
 SCAN_TILE_LENGTHS := 566 567 566 567
-SCAN_TOP_LENGTHS  ?= 714 715 714 714 714 714 714 714 714 715 714 714 714 714 714 714 \
-                     714 715 714 714 714 714 714 714 714 715 714 714 714 714 714 714 394
-SCAN_TOP_RELEASE  ?= release 1.2
+SCAN_TOP_LENGTHS  ?= 716 717 716 717 716 717 716 716 716 717 716 716 716 717 716 716 \
+                     716 717 716 716 716 717 716 716 716 717 716 716 716 717 716 716 397
+SCAN_TOP_RELEASE  ?= run R24
 
 # A metal-only ECO that stitches used spares into the top's chains gives
 # their mapping table here, with its own lengths and release above. Spare
