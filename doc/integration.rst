@@ -40,9 +40,7 @@ DEF                         tile, top        Routed layout with its supply wirin
 Database                    tile, top        The final stage's layout database (.odb)
 Slice-placement script      tile             The script and its committed map of register sites
 Spare-cell list             tile, top        Every spare cell with its name, type, place and
-                                             group (release 1.3, section 12.2), and at the
-                                             top the use of each spare that the ECO of
-                                             release 1.4 takes (section 13.2)
+                                             group (section 12.2)
 Run records                 tile, top        The run table and a record of each run that
                                              decided something
 Manifest                    both             Every delivered file with its SHA-256 checksum and
@@ -56,7 +54,15 @@ outline, pin sides and layers, floorplan and supply grid, so sections 3,
 4.1, 4.2, 7 and 8 hold for both, apart from the pin places. Section 10
 gives the figures in which the second grade differs, section 11 the
 interrupt of release 1.2, section 12 the base-layer revision of release
-1.3 and section 13 the job-done interrupt of release 1.4.
+1.3, section 13 the job-done interrupt of release 1.4 and section 14 the
+control-logic repair.
+
+The delivered top of each grade is a new layout, placed and routed from its
+floorplan, with the outline, pins and ports of releases 1.3 and 1.4. It
+holds the job-done interrupt of release 1.4 and the repaired control logic
+of section 14, with the register map and function of the Ventotene-GPE
+Interface Specification. Every mask of the top is new. The tile is that of
+release 1.3.
 
 The die must merge the SRAM layouts into the empty ``fakeram_256x64`` and
 ``fakeram7_256x32`` cells of the GDS. The databases (.odb) are written by
@@ -391,29 +397,25 @@ writing 1 to their bits (section 3.3).
 8.1 Chains
 ----------
 
-The block has 33 scan chains on the south edge, listed in the table below.
-Chain lengths are from the top's scan stitch report and the scan shift
-simulation of all 33 chains on the stitched netlist (run R10). Chain 4t + k
-runs through chain k of tile t (566 or 567 flops) and then 147 or 148 of the
-top's own ``clk`` flops.
+The block has 33 scan chains on the south edge, listed in the table below,
+with the same lengths in both grades. Chain lengths are those that the scan
+shift simulation of all 33 chains traced on the stitched netlists of run
+R24. Chain 4t + k runs through chain k of tile t (566 or 567 flops) and then
+149 or 150 of the top's own ``clk`` flops.
 
 ===========  =====  =====================  =========  ========================================
 Chains       Clock  Ports                  Flops      Notes
 ===========  =====  =====================  =========  ========================================
-0 to 31      clk    ``scan_in[31:0]``,     714 or     715 flops on chains 1, 9, 17 and 25,
-                    ``scan_out[31:0]``     715        which return their data inverted
-32           fclk   ``scan_in[32]``,       394        The top's ``fclk`` flops (388 before
-                                                      release 1.2)
+0 to 31      clk    ``scan_in[31:0]``,     716 or     717 flops on chains 1, 3, 5, 9, 13, 17,
+                    ``scan_out[31:0]``     717        21, 25 and 29
+32           fclk   ``scan_in[32]``,       397        The top's ``fclk`` flops
                     ``scan_out[32]``
 ===========  =====  =====================  =========  ========================================
 
 No chain mixes clocks. ``scan_en`` is common to all chains and is the test
-enable of every clock gate, which it holds open while it is 1. The spare
-flops of release 1.3 are on no chain (section 12.2), so in that release the
-chains keep the lengths given here. Release 1.4 stitches six spare flops
-into two chains, so that chain 32 holds 397 flops and one ``clk`` chain
-(chain 1 at 1,060 MHz, chain 2 at 1,250 MHz) three more than here
-(section 13.3).
+enable of every clock gate, which it holds open while it is 1. No spare
+flop is on a chain (section 12.2). The lengths of earlier releases are
+given in section 14.2.
 
 8.2 Shift protocol
 ------------------
@@ -721,10 +723,9 @@ x, y     Placement origin of the cell in um from the level's lower left
 Orient   Orientation, as in the DEF
 Status   Placement status, FIXED
 Group    Group name
-Use      Function of a spare that an ECO uses, empty for every other spare.
-         Only in the list of a level that an ECO has changed, the top of
-         release 1.4 (section 13.2)
 =======  ====================================================================
+
+The top's list of release 1.4 has a further column, ``use`` (section 13.2).
 
 The spares are created after scan stitching and placed with FIXED status,
 so that no later legalization moves them. All inputs of a spare are tied to
@@ -755,8 +756,8 @@ Function and registers      As specified in the Ventotene-GPE Interface Specific
                             INT_ENABLE and INT_STATUS included
 Clocks and modes            Section 5.1
 Reset and configuration     Section 7
-Scan                        The chains and shift protocol of section 8, with chain 32 at
-                            394 flops
+Scan                        The chains of release 1.2 (section 14.2) and the shift
+                            protocol of section 8.2
 ==========================  ==============================================================
 
 The top's signal pins are placed from tables written from release 1.2's
@@ -775,7 +776,8 @@ cells of the control band (Ventotene-GPE Specification, section 14). In
 each grade release 1.4 is a drop-in replacement for release 1.3. The die
 keeps its floorplan, its wiring to the block, its port budgets and the
 block's base layers, and takes new masks of the block's metal and via
-layers only.
+layers only. The hand-off delivers in its place the top of section 14,
+which holds the same function in a new layout of all masks.
 
 13.1 What changes for the chip
 ------------------------------
@@ -785,10 +787,9 @@ The changes seen by the chip are listed in the table below.
 ==========================  ==============================================================
 Item                        Change
 ==========================  ==============================================================
-Masks                       The metal and via layers named in the hand-off's changed-mask
-                            list, which a layer-by-layer XOR of the top GDS of releases
-                            1.3 and 1.4 gives. Only M1 to M9 and V1 to V8 can differ. The
-                            base layers are those of release 1.3
+Masks                       The metal and via layers that a layer-by-layer XOR of the top
+                            GDS of releases 1.3 and 1.4 finds changed. Only M1 to M9 and
+                            V1 to V8 can differ. The base layers are those of release 1.3
 Registers                   INT_ENABLE bit 4 (JOB_DONE_ENABLE) and INT_STATUS bit 1
                             (JOB_DONE), both 0 after the fabric reset, and ``irq`` as the
                             OR of five sources (Ventotene-GPE Interface Specification,
@@ -800,7 +801,8 @@ Scan chains                 Chain 32 holds 397 flops, and chain 1 (1,060 MHz) or
 Views of ``gpe_top``        The netlist, DEF, SPEF, GDS, database and Liberty models are
                             written again from the ECO layout. The die must time the block
                             with the views of release 1.4
-Spare-cell list             The top's list has the column ``use`` (section 13.2)
+Spare-cell list             The top's list of release 1.4 has the column ``use``
+                            (section 13.2)
 ==========================  ==============================================================
 
 With JOB_DONE_ENABLE at 0, ``irq`` behaves as in release 1.3, but
@@ -828,12 +830,14 @@ Its last column, ``use``, holds the function of each used spare, for example
 ``u_ahb_regs.job_done register (fclk)``, and is empty for every other spare.
 The tile's lists have no such column, because no ECO changed the tile. The
 SLVT share and the floorplan check count the used spares as logic cells.
+The delivered top uses no spare, and its list has no ``use`` column
+(section 14).
 
 13.3 Scan chains
 ----------------
 
 The chain lengths that change for the test program are given in the table
-below. The other chains keep the lengths of section 8.1.
+below. The other chains keep the lengths of release 1.3 (section 14.2).
 
 =====  =====  =========  ===========  ===========
 Chain  Clock  Grade      Release 1.3  Release 1.4
@@ -877,3 +881,102 @@ The sign-off's frozen check compares each release 1.4 top with release
 pins, pin order and clock tree, with the six used spare flops alone
 excepted as new clock sinks, and its goals allow no cell added, removed,
 moved or resized.
+
+14. Control-Logic Repair
+========================
+
+The delivered top of each grade is built from RTL that holds the job-done
+interrupt of release 1.4 and four repairs of the core's ``clk`` control
+logic (Ventotene-GPE Specification, section 9). It is synthesized, placed
+and routed again from its floorplan (run R24), with the outline, pins,
+ports and port budgets of releases 1.3 and 1.4, and its tile is release
+1.3's, byte for byte. Every mask of the top is new, so the top is not a
+metal-only change against release 1.4. In each grade the die keeps its
+floorplan, its wiring to the block and its port budgets, and takes the
+block's whole GDS.
+
+14.1 What changes for the chip
+------------------------------
+
+The changes seen by the chip are listed in the table below, against
+release 1.4.
+
+==========================  ==============================================================
+Item                        Change
+==========================  ==============================================================
+Masks                       Every layer of the top is new, the base layers included. The
+                            tile's layers are those of release 1.3
+Views of ``gpe_top``        The netlist, DEF, SPEF, GDS, database, Liberty models and
+                            constraints are written from the new layout. The outline and
+                            pins in the LEF are those of release 1.3. The die must time
+                            the block with these views and balance its trees to their
+                            mean arrivals (section 5.2)
+Spare cells                 None is used. Every spare of both levels is tied, FIXED and
+                            on no chain, and the top's list has no ``use`` column
+                            (section 12.2)
+Scan chains                 Chains 0 to 31 hold 716 or 717 flops and chain 32 holds 397,
+                            in both grades (section 14.2)
+BUSY                        1 from a batch's first accepted input beat to its last
+                            accepted output beat, with no gap where one batch ends at the
+                            edge at which the next starts. A read shows the core's state
+                            of at most 2 ``clk`` and 3 ``fclk`` cycles before
+                            (Ventotene-GPE Interface Specification, section 3.3)
+Streams at a core reset     ``s_axis_tready`` and ``m_axis_tvalid`` fall at the third
+                            ``clk`` edge after ``rst_n`` falls, which is the last edge at
+                            which either stream can transfer (Interface Specification,
+                            section 4.2)
+Report word                 The BATCHES_DONE, carry and job-end mark of an update are
+                            those of one batch, never of two, and an update that merges
+                            several batches keeps the job end of any of them (Interface
+                            Specification, sections 3.4, 5.2 and 5.3)
+A job's first beats         Once a job's first beat is accepted, CONFIG_PENDING no longer
+                            holds off its loads (Interface Specification, section 2.1)
+==========================  ==============================================================
+
+14.2 Scan chains
+----------------
+
+The chain lengths of the delivered top and of the earlier releases are
+given in the table below.
+
+=========  =====  ========================  =====================  =====================
+Chains     Clock  Releases 1.2 and 1.3      Release 1.4            Delivered top
+=========  =====  ========================  =====================  =====================
+0 to 31    clk    714 or 715, with 715 on   As release 1.3, with   716 or 717 (section
+                  chains 1, 9, 17 and 25,   chain 1 at 718         8.1)
+                  which return their data   (1,060 MHz) or chain
+                  inverted                  2 at 717 (1,250 MHz)
+32         fclk   394                       397                    397
+=========  =====  ========================  =====================  =====================
+
+The ``clk`` chains hold 69 flops more than in release 1.3 and chain 32
+three more, for the registers of the job-done logic and of the held report
+word (Ventotene-GPE Specification, sections 9 and 14.2). The chains are
+stitched by location on the new layout, so the test program must take the
+order and polarity of every chain from the delivered netlist. The shift
+protocol of section 8.2 is unchanged.
+
+14.3 What stays as it was
+-------------------------
+
+The items listed in the table below are those of releases 1.3 and 1.4 in
+each grade.
+
+==========================  ==============================================================
+Item                        Delivered top against releases 1.3 and 1.4
+==========================  ==============================================================
+Outlines                    Tile 67.608 x 42.120 um, top 121.392 x 402.570 um (section 3)
+Signal pins                 The same names, edges, layers, places, shapes and order at
+                            both levels, each grade with its own places
+Ports and port budgets      The same ports and the budgets of section 6
+Function and registers      As specified in the Ventotene-GPE Interface Specification,
+                            JOB_DONE and JOB_DONE_ENABLE of release 1.4 included
+Tile                        Release 1.3's, byte for byte
+Clocks and modes            Section 5.1
+Reset and configuration     Section 7
+Shift protocol              Section 8.2
+==========================  ==============================================================
+
+The measured figures of sections 2 to 5 and 10 name the runs on earlier
+layouts that gave them. None of them was read again from the layouts of
+run R24.

@@ -664,7 +664,7 @@ start 1.5 points low widens the tile by 1.6 um.
 The four chains of the tile hold 2,266 flops between them. With a spread of
 at most 10% of the longest chain, the longest holds at most 612 flops
 (2,266 / 3.7) against 567 for an even split. The longest top chain, which adds
-up to 148 top flops, then holds at most 760 flops against 715, and every scan
+up to 150 top flops, then holds at most 762 flops against 717, and every scan
 pattern shifts at most 6.3% longer.
 
 The die outline is derived from the tile in section 6.3. Seven channels
@@ -869,12 +869,30 @@ full pass of both levels to GDS and sign-off called for no further RTL
 change: the inputs without a reader (bit 31 of canonical words, the n half
 of the pair word read back, htrans[0]) are listed in the sign-off
 configurations with their reasons. A later RTL change must cite the report,
-review finding or failing test that calls for it. There are three since:
-the pair of changes of section 11.6 (commit 22e1182), which timing at 800 ps
-called for (run R14), the interrupt of section 12, added by ECO in release
-1.2 and merged into the RTL in release 1.3, and the job-done source of
-section 14, a patch of release 1.3's locked RTL that release 1.4 builds from
-spare cells.
+review finding or failing test that calls for it. There are four since:
+
+- The pair of changes of section 11.6 (commit 22e1182), which timing at
+  800 ps called for (run R14).
+- The interrupt of section 12, added by ECO in release 1.2 and merged into
+  the RTL in release 1.3.
+- The job-done source of section 14 (commit 0bf9cc2), release 1.4's patches
+  of the RTL, testbench and four-state test applied to the sources. The
+  function is that of release 1.4 (Ventotene-GPE Interface Specification,
+  section 3.5), which a top built from the RTL must carry, and the
+  testbench's tests ``job_done_sources``, ``job_done_jobs`` and
+  ``job_done_resets`` check it on the RTL.
+- Four repairs of the top's ``clk`` control logic (commit dc374c3), which
+  the testbench's tests ``report_hold``, ``job_start_pending``,
+  ``busy_meetings`` and ``core_reset_streams`` call for. The report word
+  takes a batch's count, carry and job-end mark together at the accept of
+  its last output beat and holds them until the crossing loads it
+  (section 14.2). The load window stays open from a job's first accepted
+  beat (``accept_first`` and ``loaded_first`` cover the two cycles before
+  ``job_active``). The count of batches in flight, from which BUSY is
+  registered, runs one cycle behind both streams through ``output_done``.
+  ``s_axis_tready`` and ``m_axis_tvalid`` are cleared from the reset
+  synchronizer's output ``core_rst_sync_n``, through the ``port_rst_n``
+  input of ``gpe_in_feeder`` and ``gpe_out_collector`` (section 5.2).
 
 10. Estimates and Measured Figures
 ==================================
@@ -1068,8 +1086,8 @@ logic is on ``fclk`` in ``gpe_ahb_regs``: six flops (four enables,
 BATCH_DONE and ``irq``) with their decode, set and read terms. It adds no
 crossing, because BATCH_DONE is set from the report word that the existing
 handshake has already delivered on ``fclk``. The six flops are scan flops
-on chain 32, which holds 394 flops. Release 1.4 adds a fifth source,
-JOB_DONE, by a metal-only change made of spare cells (section 14).
+on chain 32. The fifth source of release 1.4, JOB_DONE, is part of the RTL
+and is specified in section 14.
 
 ``irq`` is placed on the north edge one pitch (0.096 um) east of the last
 AHB-Lite pin (``hwrite``), on M5 with the shape of the AHB-Lite pins
@@ -1095,21 +1113,18 @@ Integration Notes, section 11.
 ----------------
 
 From release 1.3 the interrupt is part of the RTL and is synthesized, placed
-and routed with the rest of the top. ``gpe_ahb_regs.sv`` and ``gpe_top.sv``
-are release 1.2's patched sources with one difference: the keep attribute
-that held the four read terms as a net of their own for the ECO is removed.
-The testbench with its interrupt tests and ``irq`` monitor, the four-state
-run and the constraints are those of release 1.2.
+and routed with the rest of the top. Release 1.3's ``gpe_ahb_regs.sv`` and
+``gpe_top.sv`` are release 1.2's patched sources with one difference: the
+keep attribute that held the four read terms as a net of their own for the
+ECO is removed. Release 1.3's testbench with its interrupt tests and ``irq``
+monitor, its four-state run and its constraints are those of release 1.2.
 
-``make rtl-equivalence`` proves the RTL equal to release 1.2's patched
-sources, which it rebuilds from that release's commit (e22cf73) and its RTL
-patch. The proof runs in both directions and pairs every register of the
-top by name (5,213). The eight tiles and the 16 SRAMs are black boxes,
-compared at their pins. Both directions give EQUIVALENT. The three faults of
-the interrupt logic are listed in the table below. Each is a fault entry of
-both top sign-off configurations, where the bench must fail on it, and
-``make rtl-equivalence-selftest`` applies each to a copy of the RTL and must
-find it unequal.
+The RTL equivalence against release 1.2's patched sources is retired. The
+top's control logic, repaired as listed in section 9, differs from every
+earlier release by design, and the merge that the proof guarded is done.
+The three faults of the interrupt logic are listed in the table below. Each
+is a fault entry of both top sign-off configurations, and the bench must
+fail on it.
 
 ===============================================  ==============================================
 Fault patch (``tests/cases``)                    Change
@@ -1274,7 +1289,7 @@ the clock tree stage's legalization. Each is FIXED at its site, so that no
 later legalization moves it. The stitchers skip every cell named
 ``spare_*``, and so do the scan chain checks, unless an ECO's mapping table
 lists the cell as used. Every chain keeps its length (the tile's
-566, 567, 566 and 567 flops, the top's chain 32 with 394). The SLVT share
+566, 567, 566 and 567 flops, the top's chain 32 with 397). The SLVT share
 and the threshold swap count the logic cells without the spares, and the
 SLVT check reports the spares on a line of their own.
 
@@ -1294,29 +1309,38 @@ one cell removed and one added. The ECO's mapping table lists the spares
 that it uses, and the floorplan check, the scan chain checks, the spare
 lists and the SLVT count read it to take those spares as logic. A used flop
 is hung on a clock leaf and, if it is scanned, stitched into a chain.
-Section 14 gives the first such change.
+Release 1.4's ECO (section 14) is the first such change.
 
 14. Job-Done ECO
 ================
 
+JOB_DONE, the interrupt source of release 1.4, is part of the RTL. The top
+of each grade is built from its floorplan with the job-done logic
+synthesized, placed and routed with the rest, and it uses no spare cell.
+Release 1.4 built the same function as a metal-only ECO on release 1.3's
+routed top. The ECO's method (section 14.1), its spare flops (section 14.2)
+and sections 14.3 to 14.6 describe that layout, which the ECO flow
+(``flow/eco``) builds at commit 83b4e33 (release 1.4). ``make signoff``,
+the hand-off and CI do not build it.
+
 14.1 Function and method
 ------------------------
 
-Release 1.4 adds a fifth interrupt source, JOB_DONE, which is set when the
-report of a job's last batch reaches the register block. JOB_DONE
-(INT_STATUS bit 1), its enable JOB_DONE_ENABLE (INT_ENABLE bit 4) and the
-``irq`` output, now the OR of five sources, are specified in the
-Ventotene-GPE Interface Specification, section 3.5. The change is a
-metal-only ECO on release 1.3's routed top of each grade, built from release
-1.3's spare cells alone. No cell of the top is added, removed, moved or
-resized, and the tile, the SRAMs and the fill stay as released.
+JOB_DONE is set when the report of a job's last batch reaches the register
+block. JOB_DONE (INT_STATUS bit 1), its enable JOB_DONE_ENABLE (INT_ENABLE
+bit 4) and the ``irq`` output, the OR of five sources, are specified in the
+Ventotene-GPE Interface Specification, section 3.5. The logic is in
+``gpe_ctrl`` on ``clk``, in the report crossing and in ``gpe_ahb_regs`` on
+``fclk`` (section 14.2).
 
-Release 1.3's RTL and testbench stay locked. The ECO's changes to them, to
-the four-state test and to the constraints are patches in
+Release 1.4's ECO is built from release 1.3's spare cells alone. No cell of
+the top is added, removed, moved or resized, and the tile, the SRAMs and the
+fill stay as released in 1.3. The ECO's changes to release 1.3's RTL,
+testbench, four-state test and constraints are patches in
 ``eco/job_done``, which ``make eco-sources`` applies to a copy in
-``build/eco/src``. A patch that does not apply exactly, with no
-fuzz or offset, stops the build. The steps for each grade are listed in the
-table below.
+``build/eco/src``. A patch that does not apply exactly, with no fuzz or
+offset, stops the build. The steps for each grade are listed in the table
+below.
 
 ====  ========================  ======================================================
 Step  Target                    Work
@@ -1352,53 +1376,89 @@ collector's registered ``out_first`` is high, that is while beat 0 of the
 batch's output is offered. It is not taken on ``out_accept``, as
 ``output_first_of_job`` is, because ``out_accept`` contains
 ``m_axis_tready``, which would then gain a load and a new endpoint
-(Ventotene-GPE Design Review, finding ME-4). The load-side mark holds over that span, because the
-next batch is loaded only after beat 0 is accepted.
+(Ventotene-GPE Design Review, finding ME-4). The load-side mark holds over
+that span, because the next batch is loaded only after beat 0 is accepted.
 
-``output_last_of_job`` becomes bit 100 of the report word, which grows from
-100 to 101 bits. The report handshake carries the bit as it carries the
-others. ``u_report_cdc.held[100]`` on ``clk`` takes it when the handshake
-loads its held word, and ``u_report_cdc.dst_data[100]`` on ``fclk``
-captures it on the synchronized request. Like the rest of both words, the
-two flops have no reset (section 5.2). The crossing keeps its qualified
-scheme. The constraints find the destination word by name, and the spare
-flop does not match, so the constraint patch adds ``spare_b05_sdff0`` to
-the ``clk``-to-``fclk`` crossing list of the ``func``, ``shift`` and flow
-constraints of both grades, with a maximum delay of one ``clk`` period
-without clock latency and no hold relation. The ECO's sign-off configurations add
-``spare_b04_sdff0`` to the qualified crossing of the held words (ME-1).
+Bit 100 of the report word, which has 101 bits, is ``report_last_of_job``.
+It takes ``output_last_of_job`` at the accept of the batch's last output
+beat, in the cycle in which ``report_carry`` takes the batch's carry and
+``batches_done`` its count. All three hold until the report handshake loads
+the word, and the load clears the mark, so a word never holds parts of two
+batches. A batch whose last output beat is accepted while an earlier
+report still waits replaces the count and the carry and keeps the waiting
+mark, so that a job's end survives the merged update of the Ventotene-GPE
+Interface Specification, section 5.3. When the accept and the load fall in
+the same cycle, the waiting word is loaded and the new report takes its own
+mark alone.
+
+The report handshake carries bit 100 as it carries the others.
+``u_report_cdc.held[100]`` on ``clk`` takes it when the handshake loads its
+held word, and ``u_report_cdc.dst_data[100]`` on ``fclk`` captures it on the
+synchronized request. Like the rest of both words, the two flops have no
+reset (section 5.2). The crossing keeps its qualified scheme, and the
+constraints and the sign-off configurations find both flops by the names of
+their words.
 
 In ``gpe_ahb_regs`` on ``fclk``, JOB_DONE is set by a report update whose
 bit 100 is 1, in the same cycle as BATCH_DONE, and is cleared by a write of
 1 to INT_STATUS bit 1. A set wins over a clear in the same cycle.
 JOB_DONE_ENABLE is written with INT_ENABLE bit 4. The fabric reset clears
-both. The next state of ``irq`` gains JOB_DONE AND JOB_DONE_ENABLE, and the
-read terms of both bits are ORed into ``hrdata[1]`` and ``hrdata[4]`` ahead
-of their port buffers.
+both. The next state of ``irq`` is the OR of the five sources, each ANDed
+with its enable, and reads return JOB_DONE on ``hrdata[1]`` of INT_STATUS
+and JOB_DONE_ENABLE on ``hrdata[4]`` of INT_ENABLE.
 
-The six registers of the patched RTL and the spare flops that hold them are
-listed in the table below.
+The registers of the job-done logic are listed in the table below, with the
+spare flop that holds each in release 1.4's ECO layout.
 
 ================================  =====  ====================  ===============
-Register of the patched RTL       Clock  Spare flop            Reset
+Register                          Clock  ECO spare flop        Reset
 ================================  =====  ====================  ===============
 ``u_ctrl.batch_last_of_job``      clk    ``spare_b02_sdff0``   ``core_rst_n``
 ``u_ctrl.output_last_of_job``     clk    ``spare_b03_sdff0``   ``core_rst_n``
+``u_ctrl.report_last_of_job``     clk    None                  ``core_rst_n``
 ``u_report_cdc.held[100]``        clk    ``spare_b04_sdff0``   None
 ``u_report_cdc.dst_data[100]``    fclk   ``spare_b05_sdff0``   None
 ``u_ahb_regs.job_done``           fclk   ``spare_b00_sdff0``   Fabric reset
 ``u_ahb_regs.job_done_enable``    fclk   ``spare_b01_sdff0``   Fabric reset
 ================================  =====  ====================  ===============
 
+The ECO's bit 100 is ``output_last_of_job`` itself, with no
+``report_last_of_job``. Its spare flops do not match the names of the
+words, so the ECO's constraint patch adds ``spare_b05_sdff0`` to the
+``clk``-to-``fclk`` crossing list of the ``func``, ``shift`` and flow
+constraints of both grades, with a maximum delay of one ``clk`` period
+without clock latency and no hold relation, and the ECO's sign-off
+configurations add ``spare_b04_sdff0`` to the qualified crossing of the held
+words (ME-1).
+
+The testbench's tests ``job_done_sources``, ``job_done_jobs`` and
+``job_done_resets``, chained onto three of its runs, check the function.
+The three faults of the job-done logic, listed in the table below, are
+fault entries of both top sign-off configurations, and the bench must fail
+on each. The four-state run must fail with JOB_DONE left out of the fabric
+reset (``make fourstate-job-done-selftest``).
+
+=======================================  ===================================================
+Fault patch (``tests/cases``)            Change
+=======================================  ===================================================
+``job_done_fault_every_batch.patch``     JOB_DONE is set by the report of every batch
+``job_done_fault_wrong_enable.patch``    JOB_DONE drives ``irq`` through INT_ENABLE bit 3
+                                         instead of bit 4
+``job_done_fault_next_batch.patch``      The report word takes the load-side mark, so a
+                                         batch whose last output beat waits while the next
+                                         batch loads carries the next batch's mark
+=======================================  ===================================================
+
 14.3 Mapping onto spares
 ------------------------
 
 ``eco/job_done/spare_logic.py`` writes the next-state functions of the six
-registers in the types of the control band (section 13.3). The spare flops
-have only an inverted output, so every register is read inverted and its D
-pin takes the true next state. The logic takes 6 flops and 28 gates, all
-from the band's groups, with the register block in ``b00`` and ``b01``, the
-control in ``b02`` and ``b03`` and the crossing in ``b04`` and ``b05``.
+registers that have a spare flop in section 14.2 in the types of the control
+band (section 13.3). The spare flops have only an inverted output, so every
+register is read inverted and its D pin takes the true next state. The logic
+takes 6 flops and 28 gates, all from the band's groups, with the register
+block in ``b00`` and ``b01``, the control in ``b02`` and ``b03`` and the
+crossing in ``b04`` and ``b05``.
 
 Each signal of release 1.3 that the logic reads is named by its function,
 either as a pin of a named register (``job_active`` and its D pin,
@@ -1496,12 +1556,12 @@ The used spares keep their names (section 13.4 and ME-3), and the mapping
 table is the list of them. The floorplan check
 (``scripts/fp_check.py --spare-map``) holds each used spare to its rows,
 which give the planned master, FIXED at its planned site, and the net of
-every signal pin. The unused spares are judged by the tie, output, chain and
-clock items of release 1.3. ``scripts/spare_list.py`` writes each used
-spare's function into the spare list's ``use`` column, the scan shift
-simulation shifts the listed flops as chain flops, and the SLVT share
-counts the used spares as logic cells. ``make eco-map-check`` writes both
-tables again and fails on any difference from the committed ones.
+every signal pin. The unused spares are judged by the tie, output, chain
+and clock items of release 1.3. ``scripts/spare_list.py`` writes each used
+spare's function into a ``use`` column of the ECO top's spare list, the
+scan shift simulation shifts the listed flops as chain flops, and the SLVT
+share counts the used spares as logic cells. ``make eco-map-check`` writes
+both tables again and fails on any difference from the committed ones.
 
 14.4 Clocks and scan
 --------------------
@@ -1586,22 +1646,9 @@ Each grade's ECO is signed off by its own configuration,
 grade's locked limits, the patched RTL and testbench and the patched
 ``func`` and ``shift`` constraints. The equivalence check proves the ECO
 netlist against the resynthesized patched RTL of step 2. The qualified
-crossing includes ``spare_b04_sdff0`` (section 14.2). The testbench adds
-the tests ``job_done_sources``, ``job_done_jobs`` and ``job_done_resets``,
-chained onto three of its runs.
-The three faults of the job-done logic, listed in the table below, are
-fault entries of both configurations, and the testbench must fail on each.
-
-=======================================  ===================================================
-Fault patch (``tests/cases``)            Change
-=======================================  ===================================================
-``job_done_fault_every_batch.patch``     JOB_DONE is set by the report of every batch
-``job_done_fault_wrong_enable.patch``    JOB_DONE drives ``irq`` through INT_ENABLE bit 3
-                                         instead of bit 4
-``job_done_fault_next_batch.patch``      The report word takes the load-side mark, so a
-                                         batch whose last output beat waits while the next
-                                         batch loads carries that batch's mark
-=======================================  ===================================================
+crossing includes ``spare_b04_sdff0`` (section 14.2). The testbench runs
+the job-done tests of section 14.2, and the three job-done faults of that
+section are fault entries of both ECO configurations.
 
 The frozen check compares the ECO's final DEF with release 1.3's final DEF
 of the grade and keeps the ports, base layers, outline, pins, pin order and
