@@ -153,7 +153,7 @@ set sram_pin_cell    BUFx12f_ASAP7_75t_L
 set sram_cells       {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                       BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
                       HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set sram_taps        6
+set sram_taps        10
 
 # The taps whose arrival, plus two buffers of about 35 ps and a wire priced
 # at 0.25 ps/um, come nearest the aim. The price keeps the branches short,
@@ -173,8 +173,9 @@ proc nearest_taps {taps aim x y dbu count} {
 }
 
 # Every pairing of a near tap, a cell and a place for the first stage (at
-# the tap's driver, where it drives the long wire, or beside the pin
-# buffer) is timed, the wires estimated once for each place. Of those whose branch keeps within the slew aim, the
+# the tap's driver, where it drives the long wire, beside the pin buffer,
+# or half way, where an early tap 50 to 90 um off splits its wire in two
+# that each keep the slew aim) is timed, the wires estimated once for each place. Of those whose branch keeps within the slew aim, the
 # one whose pin arrival is nearest the aim is kept. Long branches are
 # slower than the ranking assumes, so its aim is moved by the error left
 # after the first round.
@@ -187,7 +188,7 @@ proc tune_sram_clock {block sram feed taps aim} {
   set best ""
   set tried {}
   set ranking_aim $aim
-  for {set round 0} {$round < 2} {incr round} {
+  for {set round 0} {$round < 3} {incr round} {
     foreach net [nearest_taps $taps $ranking_aim $x $y $dbu $::sram_taps] {
       if {[dict exists $tried $net]} {
         continue
@@ -204,6 +205,7 @@ proc tune_sram_clock {block sram feed taps aim} {
       set places [list [list $x $y]]
       if {$driver_box ne ""} {
         lappend places [list [$driver_box xMin] [$driver_box yMin]]
+        lappend places [list [expr {([$driver_box xMin] + $x) / 2}] [expr {([$driver_box yMin] + $y) / 2}]]
       }
       foreach place $places {
         $feed setLocation {*}$place
