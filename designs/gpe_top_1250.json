@@ -38,15 +38,15 @@
     "plusargs": [
       "+test=workload",
       "+test=scan_noise +seed=5",
-      "+test=backpressure",
+      "+test=backpressure+busy_meetings",
       "+test=stalls+irq_latency",
       "+test=core_reset+irq_window",
-      "+test=fabric_reset+job_done_resets",
+      "+test=fabric_reset+job_done_resets+report_hold",
       "+test=both_resets+irq_resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=cdc_resets",
+      "+test=cdc_resets+job_start_pending",
       "+test=zero_den+noncanon_framing+irq_sources+job_done_sources",
       "+test=jobs+irq_regs+job_done_jobs",
-      "+test=random +seed=3",
+      "+test=random+core_reset_streams +seed=3",
       "+test=model_vectors"
     ]
   },
