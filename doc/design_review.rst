@@ -596,7 +596,9 @@ release run.
        (commit b285ea5). ``make rtl-equivalence`` gives EQUIVALENT in both
        directions, with 5,213 registers paired by name and 24 boxes
        compared at their pins, and its self-test finds each of the three
-       interrupt faults unequal. Status: passes (R20, R21).
+       interrupt faults unequal. Status: passed (R20, R21). The proof is
+       retired since the control-logic repair, whose RTL differs from
+       release 1.2's by design (Ventotene-GPE Specification, section 12.3).
    * - SP-5
      - Detailed placement releases FIRM cells to PLACED, and later
        legalizations in the clock-tree and routing stages move cells: 11 of
@@ -738,6 +740,131 @@ holds the ECO layouts of both grades.
        (the whole run's draw and 3 and 8 further seeds), and every clock
        pin stayed within 60 ps with hold at FF at least +4.9 ps.
 
+1.5 Area recovery
+-----------------
+
+The findings on the plan's area recovery (a smaller top outline) are listed
+in the table below. The area recovery itself is deferred: the top keeps
+release 1.3's outline, and its outline goal of 44,000 um² is an open item
+of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 28 7 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and status
+   * - AR-1
+     - A checker of the report's lifetime would have to watch
+       ``u_report_cdc`` inside the design, which the sign-off bench may not
+       reach, and a run that must fail cannot be a bench run.
+     - high
+     - The report word is held in the core from the accept of a batch's
+       last output beat until the crossing loads it (Ventotene-GPE
+       Interface Specification, section 5.2), so it has no lifetime bound
+       to check. The case is tested from the ports instead.
+     - ``test=report_hold`` (chained onto ``fabric_reset``), which fails on
+       release 1.4's RTL and passes on the repaired RTL. The project check
+       with an ``fclk`` self-test that the plan asked for was not built,
+       since the bound it was to watch no longer exists. Status: the bench
+       passes in both grades (R24).
+   * - AR-2
+     - The job-end mark is loaded while beat 0 of the next batch is in the
+       output register, and a fabric reset held while a transfer is in
+       flight lets the report take the next batch's carry and mark.
+     - medium
+     - Repaired in the RTL rather than exempted: the count, carry and mark
+       of a batch are taken together at its last output accept and held
+       (Ventotene-GPE Interface Specification, sections 5.2 and 5.3).
+     - ``test=report_hold`` and the job-done tests (``job_done_sources``,
+       ``job_done_jobs``, ``job_done_resets``) with the job-done fault of
+       the load-side mark. Status: passes in both grades (R24).
+   * - AR-3
+     - Sign-off's DRC draw favours windows with top-level cells, so full
+       coverage of a new outline takes many seeded runs.
+     - high
+     - Deferred with the area recovery.
+     - Open. The layouts of R24 rest on sign-off's own draw of 107 of the
+       533 windows of each top, with no further seed.
+   * - AR-4
+     - ``make signoff`` ran the RTL equivalence against release 1.2's
+       sources and held the scan chains to release 1.2's lengths, and the
+       merged RTL fails both.
+     - medium
+     - The equivalence is retired with its reason (Ventotene-GPE
+       Specification, section 12.3), and the scan checks hold the chain
+       lengths traced on the repaired RTL (chains 0 to 31 at 716 or 717,
+       chain 32 at 397).
+     - ``make signoff`` and ``make signoff-1250`` in R24. Status: the scan
+       checks pass in both grades.
+   * - AR-5
+     - A width-only cut of the outline would put the outer VDD pads past
+       the die edges.
+     - medium
+     - Deferred with the area recovery. The outline is unchanged, so every
+       pad lies inside the die.
+     - Open until an outline change. Sign-off's IR check passes on the
+       unchanged outline in both grades (R24).
+
+1.6 Control logic of release 1.4
+--------------------------------
+
+Reading release 1.4's RTL against the Ventotene-GPE Interface Specification
+found the four faults in the table below, all in the top's ``clk`` logic.
+Each test fails on release 1.4's RTL and passes on the repaired RTL, and is
+chained onto an existing bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 28 7 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and status
+   * - CL-1
+     - A report word that waits for the crossing (a fabric reset holding a
+       flag-only transfer, or batches completing inside a long fabric
+       reset) is formed from live registers when it is loaded, and takes
+       one batch's count with the next batch's carry and job-end mark.
+       JOB_DONE can be set while a job is still being output.
+     - high
+     - The count, carry and mark are taken at the batch's last output
+       accept and held until the load; a later batch replaces count and
+       carry and keeps a waiting mark (Ventotene-GPE Interface
+       Specification, sections 3.4, 5.2 and 5.3).
+     - ``test=report_hold``. Status: passes (R24).
+   * - CL-2
+     - ``s_axis_tready`` falls inside a started job's load when the core's
+       copy of CONFIG_PENDING rises in the job's first cycles.
+     - medium
+     - The load window stays open from the job's first accepted beat
+       (Ventotene-GPE Interface Specification, sections 2.1 and 5.1).
+     - ``test=job_start_pending`` (chained onto ``cdc_resets``). Status:
+       passes (R24).
+   * - CL-3
+     - STATUS.BUSY reads 0 for one read where one batch's last output beat
+       and the next batch's first input beat are accepted at one edge.
+     - medium
+     - The count of batches in flight runs one cycle behind both streams
+       (Ventotene-GPE Interface Specification, section 3.3).
+     - ``test=busy_meetings`` (chained onto ``backpressure``). Status:
+       passes (R24).
+   * - CL-4
+     - Both streams can transfer at the fourth ``clk`` edge after ``rst_n``
+       falls, at which the feeder and the collector take their reset
+       values.
+     - medium
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are cleared from the reset
+       synchronizer's output, one edge earlier (Ventotene-GPE Interface
+       Specification, sections 4.1 and 4.2).
+     - ``test=core_reset_streams`` (chained onto ``random``) and the
+       stream monitors of every run. Status: passes (R24).
+
 2. Checks That Held
 ===================
 
@@ -788,7 +915,7 @@ given in the table.
 The tests and runs made on the design as built are listed in the table
 below. The bench, mutant and coverage figures come from the whole sign-off
 runs of the top in run R15, which gave the same figures in both speed
-grades.
+grades, and R24 gave them again on the repaired RTL.
 
 .. list-table::
    :header-rows: 1
@@ -882,7 +1009,8 @@ grades.
        (``make rtl-equivalence``) and its self-test
      - EQUIVALENT in both directions, 5,213 registers paired by name and 24
        boxes compared at their pins. The self-test finds each of the three
-       interrupt faults unequal
+       interrupt faults unequal (R20, R21). Retired since the control-logic
+       repair (Ventotene-GPE Specification, section 12.3)
    * - The project's own checks on the interrupt at the top: the four-state
        run, the views read back with ``irq`` as a timed port and a pin of
        both views (``make top-view-check``) and scan chain 32
@@ -892,6 +1020,18 @@ grades.
        grades (R19). From release 1.3 they run on the top of each grade in
        ``make signoff``, and the pin tables of the floorplan check and the
        RTL equivalence take the place of the frozen start
+   * - Control-logic tests ``report_hold``, ``job_start_pending``,
+       ``busy_meetings`` and ``core_reset_streams``, chained onto four of
+       the twelve runs, and the stream monitors of every run (CL-1 to CL-4)
+     - Each fails on release 1.4's RTL and passes on the repaired RTL. All
+       pass on the RTL and the netlists of both grades in sign-off (R24)
+   * - Faults of the interrupt and the job-done logic, six fault entries of
+       both top configurations
+     - Each fails the bench in both grades (R24)
+   * - Scan shift of the top's 33 chains at the lengths traced on the
+       repaired RTL
+     - Passes in both grades, chains of 716 or 717 flops and chain 32 of
+       397 (R24)
 
 3.2 Surviving mutants
 ---------------------
