@@ -41,7 +41,7 @@
       "+test=backpressure+busy_meetings",
       "+test=stalls+irq_latency",
       "+test=core_reset+irq_window",
-      "+test=fabric_reset+job_done_resets+report_hold",
+      "+test=fabric_reset+job_done_resets+report_hold+ahb_reset_entry",
       "+test=both_resets+irq_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=cdc_resets+job_start_pending",
       "+test=zero_den+noncanon_framing+irq_sources+job_done_sources",
