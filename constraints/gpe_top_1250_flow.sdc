@@ -71,7 +71,10 @@ set_output_delay {*}$core -min 0   [get_ports s_axis_tready]
 # clk: output stream, east edge
 # ----------------------------------------------------------------------------
 
-set_input_delay {*}$core -max 380 [get_ports m_axis_tready]
+# Layout margin, as for the stream inputs: flat timing read m_axis_tready to
+# the collector's output clock gates 5.5 ps worse than the top with the
+# tiles' views, for the same later mean register arrival.
+set_input_delay {*}$core -max 392 [get_ports m_axis_tready]
 set_input_delay {*}$core -min 0   [get_ports m_axis_tready]
 
 set result_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
