@@ -813,9 +813,10 @@ of sign-off.
 --------------------------------
 
 Reading release 1.4's RTL against the Ventotene-GPE Interface Specification
-found the four faults in the table below, all in the top's ``clk`` logic.
-Each test fails on release 1.4's RTL and passes on the repaired RTL, and is
-chained onto an existing bench run.
+found the faults in the table below, four in the top's ``clk`` logic and
+one in the register block on ``fclk``. Each test fails on the RTL before
+its repair and passes on the repaired RTL, and is chained onto an existing
+bench run.
 
 .. list-table::
    :header-rows: 1
@@ -864,6 +865,18 @@ chained onto an existing bench run.
        Specification, sections 4.1 and 4.2).
      - ``test=core_reset_streams`` (chained onto ``random``) and the
        stream monitors of every run. Status: passes (R24).
+   * - CL-5
+     - An AHB-Lite transfer whose address phase is sampled at the second
+       ``fclk`` edge after ``frst_n`` falls, where the internal reset
+       asserts, completes with OKAY at the third edge, where every register
+       takes its reset value. A read returns the old value and a write is
+       lost.
+     - medium
+     - A transfer in its data phase when the internal reset asserts gets
+       the two-cycle ERROR response with ``hrdata`` 0 (Ventotene-GPE
+       Interface Specification, sections 4.1 and 4.3).
+     - ``test=ahb_reset_entry`` (chained onto ``fabric_reset``). Status:
+       passes (R25).
 
 2. Checks That Held
 ===================
@@ -1025,9 +1038,15 @@ grades, and R24 gave them again on the repaired RTL.
        the twelve runs, and the stream monitors of every run (CL-1 to CL-4)
      - Each fails on release 1.4's RTL and passes on the repaired RTL. All
        pass on the RTL and the netlists of both grades in sign-off (R24)
+   * - Register-block test ``ahb_reset_entry``, chained onto the
+       ``fabric_reset`` run (CL-5): each register read and written at the
+       second ``fclk`` edge after ``frst_n`` falls, alone and after a
+       transfer at the first edge
+     - Fails on the RTL before the repair and passes on the repaired RTL.
+       Passes on the RTL and the netlists of both grades in sign-off (R25)
    * - Faults of the interrupt and the job-done logic, six fault entries of
        both top configurations
-     - Each fails the bench in both grades (R24)
+     - Each fails the bench in both grades (R24, R25)
    * - Scan shift of the top's 33 chains at the lengths traced on the
        repaired RTL
      - Passes in both grades, chains of 716 or 717 flops and chain 32 of

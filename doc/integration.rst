@@ -385,6 +385,15 @@ offered (Interface Specification, section 8). After a core reset alone,
 ``s_axis_tready`` stays 0 until the core holds its configuration again, and
 software waits for CONFIG_PENDING to read 0 before it offers a beat.
 
+A fabric reset can be asserted while the bus is busy. A transfer whose
+address phase is sampled at the first ``fclk`` rising edge after ``frst_n``
+falls still completes with OKAY, and a write takes effect. Every later
+transfer gets the ERROR response with ``hrdata`` 0 and no effect, up to the
+second edge after ``frst_n`` rises. The registers, ``irq`` and CONFIG_PENDING
+take their reset values at the third edge after the fall (Interface
+Specification, section 4.3). A bus master must therefore count a transfer
+that got ERROR as not made.
+
 At full rate a batch takes 818 ``clk`` cycles in both grades (run R15,
 workload run of the sign-off bench), 771 ns at 1,060 MHz and 654 ns at
 1,250 MHz. The carry is read as CARRY_NUM and then CARRY_DEN
@@ -886,9 +895,10 @@ moved or resized.
 ========================
 
 The delivered top of each grade is built from RTL that holds the job-done
-interrupt of release 1.4 and four repairs of the core's ``clk`` control
-logic (Ventotene-GPE Specification, section 9). It is synthesized, placed
-and routed again from its floorplan (run R24), with the outline, pins,
+interrupt of release 1.4, four repairs of the core's ``clk`` control logic
+and one of the AHB-Lite port at the fabric reset's entry (Ventotene-GPE
+Specification, section 9). It is synthesized, placed and routed again from
+its floorplan (run R25), with the outline, pins,
 ports and port budgets of releases 1.3 and 1.4, and its tile is release
 1.3's, byte for byte. Every mask of the top is new, so the top is not a
 metal-only change against release 1.4. In each grade the die keeps its
@@ -931,6 +941,11 @@ Report word                 The BATCHES_DONE, carry and job-end mark of an updat
                             Specification, sections 3.4, 5.2 and 5.3)
 A job's first beats         Once a job's first beat is accepted, CONFIG_PENDING no longer
                             holds off its loads (Interface Specification, section 2.1)
+AHB-Lite at a fabric reset  A transfer whose address phase is sampled at the second
+                            ``fclk`` edge after ``frst_n`` falls gets the ERROR response
+                            with ``hrdata`` 0. In release 1.4 it completed with OKAY at
+                            the edge at which the registers are reset (section 7 and
+                            Interface Specification, section 4.3)
 ==========================  ==============================================================
 
 14.2 Scan chains
@@ -973,10 +988,11 @@ Function and registers      As specified in the Ventotene-GPE Interface Specific
                             JOB_DONE and JOB_DONE_ENABLE of release 1.4 included
 Tile                        Release 1.3's, byte for byte
 Clocks and modes            Section 5.1
-Reset and configuration     Section 7
+Reset and configuration     Section 7, apart from the AHB-Lite response at the fabric
+                            reset's entry (section 14.1)
 Shift protocol              Section 8.2
 ==========================  ==============================================================
 
 The measured figures of sections 2 to 5 and 10 name the runs on earlier
 layouts that gave them. None of them was read again from the layouts of
-run R24.
+runs R24 and R25.

@@ -138,7 +138,8 @@ NONCANON and ZERO_DEN.
 
 The registers are 32-bit words at byte addresses ``haddr[7:0]``. A transfer
 is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1. A valid transfer
-completes with zero wait states and OKAY. A transfer with ``hsize`` other
+completes with zero wait states and OKAY, except around a fabric reset
+(section 4.3). A transfer with ``hsize`` other
 than 2 or with ``haddr[1:0]`` not 0 gets the two-cycle ERROR response
 (``hreadyout`` 0 with ``hresp`` 1, then ``hreadyout`` 1 with ``hresp`` 1) and
 has no effect. Addresses from 0x20 to 0xFC read 0 and ignore writes, with
@@ -314,13 +315,15 @@ Reset       Minimum low time      Internal reset
                                   edge after the port changes, then pipelined with
                                   equal latency to the tiles and the top's ``clk``
                                   logic
-``frst_n``  4 ``fclk`` cycles     Released after the second ``fclk`` rising edge
-                                  after ``frst_n`` rises
+``frst_n``  4 ``fclk`` cycles     Asserted and released on the second ``fclk``
+                                  rising edge after the port changes
 ==========  ====================  ==================================================
 
 No port accepts a transfer while the logic behind it is in reset. The
 streams take their last transfer one ``clk`` edge before the core logic takes
-its reset values (section 4.2).
+its reset values (section 4.2). The last AHB-Lite transfer that completes
+with OKAY ends one ``fclk`` edge before the registers take theirs
+(section 4.3).
 
 4.2 What each reset does
 ------------------------
@@ -343,10 +346,13 @@ Core alone       The batch in progress is abandoned. ``s_axis_tready`` and
                  next accepted beat is beat 0 of a new job. The fabric side keeps
                  its registers, INT_ENABLE, BATCH_DONE, JOB_DONE and ``irq``
                  included.
-Fabric alone     The registers return to their reset values, INT_ENABLE,
-                 BATCH_DONE, JOB_DONE and ``irq`` included. CONFIG_PENDING is set
-                 at the third ``fclk`` edge after ``frst_n`` falls, and the
-                 configuration SEED = 1, JOB_BATCHES = 0 is sent to the core. A
+Fabric alone     The registers take their reset values at the third ``fclk`` edge
+                 after ``frst_n`` falls (edge 1 being the first after the fall),
+                 INT_ENABLE, BATCH_DONE, JOB_DONE and ``irq`` included.
+                 CONFIG_PENDING is set at the same edge, and the configuration
+                 SEED = 1, JOB_BATCHES = 0 is sent to the core. AHB-Lite
+                 transfers sampled from edge 2 on get the ERROR response
+                 (section 4.3). A
                  running job continues with its latched values and its output.
                  A job whose first beat is accepted up to the third ``clk`` edge
                  after CONFIG_PENDING is set may start with the old values. No
@@ -364,12 +370,28 @@ falls until the reset is released, and it can stay 1 at the first two edges.
 4.3 AHB-Lite around a fabric reset
 ----------------------------------
 
-The response is decided by the synchronized internal reset alone. While it is
-asserted, every transfer gets the two-cycle ERROR response and has no effect.
-Transfers whose address phase is sampled at the first or second ``fclk``
-rising edge after ``frst_n`` rises therefore get ERROR, and from the third
-edge on they are normal. While ``frst_n`` is low but before the internal reset
-asserts (up to two ``fclk`` edges), transfers complete normally.
+The response is decided by the synchronized internal reset alone. A
+transfer gets the two-cycle ERROR response and has no effect when the
+internal reset is asserted in the cycle before the edge that samples its
+address phase or in its data phase. ``hrdata`` is 0 in both cycles. The
+outcome of a transfer by the ``fclk`` rising edge that samples its address
+phase is given in the table below, with edge 1 the first after ``frst_n``
+falls and edges R1, R2 and R3 the first three after it rises.
+
+================  ========  ==========================================================
+Address phase     Response  Effect
+================  ========  ==========================================================
+Edge 1 or before  OKAY      Normal. A read returns the value from before the reset,
+                            and a write takes effect at the edge that ends its data
+                            phase (edge 2 at the latest)
+Edge 2 to R2      ERROR     None. The data phase of the edge 2 transfer ends at
+                            edge 3, where the registers, ``irq`` and CONFIG_PENDING
+                            take their reset values
+Edge R3 or later  OKAY      Normal
+================  ========  ==========================================================
+
+A write that completes with OKAY has therefore taken effect before the
+registers are reset.
 
 5. Crossings
 ============
@@ -610,6 +632,12 @@ must accept either.
    * - An input beat offered in the first cycle after the core reset ends
      - Not accepted. ``s_axis_tready`` stays 0 until the core holds a
        configuration.
+   * - An AHB transfer at the fall of ``frst_n``
+     - A transfer whose address phase is sampled at the first ``fclk`` edge
+       after the fall completes with OKAY, and a write takes effect at the
+       second edge. One sampled at the second edge or later gets the ERROR
+       response with ``hrdata`` 0 and has no effect. The registers take their
+       reset values at the third edge (section 4.3).
    * - An AHB transfer in the first cycle after ``frst_n`` rises
      - ERROR response with no effect (section 4.3).
    * - ``m_axis_tready`` low on the beat that carries ``m_axis_tlast``

@@ -375,6 +375,11 @@ The registers of ``s_axis_tready`` and ``m_axis_tvalid`` also take the
 synchronizer's output, so they fall one edge earlier and no stream transfers
 at the edge at which the core logic takes its reset values (Ventotene-GPE
 Interface Specification, section 4.2).
+The fabric reset's synchronizer output resets the register block directly.
+It also turns a transfer that is in its data phase when it asserts into the
+ERROR response, so no AHB-Lite transfer completes with OKAY at the edge at
+which the registers take their reset values (Ventotene-GPE Interface
+Specification, section 4.3).
 Every flop is a scan flop and has a synchronous reset, except that the
 registers listed in the table below have no reset. They are defined by their
 inputs.
@@ -843,7 +848,10 @@ counted, and reads the capturing clock a few ps earlier on the flow's
 extraction. The 1,250 MHz layout therefore repairs setup on the stream
 inputs against 482 ps of input delay instead of the budget's 470 ps (its
 flow constraints only), which gave +6.0 ps in flat timing where 470 ps had
-given -0.4 ps (R20). The buffer at every signal port of the top carries
+given -0.4 ps (R20). ``m_axis_tready`` is repaired against 392 ps instead
+of 380 ps for the same reason, because flat timing read it to the
+collector's output clock gates 5.5 ps worse than the top with the tiles'
+views (R25). The buffer at every signal port of the top carries
 dont_touch from the clock tree stage on, so that no setup repair removes it
 together with the delay cells ahead of it.
 
@@ -869,7 +877,7 @@ full pass of both levels to GDS and sign-off called for no further RTL
 change: the inputs without a reader (bit 31 of canonical words, the n half
 of the pair word read back, htrans[0]) are listed in the sign-off
 configurations with their reasons. A later RTL change must cite the report,
-review finding or failing test that calls for it. There are four since:
+review finding or failing test that calls for it. There are five since:
 
 - The pair of changes of section 11.6 (commit 22e1182), which timing at
   800 ps called for (run R14).
@@ -893,6 +901,11 @@ review finding or failing test that calls for it. There are four since:
   ``s_axis_tready`` and ``m_axis_tvalid`` are cleared from the reset
   synchronizer's output ``core_rst_sync_n``, through the ``port_rst_n``
   input of ``gpe_in_feeder`` and ``gpe_out_collector`` (section 5.2).
+- One repair of the register block (commit 953610f), which the testbench's
+  test ``ahb_reset_entry`` calls for. The AHB-Lite response of a transfer
+  in its data phase also takes the synchronized fabric reset, so a transfer
+  taken at the edge at which that reset asserts gets the ERROR response
+  with ``hrdata`` 0 (section 5.2).
 
 10. Estimates and Measured Figures
 ==================================
