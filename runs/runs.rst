@@ -44,6 +44,7 @@ it say so.
    "R22", "c22851b, 296d5f8", "release 1.4 job-done ECO on release 1.3's top of both grades: six configurations whole with --record (PASS), own checks of the ECO tops, DRC on every window with a changed shape", "release 1.3's, 34 spares in use, none added", "3,486.0 / 3,540.9 (ECO tops)", "+66.7 / +18.5 (ECO tops)", "0.0", "+5.6 / +4.9 (FF, ECO tops)", "none", "0", "`r22_job_done_eco.rst`_"
    "R23", "83b4e33", "release 1.4: make signoff, make signoff-1250 and make handoff from a clean clone, release bars on all six configurations (PASS); final DEFs equal to R22's", "as R22", "as R22", "as R22", "0.0", "as R22", "none", "0", "`r23_release.rst`_"
    "R24", "fe5db76, 8d0c575", "repaired control logic: the top of both grades laid out from its floorplan, tile and top signed off whole with --record (tiles PASS, tops OPEN on the outline goal alone), own checks", "16,127 / 23,963 own; 17,109 / 24,075 own (spares apart)", "2,090.4; 3,539.6 / 2,194.9; 3,576.0", "+34.3, +70.7 / +30.4, +20.2", "0.0", "+10.8, +6.9 / +8.8, +6.1 (FF)", "none", "0", "`r24_control_repair.rst`_"
+   "R25", "d189469, 17f0c7a", "repaired AHB-Lite reset entry: the top of both grades laid out from its floorplan (1,250 MHz with a 12 ps layout margin on m_axis_tready), tile and top signed off whole with --record (tiles PASS, tops OPEN on the outline goal alone), own checks", "16,127 / 23,708 own; 17,109 / 24,675 own (spares apart)", "2,090.4; 3,525.2 / 2,194.9; 3,649.1", "+34.3, +70.6 / +30.4, +11.9", "0.0", "+10.8, +7.3 / +8.8, +7.3 (FF)", "none", "0", "`r25_ahb_reset_entry.rst`_"
 
 Area: the placed tile covers 2,766 um\ :sup:`2` of core (67.608 x 42.120 um
 die, after R02's 67.554 um) at 72.6% utilization after scan swap and port buffers (R03). The top's
@@ -71,3 +72,4 @@ die is 121.392 x 402.570 um (R04).
 .. _r22_job_done_eco.rst: r22_job_done_eco.rst
 .. _r23_release.rst: r23_release.rst
 .. _r24_control_repair.rst: r24_control_repair.rst
+.. _r25_ahb_reset_entry.rst: r25_ahb_reset_entry.rst
